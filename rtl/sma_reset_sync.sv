@@ -1,0 +1,26 @@
+// Reset synchronizer
+
+module sma_reset_sync (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic test_mode,
+    output logic rst_n_sync
+);
+
+    logic sync_stage1_q;
+    logic sync_stage2_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_stage1_q <= 1'b0;
+            sync_stage2_q <= 1'b0;
+        end else begin
+            sync_stage1_q <= 1'b1;
+            sync_stage2_q <= sync_stage1_q;
+        end
+    end
+
+    // Bypass the stages in test mode so that the reset pin is controllable
+    assign rst_n_sync = test_mode ? rst_n : sync_stage2_q;
+
+endmodule
