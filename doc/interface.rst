@@ -1,0 +1,174 @@
+Vicuna-SMA interface
+====================
+
+This document gives what is seen at the ports and registers of ``vicuna_sma``:
+the sample and record streams, the APB registers, the record format and its
+timing, and the outcome wherever requests meet on one address or resource.
+The processing behind the record values is in the specification.
+
+Ports
+-----
+
+======================= ===== ======= ======= =====================================================
+Port                    Dir   Width   Clock   Function
+======================= ===== ======= ======= =====================================================
+``clk``                 in    1               Core clock, 120 MHz
+``rst_n``               in    1               Core reset, active low, asynchronous assertion
+``pclk``                in    1               APB clock, 25 MHz, asynchronous to ``clk``
+``presetn``             in    1               APB reset, active low, asynchronous assertion
+``s_valid``             in    1       clk     Sample word valid
+``s_ready``             out   1       clk     Sample word accepted when high with ``s_valid``
+``s_data``              in    80      clk     Five 16-bit samples, component k in [16k+15:16k]
+``r_valid``             out   1       clk     Record word valid, never stalled
+``r_data``              out   64      clk     Record word
+``apb_paddr``           in    12      pclk    APB address (byte address, bits [1:0] ignored)
+``apb_psel``            in    1       pclk    APB select
+``apb_penable``         in    1       pclk    APB enable
+``apb_pwrite``          in    1       pclk    APB write
+``apb_pwdata``          in    32      pclk    APB write data
+``apb_prdata``          out   32      pclk    APB read data
+``apb_pready``          out   1       pclk    APB ready
+``apb_pslverr``         out   1       pclk    APB error
+``scan_en``             in    1               Scan shift enable, 0 in functional use
+``test_mode``           in    1               Test mode, 0 in functional use
+``scan_in``             in    9               Scan chain inputs (chains 0 to 7 on clk, 8 on pclk)
+``scan_out``            out   9               Scan chain outputs
+======================= ===== ======= ======= =====================================================
+
+Every output comes from a register and every input goes straight into one.
+Components 0 to 4 of ``s_data`` are Bx, By, Bz, Ex and Ey, as in the
+predecessor's sample word.
+
+Sample stream
+-------------
+
+A word is accepted at a rising edge of ``clk`` where ``s_valid`` and
+``s_ready`` are both high. ``s_ready`` is high only while the block is
+enabled and capturing, and it falls in the cycle after the 256th word of a
+snapshot is accepted. It rises again when the block can capture the next
+snapshot. The filter bank may hold ``s_valid`` low for any number of cycles
+between words. ``s_data`` is ignored unless the word is accepted.
+
+``s_ready`` is low while the core is in reset and in the first cycle after
+the reset ends.
+
+Record stream
+-------------
+
+A record is 91 words, each presented for one cycle with ``r_valid`` high. The
+telemetry buffer must take every word. ``r_data`` is 0 when ``r_valid`` is
+low.
+
+Header word:
+
+======== ==================================================================
+Bits     Field
+======== ==================================================================
+[63:48]  0xA55A
+[47:32]  SEQUENCE, the number of records sent since the core reset ended,
+         modulo 2^16 (0 for the first record)
+[31:28]  AVERAGE of the interval (N - 1)
+[27:20]  FIRST_BIN of the interval
+[19:0]   0
+======== ==================================================================
+
+The header is followed by 300 matrix values and then 60 parameter values,
+packed four to a word with the first value in bits [15:0], the second in
+[31:16], the third in [47:32] and the fourth in [63:48]. Each value is 16
+bits.
+
+Matrix values, band by band (band 0 first), 25 a band, each an IEEE
+binary16 number as defined in the specification:
+
+======== ======================================================================
+Index    Value
+======== ======================================================================
+0-11     S01, S02, S03, S12, S13, S23, each real then imaginary
+12-15    S00, S11, S22, S33
+16-23    S04, S14, S24, S34, each real then imaginary
+24       S44
+======== ======================================================================
+
+Sij is the average over the band's eight bins and the interval's N snapshots
+of ``X_i conj(X_j)``, in the specification's scaling. Component indices are
+those of ``s_data``.
+
+Parameter values, band by band, five a band, each a two's-complement Q1.15
+fraction (32767 stands for 1.0): the wave-normal unit vector (x, y, z), the
+ellipticity and the planarity.
+
+Record timing
+~~~~~~~~~~~~~
+
+Every word of a record leaves at a fixed number of clk cycles after the
+interval's last sample is accepted. The header leaves RECORD_LATENCY cycles
+after that acceptance edge, and the other words follow on a fixed pattern
+that is the same for every N and every interval. RECORD_LATENCY is given in
+the table of measured figures in the README and is at most 12,000.
+
+APB registers
+-------------
+
+Transfers follow APB3. ``apb_pready`` is high in the access phase of every
+transfer, so there are no wait states, except while the APB logic is in reset
+(``presetn`` asserted, and the first pclk cycle after its release), when it
+stays low.
+
+======== ========= ====== ================================================================
+Offset   Name      Access Fields
+======== ========= ====== ================================================================
+0x000    CTRL      RW     [0] ENABLE. Other bits read 0 and are ignored on write.
+0x004    CONFIG    RW     [3:0] AVERAGE (N - 1), [15:8] FIRST_BIN (0 to 160).
+                          Other bits read 0.
+0x008    STATUS    RO     [15:0] RECORDS, [31:16] LAST_SEQUENCE
+0x00C    ID        RO     0x56534D01
+======== ========= ====== ================================================================
+
+All registers reset to 0 on ``presetn``, except ID.
+
+- ENABLE starts and stops the core. With ENABLE at 1 the core captures
+  snapshots back to back and sends a record after every N snapshots.
+- CONFIG can be written only while ENABLE is 0. A write while ENABLE is 1, or
+  with FIRST_BIN above 160, completes with ``apb_pslverr`` high and leaves
+  CONFIG unchanged. The core takes CONFIG when it starts the first capture of
+  an interval.
+- RECORDS counts the records whose last word has been sent, modulo 2^16, since
+  the later of the two resets. LAST_SEQUENCE is the SEQUENCE of the last record
+  counted, or 0 if none.
+- A read of an address that is not in the table, or of any address with a
+  write to a read-only register (STATUS, ID or an unmapped address), completes
+  with ``apb_pslverr`` high. Reads with an error return 0, and writes with an
+  error change nothing.
+
+Conflicts and special cases
+---------------------------
+
+========================================== ======================================================================
+Case                                       Outcome
+========================================== ======================================================================
+CONFIG written while ENABLE is 1           PSLVERR, CONFIG unchanged
+CONFIG written with FIRST_BIN above 160    PSLVERR, CONFIG unchanged
+Write to STATUS, ID or an unmapped address PSLVERR, nothing changes
+Read of an unmapped address                PSLVERR, PRDATA 0
+ENABLE cleared during a capture            ``s_ready`` falls within three clk cycles. The partial snapshot and its
+                                           interval are dropped and give no record.
+ENABLE cleared after an interval's last    The record is sent whole, with the interval's own N and FIRST_BIN and
+sample was accepted                        at its normal time.
+Disable, new CONFIG and enable while a     The pending record uses the old CONFIG. The next interval, whose first
+record is being computed                   capture starts after the pending snapshot has been accumulated, uses the
+                                           new one.
+ENABLE set again after a disable           A new interval starts at the next capture. Its first snapshot writes its
+                                           products without adding the old sums.
+Core reset (``rst_n``) alone               Any record in progress is cut (``r_valid`` low from the cycle after
+                                           ``rst_n`` falls), ``s_ready`` is low, SEQUENCE restarts at 0. RECORDS and
+                                           LAST_SEQUENCE read 0 from at most three pclk cycles after ``rst_n``
+                                           falls until the next record. The APB registers keep their values, and
+                                           the core restarts from them when the reset ends. A record that
+                                           completes in the last three pclk cycles before a core reset may be
+                                           lost from RECORDS.
+APB reset (``presetn``) alone              CTRL and CONFIG return to 0, so the core stops as for a disable.
+                                           RECORDS and LAST_SEQUENCE read 0 until the next record completes. No
+                                           record is counted twice or counted without having been sent.
+Access in the first pclk cycle after a     A transfer whose setup phase is in that cycle completes normally,
+reset ends                                 with one wait state if ``presetn`` was released in that cycle.
+========================================== ======================================================================

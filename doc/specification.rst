@@ -1,0 +1,504 @@
+Vicuna-SMA specification
+========================
+
+Vicuna-SMA turns five-component wave samples into averaged spectral matrices
+and wave parameters. It is hardened as one flat block, ``vicuna_sma``, on IHP
+SG13G2 at 120 MHz, with about 32,000 standard cells and eight SRAM macros.
+Samples enter on the west edge from the filter bank, records leave on the east
+edge into the telemetry buffer, and the processor controls the block over APB
+from the south edge.
+
+This document gives the processing bit-exactly, the schedule, the memories,
+the units and their contracts, the clocking and the floorplan. The ports,
+registers and record format are given in the interface specification
+(``doc/interface.rst``). The reference model in ``model/`` implements the
+arithmetic below and produces the test vectors.
+
+The sample word, the 256-point snapshot and the multiply-accumulate sequencing
+follow the predecessor's reference document, *LPP VHDL library: FFT and
+spectral matrix changes*, in its sections on the FFT core and on the spectral
+matrix computation.
+
+Processing
+----------
+
+One snapshot is 256 accepted sample words. An averaging interval of N
+snapshots (N from 1 to 16) gives one record. Each snapshot goes through
+capture, transform and two accumulation passes under one sequencer. After the
+last snapshot of an interval the band averager, the binary16 converter and
+the SVD engine produce the record.
+
+Notation. ``>>`` is an arithmetic right shift (floor). ``sat16`` clamps to
+[-32768, 32767] and ``sat32`` to [-2^31, 2^31 - 1]. Round half up of a value
+scaled by 2^-k is ``(v + 2^(k-1)) >> k``.
+
+Capture and Hann window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Component k (k = 0 to 4: Bx, By, Bz, Ex, Ey) of an accepted word is
+``s_data[16k+15:16k]``, a 16-bit two's-complement sample x. The n-th accepted
+word of a snapshot (n = 0 to 255) is windowed by the unsigned 16-bit Hann
+coefficient
+
+.. code-block:: text
+
+   w[n] = min(65535, floor(32768 * (1 - cos(2 pi n / 256)) + 0.5))
+   y    = (x * w[n] + 2^15) >> 16
+
+and y is written as the real part, with a zero imaginary part, to address
+``bitrev8(n)`` of sample memory k. y always fits in 16 bits.
+
+Transform
+~~~~~~~~~
+
+Each sample memory is transformed in place by a radix-2 decimation-in-time
+FFT of 256 points, components 0 to 4 in order, eight stages each. Stage s
+(s = 0 to 7) has half-size h = 2^s. For every group start g (a multiple of
+2h) and j = 0 to h - 1, the butterfly takes a = X[g + j] and b = X[g + j + h]
+and the twiddle of index ``t = j * 2^(7-s)``:
+
+.. code-block:: text
+
+   Wr[t] = min(32767, floor( 32768 * cos(2 pi t / 256) + 0.5))
+   Wi[t] = max(-32768, floor(-32768 * sin(2 pi t / 256) + 0.5))
+   tr = br * Wr - bi * Wi
+   ti = br * Wi + bi * Wr
+   a' = ( sat16((ar * 2^15 + tr + 2^15) >> 16), sat16((ai * 2^15 + ti + 2^15) >> 16) )
+   b' = ( sat16((ar * 2^15 - tr + 2^15) >> 16), sat16((ai * 2^15 - ti + 2^15) >> 16) )
+
+Each stage therefore halves its result with one rounding, half up. The eight
+stages give X[k] = (1/256) sum x[n] exp(-2 pi i n k / 256) at address k, within
+rounding. Butterflies of one stage are independent, so their order is free.
+
+Conjugate products
+~~~~~~~~~~~~~~~~~~
+
+For a bin with components X_i = (r_i, m_i), the cross product of i < j and the
+auto product of i are
+
+.. code-block:: text
+
+   cross real  = r_i * r_j + m_i * m_j
+   cross imag  = m_i * r_j - r_i * m_j
+   auto        = r_i * r_i + m_i * m_i
+   p28         = (p + 16) >> 5         for each of these
+
+Each value fits in 33 bits, so p28 is the 28-bit value rounded half up.
+
+Accumulation
+~~~~~~~~~~~~
+
+The 15 products of a bin fill 13 accumulator words of 64 bits. Each word holds
+two 32-bit two's-complement accumulators, high half [63:32] first.
+
+===== ===================== ==========================
+Word  High half             Low half
+===== ===================== ==========================
+0     S01 real              S01 imaginary
+1     S02 real              S02 imaginary
+2     S03 real              S03 imaginary
+3     S12 real              S12 imaginary
+4     S13 real              S13 imaginary
+5     S23 real              S23 imaginary
+6     S00                   S11
+7     S22                   S33
+8     S04 real              S04 imaginary
+9     S14 real              S14 imaginary
+10    S24 real              S24 imaginary
+11    S34 real              S34 imaginary
+12    S44                   zero
+===== ===================== ==========================
+
+In the first snapshot of an interval each half is written as
+``sext32(p28)``. In every other snapshot it becomes ``sat32(old + p28)``.
+The saturation cannot be reached for N up to 16, since 16 values of at most
+2^26 in magnitude sum to at most 2^30. It stays in the logic as the
+requirements ask, and its branch is excluded from coverage for that reason.
+
+Band average and binary16
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 96 accumulated bins are bins FIRST_BIN to FIRST_BIN + 95 of the transform.
+Band b (b = 0 to 11) is bins 8b to 8b + 7 of these. For each of the 25 real
+terms the band sum S is the sum of the eight 32-bit accumulators, a 35-bit
+value. The record value is
+
+.. code-block:: text
+
+   v = S / (N * 2^15)          (exact rational)
+
+rounded once to IEEE binary16, round to nearest with ties to even, with
+subnormal results kept. Zero gives +0 (0x0000). Since |S| < 2^34, |v| < 2^15
+and no value overflows. The factor 2^-15 is the averaging factor 1/(8N)
+times a fixed scale of 2^-12. Without that scale a full-scale sine above about
+41% of full scale would give infinity (a sine centred on a bin has a band sum
+near 3.15 million product units per snapshot). With it, the smallest non-zero
+average, 2^-19, is still representable.
+
+Rounding happens once, on the exact quotient. Rounding to an integer first
+would give a different result when N is not a power of two. For example N = 3
+and S = 49,177 x 2^12 gives v = 2,049.04..., which rounds to 2,050 in
+binary16, but to 2,048 if the quotient is first rounded to an integer.
+
+Wave parameters
+~~~~~~~~~~~~~~~
+
+The SVD engine derives five values from each band's magnetic terms. Its
+inputs are the nine band sums of S00, S11, S22, S01, S02 and S12 (real and
+imaginary parts), each shifted right by 3 to 32 bits. The algorithm, its
+fixed counts of Jacobi sweeps and CORDIC iterations and its rounding are given
+in `SVD engine`_.
+
+Record
+~~~~~~
+
+The record is 91 words of 64 bits: one header, 75 words of matrix terms
+(12 bands x 25 values) and 15 words of wave parameters (12 bands x 5 values).
+Its layout is in the interface specification.
+
+Schedule
+--------
+
+Every step has a fixed length, so each record word leaves at a fixed number
+of cycles after the interval's last accepted sample, the same for N = 1 and
+N = 16.
+
+========================================= =============================================
+Step                                      Cycles (LANES = 2, butterfly depth L)
+========================================= =============================================
+Capture of 256 words (samples every cycle) 256 plus the capture pipeline
+Transform                                 5 x 8 x (256 + L)
+Accumulation pass 1 (768 words)           512, inside the transform of component 4
+Accumulation pass 2 (480 words)           320 plus the lane and accumulator pipeline
+Band averager (1,248 words)               12 x 104
+SVD engine                                12 x 640
+========================================= =============================================
+
+The next snapshot's capture starts when pass 2 has written its last word, so
+the sustained snapshot period is the sum of the first four rows. L is the
+number of cycles from the last read request of a stage to its last write
+request, plus one. It must not exceed 16 for the period to stay within 11,500
+cycles.
+
+The averager starts after the last pass 2 of an interval and reads the
+accumulators before the next interval's pass 1 can write them (the next
+snapshot needs at least 256 + 32 x 256 cycles to reach pass 1). The SVD
+engine starts when the averager ends. It reads a band's terms at the start of
+the band's 640-cycle slot, so its last read is about 8,400 cycles after the
+averager starts, also before the next pass 1. Its last value leaves about
+9,000 cycles after the averager starts, before the next record's header at
+the highest rate.
+
+Accumulation schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+A pass reads each bin once from its sample memories (port A) into the bin
+register, and the lanes form the bin's products from it. The words of a pass
+form one stream. Word i of pass 1 is word ``i mod 8`` of bin ``i div 8``, and
+word j of pass 2 is word ``8 + j mod 5`` of bin ``j div 5``. Stream word i goes
+to accumulator memory ``i mod 3`` at address ``i div 3`` (pass 1, addresses 0
+to 255) or ``256 + j div 3`` (pass 2, addresses 256 to 415).
+
+With two lanes each cycle carries two cross words, or one auto-pair word
+(both lanes), or one cross word. Pass 1 takes five cycles a bin (words 0-1,
+2-3, 4-5, 6, 7) and pass 2 three (words 8-9, 10-11, 12). After every third
+bin one cycle is left empty, so the stream averages 1.5 words a cycle, which
+is what three single-port memories sustain with one read and one write per
+word. A memory's read is issued at a fixed offset from the word's issue, and
+its write goes out through a two-entry buffer in the next cycle in which that
+memory has no read. The buffer never holds more than two words (the model's
+schedule check shows this for both passes).
+
+With one lane, pass 1 takes ten cycles a bin and pass 2 five, with no empty
+cycles. Pass 1 stays hidden in the transform, and pass 2 grows by 160 cycles.
+
+The first snapshot of an interval uses the same read and write slots as
+every other snapshot and ignores the read data, so no step's length depends
+on N.
+
+Memories
+--------
+
+============================ ======================================== ==========================================
+Instances                    Macro                                    Use
+============================ ======================================== ==========================================
+``u_sample_ram[0..4]``       RM_IHPSG13_2P_256x32_c2_bm_bist          One component each. Word [31:16] real,
+                                                                      [15:0] imaginary. Port A reads, port B
+                                                                      writes.
+``u_accum_ram[0..2]``        RM_IHPSG13_1P_512x64_c2_bm_bist          Addresses 0 to 415 hold the accumulators,
+                                                                      416 to 435 the SVD inputs.
+============================ ======================================== ==========================================
+
+SVD input word v of band b is ``5b + k`` (k = 0 to 4), stored in memory
+``v mod 3`` at address ``416 + v div 3``. Its halves are (S00, S11), (S22,
+zero), (S01 real, S01 imaginary), (S02 real, S02 imaginary) and (S12 real,
+S12 imaginary), each band sum shifted right by 3.
+
+Every macro sits behind a wrapper that holds its clock gate and its interface
+registers. A request presented in cycle t is registered at the macro's pins
+at the end of cycle t, the macro samples it at the end of cycle t + 1, and read
+data is registered beside the macro's DOUT pins at the end of cycle t + 2, so
+it can be used in cycle t + 3. MEN is low in every cycle without a request.
+Byte masks are tied high, the BIST pins are inactive, and A_DLY and B_DLY are
+tied to 1.
+
+Units
+-----
+
+The block is flat after synthesis. The RTL has these modules, one a file.
+
+===================== ===============================================================
+Module                Function
+===================== ===============================================================
+``vicuna_sma``        Top level, wiring only
+``sma_apb_regs``      APB3 slave, registers and the status receiver (pclk)
+``sma_sequencer``     Snapshot and interval schedule, configuration copies, gate enables
+``sma_capture``       Input register, Hann ROM, five window multipliers
+``sma_fft``           Butterfly engine, address generator, twiddle ROM
+``sma_lane``          Operand select from the bin register, conjugate product, rounding
+``sma_accumulate``    Lane schedule, bin reads, read-modify-write with saturation
+``sma_band_average``  Band sums and division by N with a sticky bit
+``sma_fp16``          Normalization and binary16 rounding
+``sma_svd``           Wave parameters of each band
+``sma_formatter``     Record words and output register
+``sma_sample_ram``    Two-port macro wrapper
+``sma_accum_ram``     Single-port macro wrapper
+``sma_clock_gate``    sg13g2_slgcp_1 wrapper, SCE on ``scan_en``
+``sma_sync``          Two-stage synchronizer
+``sma_reset_sync``    Reset synchronizer with the ``test_mode`` bypass
+===================== ===============================================================
+
+Unit contracts
+~~~~~~~~~~~~~~
+
+All core units run on ``clk`` and reset asynchronously on the synchronized
+core reset (active low). A ``start`` input is a one-cycle pulse, and a
+``done`` output is a one-cycle pulse in the cycle after the unit's last
+action. Each unit owns its clock gates. A unit's gate enable input ``gate_en``
+comes from the sequencer, is registered beside the gate, and opens the clock
+from the second cycle after it rises. The sequencer raises it two cycles
+before ``start`` and drops it in the cycle after ``done``. Inside a unit,
+pipeline stages are gated further by their own valid bits.
+
+Sample memory access is arbitrated by time. Port A of memory k is used by the
+butterfly engine while component k is transformed and by the lane schedule
+during the passes. Port B is used by capture and by the butterfly engine. The
+wrapper ORs its clients' requests. It is an error, caught by an assertion,
+for two clients to request in one cycle. The accumulator memories are shared
+the same way by the accumulation pipeline, the averager and the SVD engine.
+
+The capture gates are the exception to sequencer enables. Their enable is
+formed beside the input register from the registered handshake, so that the
+capture stages clock only on accepted words.
+
+Unit ports
+~~~~~~~~~~
+
+Every core unit has ``clk``, ``rst_n`` (synchronized core reset) and
+``scan_en`` (to its clock gates' SCE). Vectors over memories are packed with
+memory 0 in the lowest bits. A sample memory word is 32 bits, so a bin read
+across the five sample memories is 160 bits.
+
+``sma_sample_ram`` (one macro, parameter none):
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+gate_a_en         in    1      Clock enable window of port A
+gate_b_en         in    1      Clock enable window of port B
+fft_rd_req        in    1      Butterfly engine read request (port A)
+fft_rd_addr       in    8
+lane_rd_req       in    1      Lane schedule read request (port A)
+lane_rd_addr      in    8
+rd_data           out   32     Port A data, valid 3 cycles after the request
+cap_wr_req        in    1      Capture write request (port B)
+cap_wr_addr       in    8
+cap_wr_data       in    32
+fft_wr_req        in    1      Butterfly engine write request (port B)
+fft_wr_addr       in    8
+fft_wr_data       in    32
+================= ===== ====== ==============================================
+
+``sma_accum_ram`` (one macro):
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+gate_en           in    1      Clock enable window
+acc_req, acc_we   in    1      Accumulation pipeline request and write
+acc_addr          in    9
+acc_wdata         in    64
+avg_req, avg_we   in    1      Averager request and write
+avg_addr          in    9
+avg_wdata         in    64
+svd_req           in    1      SVD engine read request
+svd_addr          in    9
+rd_data           out   64     Read data, valid 3 cycles after the request
+================= ===== ====== ==============================================
+
+``sma_capture``:
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+s_valid, s_data   in    1, 80  From the ports
+s_ready           out   1      To the port, from a register
+capture_open      in    1      Level from the sequencer, words may be accepted.
+                               While low, the word count is held at 0.
+wr_req            out   1      Write request to all five sample memories
+wr_addr           out   8      bitrev8(n)
+wr_data           out   160    Windowed samples, memory k in [32k+31:32k]
+done              out   1      Pulse after the 256th word's write request
+================= ===== ====== ==============================================
+
+``sma_fft``:
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+gate_en, start    in    1
+component         in    3      Memory to transform, held from start to done
+rd_req            out   5      Port A read request, one bit per memory
+rd_addr           out   8
+rd_data           in    160    From the sample memories
+wr_req            out   5      Port B write request
+wr_addr           out   8
+wr_data           out   32
+done              out   1      Pulse after the eighth stage's last write
+================= ===== ====== ==============================================
+
+``sma_accumulate`` (parameter LANES, instantiates the lanes):
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+gate_en           in    1
+pass1_start       in    1      Components 0 to 3 are transformed
+pass2_start       in    1      Component 4 is transformed
+first_snapshot    in    1      Held during the passes
+first_bin         in    8      Held during the passes
+bin_req           out   5      Port A read request per sample memory
+bin_addr          out   8
+bin_data          in    160
+mem_req, mem_we   out   3      Per accumulator memory
+mem_addr          out   27     Memory m in [9m+8:9m]
+mem_wdata         out   192    Memory m in [64m+63:64m]
+mem_rdata         in    192
+pass1_done        out   1
+pass2_done        out   1      Pulse after the last accumulator write of pass 2
+================= ===== ====== ==============================================
+
+``sma_band_average`` (instantiates ``sma_fp16``):
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+gate_en, start    in    1
+average           in    4      N - 1 of the record's interval, held
+mem_req, mem_we   out   3
+mem_addr          out   27
+mem_wdata         out   192    SVD input words
+mem_rdata         in    192
+value_valid       out   1      One binary16 value
+value             out   16
+done              out   1      After the last value and the last SVD word
+================= ===== ====== ==============================================
+
+``sma_svd``:
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+gate_en, start    in    1
+mem_req           out   3      Reads only
+mem_addr          out   27
+mem_rdata         in    192
+value_valid       out   1      One Q1.15 value
+value             out   16
+done              out   1      After the twelfth band's last value
+================= ===== ====== ==============================================
+
+``sma_formatter``:
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+gate_en           in    1
+header_valid      in    1      Pulse, sends the header word
+header            in    64
+value_valid       in    1      From the averager or the SVD engine
+value             in    16
+r_valid, r_data   out   1, 64  To the ports, from registers
+record_done       out   1      Pulse with the record's 91st word
+================= ===== ====== ==============================================
+
+``sma_apb_regs`` (pclk domain):
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Function
+================= ===== ====== ==============================================
+pclk, presetn_sync in   1      APB clock and synchronized APB reset
+core_reset_n      in    1      Core reset as seen in pclk (synchronized)
+apb_*             in/out       The APB ports
+enable            out   1      CTRL.ENABLE
+average           out   4      CONFIG.AVERAGE
+first_bin         out   8      CONFIG.FIRST_BIN
+record_toggle     in    1      From the clk domain, toggles per record
+record_sequence   in    16     Held with the toggle
+================= ===== ====== ==============================================
+
+``sma_clock_gate``: ``clk``, ``enable``, ``scan_en`` in, ``gated_clk`` out.
+``sma_sync``: ``clk``, ``rst_n``, ``d`` in, ``q`` out.
+``sma_reset_sync``: ``clk``, ``rst_n`` (raw), ``test_mode`` in, ``rst_n_sync``
+out.
+
+Configuration and intervals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes CONFIG into its own copy when the sequencer starts the first
+capture of a new interval with the synchronized ENABLE high. The copy is used
+by the passes. When the last pass 2 of an interval ends, it moves into a
+second copy that the averager, the SVD engine and the formatter's header use.
+Each interval therefore keeps its own N and first bin until its record is
+sent, and a disable, a new CONFIG and an enable while a record is being
+computed change only the next interval.
+
+A disable stops capture at once. A partial snapshot is dropped, and an
+interval whose last sample has not been accepted gives no record. Snapshots
+already being transformed finish, and an interval whose last sample was
+accepted is always sent whole.
+
+SVD engine
+----------
+
+This section is completed with the engine.
+
+Clocks, resets and modes
+------------------------
+
+======== ====== ================ ================= ===========================
+Clock    Port   Period (func)    Period (shift)    Domain
+======== ====== ================ ================= ===========================
+clk      clk    8.333 ns         50 ns             Whole datapath, all macros
+pclk     pclk   40 ns            50 ns             APB slave and registers
+======== ====== ================ ================= ===========================
+
+The two clocks are asynchronous. ``rst_n`` resets the clk domain and
+``presetn`` the pclk domain. Both are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. With ``test_mode`` high
+the synchronizers are bypassed. The modes are ``func`` and ``shift``. Shift
+holds ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` at 1.
+
+Crossings:
+
+- ENABLE (pclk to clk) goes through a two-stage synchronizer.
+- CONFIG is quasi-static. It can change only while CTRL.ENABLE is 0, and the
+  core loads it only when its synchronized ENABLE is 1. A CONFIG write takes
+  at least two pclk cycles (80 ns) after the write that clears ENABLE, while
+  the core sees ENABLE fall within three clk cycles (25 ns), so the copy never
+  samples a changing value. The path carries a one-period bound.
+- Record events (clk to pclk) cross as a toggle through a two-stage
+  synchronizer with held data (the record's sequence number), which is
+  stable for thousands of pclk cycles around each toggle.
+- The synchronized core reset is taken into pclk by a reset synchronizer, so
+  that the status receiver is held in reset while the core is in reset.
