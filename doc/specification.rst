@@ -128,8 +128,10 @@ value. The record value is
    v = S / (N * 2^15)          (exact rational)
 
 rounded once to IEEE binary16, round to nearest with ties to even, with
-subnormal results kept. Zero gives +0 (0x0000). Since |S| < 2^34, |v| < 2^15
-and no value overflows. The factor 2^-15 is the averaging factor 1/(8N)
+subnormal results kept. Zero gives +0 (0x0000). Each accumulator holds at
+most N x 2^26 in magnitude, so |S| is at most N x 2^29, |v| at most 2^14, and
+no reachable value overflows. A larger quotient would round to infinity as
+IEEE 754 says. The factor 2^-15 is the averaging factor 1/(8N)
 times a fixed scale of 2^-12. Without that scale a full-scale sine above about
 41% of full scale would give infinity (a sine centred on a bin has a band sum
 near 3.15 million product units per snapshot). With it, the smallest non-zero
