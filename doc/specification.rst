@@ -473,7 +473,212 @@ accepted is always sent whole.
 SVD engine
 ----------
 
-This section is completed with the engine.
+The engine finds the wave parameters of a band by the singular value
+decomposition method of Santolik, Parrot and Lefeuvre (*Singular value
+decomposition methods for wave propagation analysis*, Radio Science, 2003).
+The band's magnetic spectral matrix S is Hermitian, with S10 = conj(S01) and so
+on. The real 6 x 3 matrix A = [Re S; Im S] has the singular values
+w1 >= w2 >= w3, the square roots of the eigenvalues of the real symmetric
+matrix M = A^T A, and its right singular vectors are the eigenvectors of M.
+The five results are:
+
+=============== ================================================================
+Value           Definition
+=============== ================================================================
+kx, ky, kz      Unit eigenvector of M for the smallest eigenvalue (wave normal)
+ellipticity     w2 / w1
+planarity       1 - sqrt(w3 / w1)
+=============== ================================================================
+
+All five are Q1.15 (32767 for 1.0). The nine inputs carry an unknown common
+positive scale, which none of the results depends on. The engine is bit-exact
+to the reference model, and every step below is integer arithmetic with the
+notation of `Processing`_. ``bitlen(v)`` is the position of the leading one
+plus one for v > 0, and 0 for v <= 0. ``isqrt(v)`` is the floor of the square
+root.
+
+Normalization
+~~~~~~~~~~~~~
+
+The nine inputs x (S00, S11, S22, S01 real, S01 imaginary, S02 real, S02
+imaginary, S12 real, S12 imaginary) are scaled by one right shift, rounded
+half up, to 16 bits:
+
+.. code-block:: text
+
+   D     = max(S00, S11, S22, 0)
+   shift = max(0, bitlen(D) - 15)
+   n     = sat16((((2 x) >> shift) + 1) >> 1)
+
+In a positive semidefinite S every |Sij| is at most the largest diagonal
+term, so the saturation acts only on inputs that no accumulation can produce.
+With S00, S11 and S22 the names of the normalized terms from here on, M is
+formed exactly:
+
+.. code-block:: text
+
+   M00 = S00^2 + |S01|^2 + |S02|^2          (|Sij|^2 = re^2 + im^2)
+   M11 = S11^2 + |S01|^2 + |S12|^2
+   M22 = S22^2 + |S02|^2 + |S12|^2
+   M01 = S01re (S00 + S11) + S02re S12re + S02im S12im
+   M02 = S02re (S00 + S22) + S01re S12re - S01im S12im
+   M12 = S12re (S11 + S22) + S01re S02re + S01im S02im
+
+and block-normalized so that its trace T = M00 + M11 + M22 has 25 bits:
+
+.. code-block:: text
+
+   e = 25 - bitlen(T)
+   m = M << e  (e >= 0)      or      M >> -e  (e < 0)
+
+M is positive semidefinite, so every element and eigenvalue of m is below
+2^25. The Jacobi datapath is 27 bits wide, which holds the CORDIC growth of
+1.36 on values below 2^25 with one bit to spare.
+
+Jacobi sweeps
+~~~~~~~~~~~~~
+
+The eigenvector matrix starts as V = 2^25 I (columns of length 1.0 at 25
+fraction bits). Four cyclic sweeps each take the pairs (0, 1), (0, 2) and
+(1, 2) in order, twelve rotations in all. For the pair (p, q), with r the
+third index, a rotation is skipped entirely if m_pq = 0. Otherwise:
+
+.. code-block:: text
+
+   x = m_pp - m_qq ;  y = 2 m_pq ;  neg = (x < 0)
+   for i = 1 .. 18:                              vectoring, double angle
+       d_i = +1 if (y < 0) == neg else -1
+       x, y = x - (x >> 2i) + d_i (y >> (i - 1)),
+              y - (y >> 2i) - d_i (x >> (i - 1))
+   for k in 2, 6, 10, 14, 18, 22, 26:             gain 1 / 1.3559
+       x = x - (x >> k)
+   t = m_pp + m_qq
+   m_pp = (t + x) >> 1 ;  m_qq = t - m_pp ;  m_pq = 0
+
+   rotate(u, w):                                 single angle, same d_i
+       for i = 1 .. 18:
+           u, w = u + d_i (w >> i),  w - d_i (u >> i)
+       for (s, k) in (-,3) (-,6) (-,8) (+,10) (-,16) (-,18) (+,22) (+,23):
+           u, w = u + s (u >> k),  w + s (w >> k)   gain 1 / 1.1644
+       return u, w
+
+   (m_pr, m_qr) = rotate(m_pr, m_qr)             and m_rp, m_rq alike
+   (V_jp, V_jq) = rotate(V_jp, V_jq)             for rows j = 0, 1, 2
+
+Each vectoring step turns (x, y) by 2 atan(2^-i), which is the rotation
+that the same step applies to the matrix from both sides, so the rotations
+by atan(2^-i) follow the vectoring's directions without an angle register.
+The vectoring starts at i = 1 and covers +-109.8 degrees, more than the
++-90 degrees of (x, y), so every rotation angle is within +-45 degrees.
+Where x is negative, the directions drive (x, y) towards the negative axis
+and the final x is minus the radius, which makes the diagonal update the same
+in both cases. Each compensation list is a product of (1 + s 2^-k) factors
+within 2^-26 of the inverse gain of 18 steps, so that the columns of V keep
+the same length and mix correctly in the next rotation.
+
+Results
+~~~~~~~
+
+.. code-block:: text
+
+   d_j = max(m_jj, 0)                               j = 0, 1, 2
+   l1  = max(d) ;  l3 = min(d) ;  l2 = d0 + d1 + d2 - l1 - l3
+   c   = 2 if d2 <= min(d0, d1), else 1 if d1 <= d0, else 0
+   k_j = clamp((V_jc + 2^9) >> 10, -32767, 32767)   j = x, y, z
+   ellipticity = min(32767, isqrt((l2 << 30) / l1))
+   planarity   = clamp(32768 - isqrt(isqrt(((l3 << 28) / l1) << 28) << 2), 0, 32767)
+
+The divisions are floors. The vector is negated if kz < 0, or kz = 0 and
+kx < 0, or kz = kx = 0 and ky < 0, so that the first non-zero of kz, kx and
+ky is positive. The clamp to +-32767 keeps the negation in range.
+
+Special cases follow from these rules:
+
+========================================== ===========================================
+Input                                      Result
+========================================== ===========================================
+All nine normalized terms zero             All five values 0 (l1 = 0, no division)
+Diagonal S with equal terms (noise)        k = (0, 0, 32767), ellipticity 32767,
+                                           planarity 0
+Circular polarization about a coordinate   k along that axis, ellipticity and
+axis                                       planarity 32767
+Linear polarization along an axis          l2 = l3 = 0: ellipticity 0, planarity
+                                           32767, k one of the two other axes
+========================================== ===========================================
+
+Where two eigenvalues are equal, the eigenvector is not unique and the
+result is whichever vector of the plane the rotations leave in column c.
+
+Schedule
+~~~~~~~~
+
+The twelve bands take one slot of 640 cycles each, band 0 starting in the
+cycle after ``start``. All offsets below count from the first cycle of the
+band's slot and are the same for every band and every input.
+
+============================================ ================ ================================================
+Step                                         Offsets          Notes
+============================================ ================ ================================================
+Read requests of words 0 to 4                0, 1, 2, 4, 6    Data usable in the third cycle after each request
+Shift from S00, S11 and S22                  4
+Normalization, one term a cycle              5 to 13          Off-diagonal terms first, as they arrive
+Products, one a cycle                        6 to 41          9 for T, 15 for the diagonal, 12 for the rest
+Normalized m complete                        44
+Jacobi rotation n (n = 0 to 11)              45 + 27n         Load, 18 iterations, 8 compensation steps
+Selection of l1, l2, l3 and column c         369
+Divisions and square roots                   370 to 490       31 + 16 + 29 + 29 + 16 steps
+kx, ky, kz, ellipticity, planarity           492 to 496       One a cycle on ``value_valid`` and ``value``
+============================================ ================ ================================================
+
+``done`` is high in offset 497 of band 11, 7,538 cycles after ``start``.
+
+The rotations run on five CORDIC units, one vectoring and four rotating, all
+stepping in the same cycle:
+
+=================================== ================ ========== ============== ======
+Operation in one Jacobi rotation    Unit             Iterations Compensation   Cycles
+=================================== ================ ========== ============== ======
+Load of x, y and the skip flag      Vectoring                                  1
+Angle and radius of (x, y)          Vectoring        18         7 steps        25
+Pair (m_pr, m_qr)                   Rotation 0       18         8 steps        26
+Rows 0, 1 and 2 of V                Rotations 1 to 3 18         8 steps        26
+Total per Jacobi rotation                                                      27
+Total per band (12 rotations)                                                  324
+=================================== ================ ========== ============== ======
+
+The diagonal update takes the last compensation step's cycle, in which the
+vectoring unit is idle.
+
+Accuracy
+~~~~~~~~
+
+The worst errors below are measured with the reference model on 500 random
+bands and the textbook cases, against a float64 SVD of the 32-bit inputs. The
+random bands are polarized waves of random normal and axis ratio with noise
+of 0 to 0.5 of the trace, and sums of one to three random complex fields, with
+traces of 2^6 to 2^32. The gap is (w2^2 - w3^2) / w1^2.
+
+================================== ==================
+Result                             Worst error (LSB)
+================================== ==================
+k, gap >= 0.1                      3.4
+k, gap >= 0.01                     11.2
+k, gap >= 0.001                    49.5
+ellipticity >= 0.1                 1.5
+ellipticity, all                   17.0
+planarity < 0.5                    1.1
+planarity < 0.9                    17.2
+planarity < 0.99                   1062
+planarity, all                     1301
+================================== ==================
+
+Most of the error in k comes from the 16-bit normalization of the inputs,
+which perturbs M by about 2^-14 of its largest eigenvalue. The error in
+planarity near 1 is a property of the measure: l3 is known to about 2^-25 of
+the trace of m, and the fourth root of that ratio is about 2^-6. The same
+holds, with a square root instead, for ellipticity near 0. Textbook cases
+whose M is already diagonal (circular polarization about an axis, isotropic
+noise) give exact results, because their rotations are all skipped.
 
 Clocks, resets and modes
 ------------------------
