@@ -249,7 +249,8 @@ def lane_cycles(lanes, pass_number):
     """Words issued per cycle for one bin."""
     if lanes == 2:
         return [2, 2, 2, 1, 1] if pass_number == 1 else [2, 2, 1]
-    return [1] * 10 if pass_number == 1 else [1] * 5
+    # one lane spends two cycles on each auto-pair word
+    return [1] * 6 + [0, 1, 0, 1] if pass_number == 1 else [1] * 5
 
 
 def schedule_check(lanes, pass_number, read_to_sum=3):
