@@ -146,15 +146,28 @@ module sma_band_average_tb;
         end
     end
 
+    // Stop on a missing vector file
+    task automatic require_file(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            $fatal(1, "missing vector file %s", path);
+        end
+        $fclose(handle);
+    endtask
+
     // Load one case
     task automatic load_case(input int index);
         for (int m = 0; m < 3; m++) begin
+            require_file($sformatf("%s/band_average_%0d_mem%0d.hex", vectors, index, m));
             $readmemh($sformatf("%s/band_average_%0d_mem%0d.hex", vectors, index, m), load_buffer);
             for (int a = 0; a < MEMORY_WORDS; a++) begin
                 memory[m][a] = load_buffer[a];
                 image[m][a] = load_buffer[a];
             end
         end
+        require_file($sformatf("%s/band_average_%0d_values.hex", vectors, index));
+        require_file($sformatf("%s/band_average_%0d_svd.hex", vectors, index));
         $readmemh($sformatf("%s/band_average_%0d_values.hex", vectors, index), expected_values);
         $readmemh($sformatf("%s/band_average_%0d_svd.hex", vectors, index), expected_svd);
     endtask
@@ -166,17 +179,18 @@ module sma_band_average_tb;
         write_count = 0;
         done_count = 0;
         done_cycle = -1;
-        @(posedge clk);
-        gate_en <= 1'b1;
-        repeat (2) @(posedge clk);
-        start <= 1'b1;
-        @(posedge clk);
-        start <= 1'b0;
+        @(negedge clk);
+        gate_en = 1'b1;
+        repeat (2) @(negedge clk);
+        start = 1'b1;
+        @(negedge clk);
+        start = 1'b0;
         for (int n = 0; n < TIMEOUT && !done; n++) begin
-            @(posedge clk);
+            @(negedge clk);
         end
-        gate_en <= 1'b0;
-        repeat (8) @(posedge clk);
+        @(negedge clk);
+        gate_en = 1'b0;
+        repeat (8) @(negedge clk);
     endtask
 
     // Compare values, timing and memories
@@ -239,6 +253,7 @@ module sma_band_average_tb;
     initial begin
         int errors;
         void'($value$plusargs("vectors=%s", vectors));
+        require_file($sformatf("%s/band_average_cases.hex", vectors));
         $readmemh($sformatf("%s/band_average_cases.hex", vectors), case_list);
         cases = int'(case_list[0]);
         if (cases < 1 || cases > CASES_MAX) begin
@@ -246,9 +261,9 @@ module sma_band_average_tb;
         end
 
         #1 rst_n = 1'b0;
-        repeat (3) @(posedge clk);
-        rst_n <= 1'b1;
-        repeat (3) @(posedge clk);
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
 
         for (int index = 0; index < cases; index++) begin
             average = case_list[index + 1][3:0];

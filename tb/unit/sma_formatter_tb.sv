@@ -78,62 +78,69 @@ module sma_formatter_tb;
 
     // Drive one record
     task automatic send_record(input int index, input int values);
-        @(posedge clk);
-        header_valid <= 1'b1;
-        header <= inputs[index][0];
-        due_valid <= 1'b1;
-        due_data <= inputs[index][0];
-        due_done <= 1'b0;
+        @(negedge clk);
+        header_valid = 1'b1;
+        header = inputs[index][0];
+        due_valid = 1'b1;
+        due_data = inputs[index][0];
+        due_done = 1'b0;
         for (int n = 0; n < values; n++) begin
             int gap;
             gap = int'(inputs[index][n + 1][23:16]);
             for (int g = 0; g < gap; g++) begin
-                @(posedge clk);
-                header_valid <= 1'b0;
-                value_valid <= 1'b0;
-                value <= 16'hx;
-                due_valid <= 1'b0;
-                due_done <= 1'b0;
+                @(negedge clk);
+                header_valid = 1'b0;
+                value_valid = 1'b0;
+                value = 16'hx;
+                due_valid = 1'b0;
+                due_done = 1'b0;
             end
-            @(posedge clk);
-            header_valid <= 1'b0;
-            value_valid <= 1'b1;
-            value <= inputs[index][n + 1][15:0];
-            due_valid <= (n % 4 == 3);
-            due_data <= expected[index][n / 4 + 1];
-            due_done <= (n == VALUES - 1);
+            @(negedge clk);
+            header_valid = 1'b0;
+            value_valid = 1'b1;
+            value = inputs[index][n + 1][15:0];
+            due_valid = (n % 4 == 3);
+            due_data = expected[index][n / 4 + 1];
+            due_done = (n == VALUES - 1);
         end
-        @(posedge clk);
-        header_valid <= 1'b0;
-        value_valid <= 1'b0;
-        value <= 16'hx;
-        due_valid <= 1'b0;
-        due_done <= 1'b0;
+        @(negedge clk);
+        header_valid = 1'b0;
+        value_valid = 1'b0;
+        value = 16'hx;
+        due_valid = 1'b0;
+        due_done = 1'b0;
+    endtask
+
+    // Stop on a missing vector file
+    task automatic require_file(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            $fatal(1, "missing vector file %s", path);
+        end
+        $fclose(handle);
     endtask
 
     task automatic idle(input int cycles);
-        repeat (cycles) @(posedge clk);
+        repeat (cycles) @(negedge clk);
     endtask
 
     initial begin
         void'($value$plusargs("vectors=%s", vectors));
         for (int index = 0; index < RECORDS; index++) begin
-            load_inputs[0] = 64'hx;
-            load_words[WORDS - 1] = 64'hx;
+            require_file($sformatf("%s/formatter_%0d_in.hex", vectors, index));
+            require_file($sformatf("%s/formatter_%0d_words.hex", vectors, index));
             $readmemh($sformatf("%s/formatter_%0d_in.hex", vectors, index), load_inputs);
             $readmemh($sformatf("%s/formatter_%0d_words.hex", vectors, index), load_words);
-            if ($isunknown(load_inputs[0]) || $isunknown(load_words[WORDS - 1])) begin
-                $fatal(1, "formatter vectors missing in %s", vectors);
-            end
             inputs[index] = load_inputs;
             expected[index] = load_words;
         end
 
         #1 rst_n = 1'b0;
         idle(3);
-        rst_n <= 1'b1;
+        rst_n = 1'b1;
         idle(2);
-        gate_en <= 1'b1;
+        gate_en = 1'b1;
         idle(2);
 
         // Send two records back to back, then one after a pause
@@ -150,6 +157,10 @@ module sma_formatter_tb;
 
         // Cut a record with the core reset while a word is out, then send a whole one
         send_record(1, 100);
+        if (r_valid !== 1'b1) begin
+            $display("ERROR no word out when the reset falls");
+            errors++;
+        end
         #2 rst_n = 1'b0;
         @(negedge clk);
         if (r_valid !== 1'b0 || r_data !== 64'd0) begin
@@ -157,7 +168,7 @@ module sma_formatter_tb;
             errors++;
         end
         idle(3);
-        rst_n <= 1'b1;
+        rst_n = 1'b1;
         idle(3);
         words_seen = 0;
         done_seen = 0;
@@ -169,7 +180,7 @@ module sma_formatter_tb;
             errors++;
         end
 
-        gate_en <= 1'b0;
+        gate_en = 1'b0;
         idle(5);
         if (errors == 0) begin
             $display("1 passed, 0 failed");
