@@ -243,7 +243,7 @@ module sma_capture_tb;
     accepted     = 0;
     full         = 1'b0;
     done_count   = 0;
-    rst_n        = 1'b0;
+    rst_n        = 1'b1;
     s_valid      = 1'b0;
     s_data       = '0;
     capture_open = 1'b0;
@@ -257,6 +257,10 @@ module sma_capture_tb;
     end
 
     // reset, with s_ready low up to the first cycle after it
+    // Assert the reset with an edge before the first clock, which a
+    // two-state start needs to clear registers on gated clocks.
+    #1;
+    rst_n = 1'b0;
     repeat (4) @(negedge clk);
     check(!s_ready, "s_ready high in reset");
     rst_n = 1'b1;

@@ -243,7 +243,7 @@ module sma_fft_tb;
     writes    = 0;
     depth     = 0;
     written   = '0;
-    rst_n     = 1'b0;
+    rst_n     = 1'b1;
     gate_en   = 1'b0;
     start     = 1'b0;
     component = '0;
@@ -255,6 +255,10 @@ module sma_fft_tb;
     lane_req  = 1'b0;
     lane_addr = '0;
 
+    // Assert the reset with an edge before the first clock, which a
+    // two-state start needs to clear registers on gated clocks.
+    #1;
+    rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
