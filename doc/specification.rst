@@ -586,7 +586,7 @@ Results
    c   = 2 if d2 <= min(d0, d1), else 1 if d1 <= d0, else 0
    k_j = clamp((V_jc + 2^9) >> 10, -32767, 32767)   j = x, y, z
    ellipticity = min(32767, isqrt((l2 << 30) / l1))
-   planarity   = clamp(32768 - isqrt(isqrt(((l3 << 28) / l1) << 28) << 2), 0, 32767)
+   planarity   = clamp(32768 - isqrt(isqrt(((l3 << 30) / l1) << 26) << 2), 0, 32767)
 
 The divisions are floors. The vector is negated if kz < 0, or kz = 0 and
 kx < 0, or kz = kx = 0 and ky < 0, so that the first non-zero of kz, kx and
@@ -626,11 +626,12 @@ Products, one a cycle                        6 to 41          9 for T, 15 for th
 Normalized m complete                        44
 Jacobi rotation n (n = 0 to 11)              45 + 27n         Load, 18 iterations, 8 compensation steps
 Selection of l1, l2, l3 and column c         369
-Divisions and square roots                   370 to 490       31 + 16 + 29 + 29 + 16 steps
-kx, ky, kz, ellipticity, planarity           492 to 496       One a cycle on ``value_valid`` and ``value``
+Rounding and sign of k                       370 to 371
+Divisions and square roots                   371 to 493       31 + 16 + 31 + 29 + 16 steps
+kx, ky, kz, ellipticity, planarity           494 to 498       One a cycle on ``value_valid`` and ``value``
 ============================================ ================ ================================================
 
-``done`` is high in offset 497 of band 11, 7,538 cycles after ``start``.
+``done`` is high in offset 499 of band 11, 7,540 cycles after ``start``.
 
 The rotations run on five CORDIC units, one vectoring and four rotating, all
 stepping in the same cycle:

@@ -114,7 +114,7 @@ def svd_band(terms):
 
     # ratios of the singular values
     ellipticity = min(32767, isqrt((middle << 30) // largest))
-    square_root = isqrt(((smallest << 28) // largest) << 28)
+    square_root = isqrt(((smallest << 30) // largest) << 26)
     fourth_root = isqrt(square_root << 2)
     planarity = clamp(32768 - fourth_root, 0, 32767)
     return k + [ellipticity, planarity]
