@@ -32,21 +32,19 @@ module sma_fft (
   logic               read_b;
   logic [6:0]         twiddle_index;
   logic [2:0]         a_delay;
-  logic [3:0]         b_delay;
+  logic [2:0]         b_delay;
   logic               write_next;
+  logic               stage_end;
   logic               write_last;
   logic [15:0]        rom_re;
   logic [15:0]        rom_im;
   logic [31:0]        picked;
+  logic signed [15:0] picked_re;
+  logic signed [15:0] picked_im;
   logic               clk_twiddle;
   logic signed [15:0] w_re;
   logic signed [15:0] w_im;
-  logic               clk_a;
-  logic signed [15:0] a_re;
-  logic signed [15:0] a_im;
   logic               clk_product;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
   logic signed [31:0] p_rr;
   logic signed [31:0] p_ii;
   logic signed [31:0] p_ri;
@@ -97,7 +95,8 @@ module sma_fft (
     .gated_clk (clk_control)
   );
 
-  // issue reads, a then b of each butterfly
+  // Read b before a, so that the products are ready when a arrives and a
+  // needs no register of its own.
   always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       target        <= '0;
@@ -111,29 +110,33 @@ module sma_fft (
       twiddle_index <= '0;
     end else begin
       rd_req <= reading ? target : 5'b00000;
-      read_a <= reading && !read_index[0];
-      read_b <= reading && read_index[0];
+      read_b <= reading && !read_index[0];
+      read_a <= reading && read_index[0];
       if (reading) begin
-        rd_addr    <= element_address(stage, read_index);
+        rd_addr    <= element_address(stage, {read_index[7:1], !read_index[0]});
         read_index <= read_index + 8'd1;
         if (read_index == 8'd255) begin
           reading <= 1'b0;
         end
       end
-      if (reading && read_index[0]) begin
+      if (reading && !read_index[0]) begin
         twiddle_index <= 7'(read_index[7:1] << (3'd7 - stage));
       end
       if (start) begin
-        target  <= 5'b00001 << component;
+        target     <= 5'b00001 << component;
         reading    <= 1'b1;
         stage      <= '0;
         read_index <= '0;
-      end else if (write_last && stage != 3'd7) begin
-        reading <= 1'b1;
-        stage   <= stage + 3'd1;
+      end else if (stage_end && stage != 3'd7) begin
+        reading    <= 1'b1;
+        stage      <= stage + 3'd1;
       end
     end
   end
+
+  // Read the next stage from the cycle after this stage's last write request,
+  // which the macro then takes one edge before the first read.
+  assign stage_end = write_next && write_index == 8'd255;
 
   // follow each read to its data and its writes
   always_ff @(posedge clk_control or negedge rst_n) begin
@@ -148,11 +151,11 @@ module sma_fft (
       done        <= 1'b0;
     end else begin
       a_delay    <= {a_delay[1:0], read_a};
-      b_delay    <= {b_delay[2:0], read_b};
-      write_next <= b_delay[2] || b_delay[3];
+      b_delay    <= {b_delay[1:0], read_b};
+      write_next <= a_delay[1] || a_delay[2];
       wr_req     <= write_next ? target : 5'b00000;
-      write_last <= write_next && write_index == 8'd255;
-      done       <= write_last && stage == 3'd7;
+      write_last <= stage_end && stage == 3'd7;
+      done       <= write_last;
       if (start) begin
         write_index <= '0;
       end else if (write_next) begin
@@ -170,9 +173,12 @@ module sma_fft (
     end
   end
 
-  // Butterflies enter every second cycle, so a and the twiddle are still
-  // those of the current butterfly at the edges that use them, while they
-  // take the next butterfly's values.
+  assign picked_re = picked[31:16];
+  assign picked_im = picked[15:0];
+
+  // Butterflies enter every second cycle, so the twiddle and the products
+  // still belong to the current butterfly at the edges that use them, while
+  // they take the next butterfly's values.
 
   // load the twiddle of the butterfly
   sma_twiddle_rom u_twiddle_rom (
@@ -198,24 +204,6 @@ module sma_fft (
     end
   end
 
-  // hold a until its butterfly completes
-  sma_clock_gate u_gate_a (
-    .clk       (clk),
-    .enable    (a_delay[2]),
-    .scan_en   (scan_en),
-    .gated_clk (clk_a)
-  );
-
-  always_ff @(posedge clk_a or negedge rst_n) begin
-    if (!rst_n) begin
-      a_re <= '0;
-      a_im <= '0;
-    end else begin
-      a_re <= picked[31:16];
-      a_im <= picked[15:0];
-    end
-  end
-
   // multiply b by the twiddle
   sma_clock_gate u_gate_product (
     .clk       (clk),
@@ -224,9 +212,6 @@ module sma_fft (
     .gated_clk (clk_product)
   );
 
-  assign b_re = picked[31:16];
-  assign b_im = picked[15:0];
-
   always_ff @(posedge clk_product or negedge rst_n) begin
     if (!rst_n) begin
       p_rr <= '0;
@@ -234,16 +219,16 @@ module sma_fft (
       p_ri <= '0;
       p_ir <= '0;
     end else begin
-      p_rr <= b_re * w_re;
-      p_ii <= b_im * w_im;
-      p_ri <= b_re * w_im;
-      p_ir <= b_im * w_re;
+      p_rr <= picked_re * w_re;
+      p_ii <= picked_im * w_im;
+      p_ri <= picked_re * w_im;
+      p_ir <= picked_im * w_re;
     end
   end
 
-  // add, halve with round half up and saturate
-  assign a_re_term = (33'(a_re) <<< 15) + 33'sd32768;
-  assign a_im_term = (33'(a_im) <<< 15) + 33'sd32768;
+  // add a, halve with round half up and saturate
+  assign a_re_term = (33'(picked_re) <<< 15) + 33'sd32768;
+  assign a_im_term = (33'(picked_im) <<< 15) + 33'sd32768;
   assign t_re      = 33'(p_rr) - 33'(p_ii);
   assign t_im      = 33'(p_ri) + 33'(p_ir);
   assign top       = {halve(a_re_term + t_re), halve(a_im_term + t_im)};
@@ -251,7 +236,7 @@ module sma_fft (
 
   sma_clock_gate u_gate_hold (
     .clk       (clk),
-    .enable    (b_delay[3]),
+    .enable    (a_delay[2]),
     .scan_en   (scan_en),
     .gated_clk (clk_hold)
   );
@@ -276,7 +261,7 @@ module sma_fft (
     if (!rst_n) begin
       wr_data <= '0;
     end else begin
-      wr_data <= b_delay[3] ? top : bottom_hold;
+      wr_data <= a_delay[2] ? top : bottom_hold;
     end
   end
 

@@ -144,7 +144,7 @@ module sma_fft_tb;
         done_cycle = cycle;
         check(writes == 2048 && reads == 2048, $sformatf("done after %0d reads and %0d writes", reads, writes));
         check(last_write_cycle == cycle - 1, "done not in the cycle after the last write");
-        check(cycle - start_cycle == 8 * (256 + depth) + 1,
+        check(cycle - start_cycle == 8 * (255 + depth) + 2,
               $sformatf("%0d cycles from start to done", cycle - start_cycle));
       end
     end
