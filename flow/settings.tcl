@@ -1,0 +1,63 @@
+# Vicuna-SMA layout settings
+
+# Outline
+set core_utilization 0.53
+set core_aspect 2.0
+set die_margin_west 20.0
+set die_margin_east 20.0
+set die_margin_south 10.0
+set die_margin_north 10.0
+set site_name CoreSite
+
+# Tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_corner_avoidance 30.0
+
+# Macros
+set sample_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set accum_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set sample_pattern {u_sample_ram\\?\[([0-9]+)\\?\]}
+set accum_pattern {u_accum_ram\\?\[([0-9]+)\\?\]}
+set macro_halo 20.0
+set sample_column_x 120.0
+set centre_width 470.0
+set east_strip_min 100.0
+set south_channel 90.0
+set macro_channel 110.0
+# Narrowest gap that counts as a channel in front of a macro's pins, above two halos
+set channel_min 60.0
+# Orientation of each macro, south to north, and the gap below it
+set sample_stack {{R0 south} {MX halo} {R0 channel} {MX halo} {R0 channel}}
+set accum_stack {{R0 south} {MX halo} {R0 channel}}
+# Soft blockages over channels: {column index} pairs, empty until congestion asks
+set channel_blockages {}
+set channel_blockage_density 0.6
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_spacing 4.0
+set strap_pitch 75.6
+set strap_offset 10.0
+set sram_strap_layer Metal5
+set sram_strap_width 3.0
+set sram_strap_spacing 3.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 4.0
+
+# Scan
+set scan_cell sg13g2_sdfrbp_1
+set scan_chains {clk 8 pclk 1}
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+
+# Placement
+set place_density 0.62
