@@ -150,8 +150,11 @@ CONFIG written while ENABLE is 1           PSLVERR, CONFIG unchanged
 CONFIG written with FIRST_BIN above 160    PSLVERR, CONFIG unchanged
 Write to STATUS, ID or an unmapped address PSLVERR, nothing changes
 Read of an unmapped address                PSLVERR, PRDATA 0
-ENABLE cleared during a capture            ``s_ready`` falls within three clk cycles. The partial snapshot and its
-                                           interval are dropped and give no record.
+ENABLE cleared during a capture            ``s_ready`` is low from the fifth rising edge of ``clk`` after the pclk
+                                           edge that clears ENABLE (two synchronizer stages, the sequencer and the
+                                           ``s_ready`` register, plus one edge of phase). The partial snapshot and
+                                           its interval are dropped and give no record, including words accepted
+                                           before ``s_ready`` fell.
 ENABLE cleared after an interval's last    The record is sent whole, with the interval's own N and FIRST_BIN and
 sample was accepted                        at its normal time.
 Disable, new CONFIG and enable while a     The pending record uses the old CONFIG. The next interval, whose first
