@@ -532,31 +532,33 @@ and block-normalized so that its trace T = M00 + M11 + M22 has 25 bits:
    m = M << e  (e >= 0)      or      M >> -e  (e < 0)
 
 M is positive semidefinite, so every element and eigenvalue of m is below
-2^25. The Jacobi datapath is 27 bits wide, which holds the CORDIC growth of
-1.36 on values below 2^25 with one bit to spare.
+2^25. The matrix datapath is 27 bits wide, which holds the CORDIC growth of
+1.36 on values below 2^25 with one bit to spare. The eigenvectors are kept
+with 20 fraction bits in 22 bits, since their entries stay within 1.0 and
+more fraction bits do not change the results measurably.
 
 Jacobi sweeps
 ~~~~~~~~~~~~~
 
-The eigenvector matrix starts as V = 2^25 I (columns of length 1.0 at 25
-fraction bits). Four cyclic sweeps each take the pairs (0, 1), (0, 2) and
-(1, 2) in order, twelve rotations in all. For the pair (p, q), with r the
-third index, a rotation is skipped entirely if m_pq = 0. Otherwise:
+The eigenvector matrix starts as V = 2^20 I (columns of length 1.0). Three
+cyclic sweeps each take the pairs (0, 1), (0, 2) and (1, 2) in order, nine
+rotations in all. For the pair (p, q), with r the third index, a rotation is
+skipped entirely if m_pq = 0. Otherwise:
 
 .. code-block:: text
 
    x = m_pp - m_qq ;  y = 2 m_pq ;  neg = (x < 0)
-   for i = 1 .. 18:                              vectoring, double angle
+   for i = 1 .. 17:                              vectoring, double angle
        d_i = +1 if (y < 0) == neg else -1
-       x, y = x - (x >> 2i) + d_i (y >> (i - 1)),
-              y - (y >> 2i) - d_i (x >> (i - 1))
+       twice:
+           x, y = x + d_i (y >> i),  y - d_i (x >> i)
    for k in 2, 6, 10, 14, 18, 22, 26:             gain 1 / 1.3559
        x = x - (x >> k)
    t = m_pp + m_qq
    m_pp = (t + x) >> 1 ;  m_qq = t - m_pp ;  m_pq = 0
 
    rotate(u, w):                                 single angle, same d_i
-       for i = 1 .. 18:
+       for i = 1 .. 17:
            u, w = u + d_i (w >> i),  w - d_i (u >> i)
        for (s, k) in (-,3) (-,6) (-,8) (+,10) (-,16) (-,18) (+,22) (+,23):
            u, w = u + s (u >> k),  w + s (w >> k)   gain 1 / 1.1644
@@ -565,15 +567,15 @@ third index, a rotation is skipped entirely if m_pq = 0. Otherwise:
    (m_pr, m_qr) = rotate(m_pr, m_qr)             and m_rp, m_rq alike
    (V_jp, V_jq) = rotate(V_jp, V_jq)             for rows j = 0, 1, 2
 
-Each vectoring step turns (x, y) by 2 atan(2^-i), which is the rotation
-that the same step applies to the matrix from both sides, so the rotations
-by atan(2^-i) follow the vectoring's directions without an angle register.
-The vectoring starts at i = 1 and covers +-109.8 degrees, more than the
-+-90 degrees of (x, y), so every rotation angle is within +-45 degrees.
-Where x is negative, the directions drive (x, y) towards the negative axis
+A rotation of the matrix by atan(2^-i) from both sides turns (x, y) by twice
+that angle, so each vectoring iteration takes two half steps in the same
+direction, and the rotations follow the vectoring's directions without an
+angle register. The vectoring starts at i = 1 and covers +-109.8 degrees,
+more than the +-90 degrees of (x, y), so every rotation angle is within +-45
+degrees. Where x is negative, the directions drive (x, y) towards the negative axis
 and the final x is minus the radius, which makes the diagonal update the same
 in both cases. Each compensation list is a product of (1 + s 2^-k) factors
-within 2^-26 of the inverse gain of 18 steps, so that the columns of V keep
+within 2^-26 of the inverse gain of 17 steps, so that the columns of V keep
 the same length and mix correctly in the next rotation.
 
 Results
@@ -584,7 +586,7 @@ Results
    d_j = max(m_jj, 0)                               j = 0, 1, 2
    l1  = max(d) ;  l3 = min(d) ;  l2 = d0 + d1 + d2 - l1 - l3
    c   = 2 if d2 <= min(d0, d1), else 1 if d1 <= d0, else 0
-   k_j = clamp((V_jc + 2^9) >> 10, -32767, 32767)   j = x, y, z
+   k_j = clamp((V_jc + 2^4) >> 5, -32767, 32767)    j = x, y, z
    ellipticity = min(32767, isqrt((l2 << 30) / l1))
    planarity   = clamp(32768 - isqrt(isqrt(((l3 << 30) / l1) << 26) << 2), 0, 32767)
 
@@ -624,31 +626,34 @@ Shift from S00, S11 and S22                  4
 Normalization, one term a cycle              5 to 13          Off-diagonal terms first, as they arrive
 Products, one a cycle                        6 to 41          9 for T, 15 for the diagonal, 12 for the rest
 Normalized m complete                        44
-Jacobi rotation n (n = 0 to 11)              45 + 27n         Load, 18 iterations, 8 compensation steps
-Selection of l1, l2, l3 and column c         369
-Rounding and sign of k                       370 to 371
-Divisions and square roots                   371 to 493       31 + 16 + 31 + 29 + 16 steps
-kx, ky, kz, ellipticity, planarity           494 to 498       One a cycle on ``value_valid`` and ``value``
+Jacobi rotation n (n = 0 to 8)               45 + 51n         Load, then 17 iterations and 8 compensation
+                                                              steps of two cycles each
+Selection of l1, l2, l3 and column c         504
+Rounding and sign of k                       505 to 506
+Divisions and square roots                   506 to 628       31 + 16 + 31 + 29 + 16 steps
+kx, ky, kz, ellipticity, planarity           629 to 633       One a cycle on ``value_valid`` and ``value``
 ============================================ ================ ================================================
 
-``done`` is high in offset 499 of band 11, 7,540 cycles after ``start``.
+``done`` is high in offset 634 of band 11, 7,675 cycles after ``start``.
 
-The rotations run on five CORDIC units, one vectoring and four rotating, all
-stepping in the same cycle:
+The rotations run on three CORDIC units with the same shift-and-add step.
+Each iteration and each compensation step takes two cycles, in which the
+vectoring unit takes its two half steps and each rotation unit serves two
+targets:
 
 =================================== ================ ========== ============== ======
 Operation in one Jacobi rotation    Unit             Iterations Compensation   Cycles
 =================================== ================ ========== ============== ======
 Load of x, y and the skip flag      Vectoring                                  1
-Angle and radius of (x, y)          Vectoring        18         7 steps        25
-Pair (m_pr, m_qr)                   Rotation 0       18         8 steps        26
-Rows 0, 1 and 2 of V                Rotations 1 to 3 18         8 steps        26
-Total per Jacobi rotation                                                      27
-Total per band (12 rotations)                                                  324
+Angle and radius of (x, y)          Vectoring        2 x 17     7 steps        47
+Pair (m_pr, m_qr), row 0 of V       Rotation A       2 x 17     2 x 8 steps    50
+Rows 1 and 2 of V                   Rotation B       2 x 17     2 x 8 steps    50
+Total per Jacobi rotation                                                      51
+Total per band (9 rotations)                                                   459
 =================================== ================ ========== ============== ======
 
-The diagonal update takes the last compensation step's cycle, in which the
-vectoring unit is idle.
+The vectoring unit compensates in the first cycle of compensation steps 1 to
+7, and the diagonal update takes the last cycle of the rotation.
 
 Accuracy
 ~~~~~~~~
@@ -663,14 +668,14 @@ traces of 2^6 to 2^32. The gap is (w2^2 - w3^2) / w1^2.
 Result                             Worst error (LSB)
 ================================== ==================
 k, gap >= 0.1                      3.4
-k, gap >= 0.01                     11.2
-k, gap >= 0.001                    49.5
+k, gap >= 0.01                     10.2
+k, gap >= 0.001                    44.5
 ellipticity >= 0.1                 1.5
-ellipticity, all                   17.0
-planarity < 0.5                    1.1
-planarity < 0.9                    17.2
-planarity < 0.99                   1062
-planarity, all                     1301
+ellipticity, all                   7.0
+planarity < 0.5                    1.2
+planarity < 0.9                    20.5
+planarity < 0.99                   1006
+planarity, all                     1172
 ================================== ==================
 
 Most of the error in k comes from the 16-bit normalization of the inputs,

@@ -1,9 +1,9 @@
 # SVD engine model
 
-ITERATIONS = 18
-SWEEPS = 4
+ITERATIONS = 17
+SWEEPS = 3
 TRACE_BITS = 25
-VECTOR_FRACTION = 25
+VECTOR_FRACTION = 20
 PAIRS = ((0, 1), (0, 2), (1, 2))
 
 # gain compensation, one (sign, shift) factor per step
@@ -61,8 +61,8 @@ def vectoring(x, y):
     directions = []
     for i in range(1, ITERATIONS + 1):
         direction = 1 if (y < 0) == negative else -1
-        x, y = (x - (x >> (2 * i)) + direction * (y >> (i - 1)),
-                y - (y >> (2 * i)) - direction * (x >> (i - 1)))
+        for _ in range(2):
+            x, y = x + direction * (y >> i), y - direction * (x >> i)
         directions.append(direction)
     for sign, shift in VECTORING_STEPS:
         x += sign * (x >> shift)

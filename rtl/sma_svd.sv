@@ -15,19 +15,21 @@ module sma_svd (
 );
 
     localparam int WIDTH = 27;
-    localparam int FRACTION = 25;
+    localparam int VECTOR_WIDTH = 22;
+    localparam int FRACTION = 20;
     localparam logic [9:0] SLOT_LAST = 10'd639;
     localparam logic [3:0] BAND_LAST = 4'd11;
     localparam logic [9:0] PRODUCT_FIRST = 10'd6;
     localparam logic [9:0] PRODUCT_LAST = 10'd41;
     localparam logic [9:0] TRACE_READY = 10'd17;
     localparam logic [9:0] JACOBI_LOAD = 10'd44;
-    localparam logic [9:0] SELECT = 10'd369;
-    localparam logic [9:0] ROUND = 10'd370;
-    localparam logic [9:0] ORIENT = 10'd371;
-    localparam logic [9:0] OUTPUT_LOAD = 10'd493;
-    localparam logic [9:0] DONE_LOAD = 10'd498;
-    localparam logic [4:0] PHASE_LAST = 5'd26;
+    localparam logic [5:0] PHASE_LAST = 6'd50;
+    localparam logic [3:0] ROTATION_LAST = 4'd8;
+    localparam logic [9:0] SELECT = 10'd504;
+    localparam logic [9:0] ROUND = 10'd505;
+    localparam logic [9:0] ORIENT = 10'd506;
+    localparam logic [9:0] OUTPUT_LOAD = 10'd628;
+    localparam logic [9:0] DONE_LOAD = 10'd633;
 
     // Clock gate
     logic gate_en_q;
@@ -118,7 +120,13 @@ module sma_svd (
         data_memory_q[2] <= data_memory_q[1];
     end
 
-    assign data = mem_rdata[64 * data_memory_q[2] +: 64];
+    always_comb begin
+        case (data_memory_q[2])
+            2'd0:    data = mem_rdata[63:0];
+            2'd1:    data = mem_rdata[127:64];
+            default: data = mem_rdata[191:128];
+        endcase
+    end
 
     // Shift from the largest diagonal term
     logic signed [31:0] raw00_q;
@@ -252,6 +260,8 @@ module sma_svd (
     end
 
     // Multiply and accumulate, one stage each
+    logic signed [15:0] factor_a;
+    logic signed [15:0] factor_b;
     logic signed [15:0] factor_a_q;
     logic signed [15:0] factor_b_q;
     logic [3:0]         factor_control_q;
@@ -272,11 +282,24 @@ module sma_svd (
 
     always_ff @(posedge gclk) begin
         if (product_issue) begin
-            factor_a_q <= term_q[operand_a];
-            factor_b_q <= term_q[operand_b];
+            factor_a_q <= factor_a;
+            factor_b_q <= factor_b;
         end
         if (factor_control_q[3]) begin
             product_q <= factor_a_q * factor_b_q;
+        end
+    end
+
+    always_comb begin
+        factor_a = term_q[8];
+        factor_b = term_q[8];
+        for (int t = 0; t < 8; t++) begin
+            if (operand_a == 4'(t)) begin
+                factor_a = term_q[t];
+            end
+            if (operand_b == 4'(t)) begin
+                factor_b = term_q[t];
+            end
         end
     end
 
@@ -316,13 +339,14 @@ module sma_svd (
 
     // Jacobi rotation counters
     logic       jacobi_q;
-    logic [4:0] phase_q;
+    logic [5:0] phase_q;
     logic [1:0] pair_q;
     logic [3:0] rotation_q;
     logic       skip_q;
     logic       load;
     logic       iterate;
     logic       compensate;
+    logic       first_half;
     logic       update;
     logic       write_back;
 
@@ -342,57 +366,48 @@ module sma_svd (
                 phase_q <= '0;
                 pair_q <= pair_q == 2'd2 ? 2'd0 : pair_q + 2'd1;
                 rotation_q <= rotation_q + 4'd1;
-                if (rotation_q == 4'd11) begin
+                if (rotation_q == ROTATION_LAST) begin
                     jacobi_q <= 1'b0;
                 end
             end else begin
-                phase_q <= phase_q + 5'd1;
+                phase_q <= phase_q + 6'd1;
             end
         end
     end
 
-    assign load = jacobi_q && phase_q == 5'd0;
-    assign iterate = jacobi_q && phase_q >= 5'd1 && phase_q <= 5'd18;
-    assign compensate = jacobi_q && phase_q >= 5'd19;
+    // Each step takes two cycles: two vectoring half steps, and two targets on each rotation unit
+    assign load = jacobi_q && phase_q == 6'd0;
+    assign iterate = jacobi_q && phase_q >= 6'd1 && phase_q <= 6'd34;
+    assign compensate = jacobi_q && phase_q >= 6'd35;
+    assign first_half = phase_q[0];
     assign update = (iterate || compensate) && !skip_q;
     assign write_back = jacobi_q && phase_q == PHASE_LAST && !skip_q;
 
     // Shift amounts of iteration i and compensation step j
     logic [4:0] step;
-    logic [4:0] own_shift;
-    logic [4:0] cross_shift;
+    logic [4:0] vectoring_shift;
     logic [4:0] rotation_shift;
     logic       rotation_sign;
     logic       vectoring_plus;
 
-    assign step = phase_q - 5'd18;
-
-    always_comb begin
-        if (compensate) begin
-            own_shift = 5'({step, 2'b00} - 7'd2);
-            cross_shift = '0;
-        end else begin
-            own_shift = phase_q >= 5'd13 ? 5'd26 : 5'({phase_q, 1'b0});
-            cross_shift = phase_q - 5'd1;
-        end
-    end
+    assign step = 5'((phase_q + 6'd1) >> 1);
 
     always_comb begin
         case (step)
-            5'd1:    {rotation_sign, rotation_shift} = {1'b0, 5'd3};
-            5'd2:    {rotation_sign, rotation_shift} = {1'b0, 5'd6};
-            5'd3:    {rotation_sign, rotation_shift} = {1'b0, 5'd8};
-            5'd4:    {rotation_sign, rotation_shift} = {1'b1, 5'd10};
-            5'd5:    {rotation_sign, rotation_shift} = {1'b0, 5'd16};
-            5'd6:    {rotation_sign, rotation_shift} = {1'b0, 5'd18};
-            5'd7:    {rotation_sign, rotation_shift} = {1'b1, 5'd22};
-            default: {rotation_sign, rotation_shift} = {1'b1, 5'd23};
+            5'd18:   {rotation_sign, rotation_shift} = {1'b0, 5'd3};
+            5'd19:   {rotation_sign, rotation_shift} = {1'b0, 5'd6};
+            5'd20:   {rotation_sign, rotation_shift} = {1'b0, 5'd8};
+            5'd21:   {rotation_sign, rotation_shift} = {1'b1, 5'd10};
+            5'd22:   {rotation_sign, rotation_shift} = {1'b0, 5'd16};
+            5'd23:   {rotation_sign, rotation_shift} = {1'b0, 5'd18};
+            5'd24:   {rotation_sign, rotation_shift} = {1'b1, 5'd22};
+            5'd25:   {rotation_sign, rotation_shift} = {1'b1, 5'd23};
+            default: {rotation_sign, rotation_shift} = {vectoring_plus, step};
         endcase
-        if (!compensate) begin
-            rotation_shift = phase_q;
-            rotation_sign = vectoring_plus;
-        end
     end
+
+    // Vectoring compensation x - (x >> (4j - 2)), in the first half of steps 1 to 7
+    assign vectoring_shift = compensate ? 5'({step - 5'd17, 2'b00} - 7'd2) : step;
 
     // Matrix and eigenvectors
     logic signed [WIDTH-1:0] m00_q;
@@ -401,7 +416,7 @@ module sma_svd (
     logic signed [WIDTH-1:0] m01_q;
     logic signed [WIDTH-1:0] m02_q;
     logic signed [WIDTH-1:0] m12_q;
-    logic signed [WIDTH-1:0] vector_q [3][3];
+    logic signed [VECTOR_WIDTH-1:0] vector_q [3][3];
     logic signed [WIDTH-1:0] diagonal_p;
     logic signed [WIDTH-1:0] diagonal_q;
     logic signed [WIDTH-1:0] off_diagonal;
@@ -428,9 +443,9 @@ module sma_svd (
         .clk          (gclk),
         .load         (load),
         .iterate      (iterate && !skip_q),
-        .compensate   (compensate && !skip_q && step <= 5'd7),
-        .own_shift    (own_shift),
-        .cross_shift  (cross_shift),
+        .first_half   (first_half),
+        .compensate   (compensate && !skip_q && first_half && step <= 5'd24),
+        .shift        (vectoring_shift),
         .diagonal_p   (diagonal_p),
         .diagonal_q   (diagonal_q),
         .off_diagonal (off_diagonal),
@@ -449,26 +464,73 @@ module sma_svd (
     assign upper = upper_sum[WIDTH:1];
     assign lower = total_q - upper;
 
-    // Rotation of the pair (m_pr, m_qr)
+    // Rotation unit A: the pair (m_pr, m_qr), then row 0 of V
     logic signed [WIDTH-1:0] pair_u;
     logic signed [WIDTH-1:0] pair_w;
-    logic signed [WIDTH-1:0] pair_u_next;
-    logic signed [WIDTH-1:0] pair_w_next;
+    logic signed [VECTOR_WIDTH-1:0] row_u [3];
+    logic signed [VECTOR_WIDTH-1:0] row_w [3];
+    logic signed [WIDTH-1:0] a_u;
+    logic signed [WIDTH-1:0] a_w;
+    logic signed [VECTOR_WIDTH-1:0] b_u;
+    logic signed [VECTOR_WIDTH-1:0] b_w;
+    logic signed [WIDTH-1:0] a_u_next;
+    logic signed [WIDTH-1:0] a_w_next;
+    logic signed [VECTOR_WIDTH-1:0] b_u_next;
+    logic signed [VECTOR_WIDTH-1:0] b_w_next;
 
     assign pair_u = pair_q == 2'd0 ? m02_q : m01_q;
     assign pair_w = pair_q == 2'd2 ? m02_q : m12_q;
 
+    for (genvar row = 0; row < 3; row++) begin : g_row
+        assign row_u[row] = pair_q == 2'd2 ? vector_q[row][1] : vector_q[row][0];
+        assign row_w[row] = pair_q == 2'd0 ? vector_q[row][1] : vector_q[row][2];
+    end
+
+    assign a_u = first_half ? pair_u : WIDTH'(row_u[0]);
+    assign a_w = first_half ? pair_w : WIDTH'(row_w[0]);
+    assign b_u = first_half ? row_u[1] : row_u[2];
+    assign b_w = first_half ? row_w[1] : row_w[2];
+
     sma_svd_rotation #(
         .WIDTH (WIDTH)
-    ) u_rotation_matrix (
-        .u          (pair_u),
-        .w          (pair_w),
+    ) u_rotation_a (
+        .u          (a_u),
+        .w          (a_w),
         .compensate (compensate),
         .shift      (rotation_shift),
         .plus       (rotation_sign),
-        .u_next     (pair_u_next),
-        .w_next     (pair_w_next)
+        .u_next     (a_u_next),
+        .w_next     (a_w_next)
     );
+
+    // Rotation unit B: rows 1 and 2 of V
+    sma_svd_rotation #(
+        .WIDTH (VECTOR_WIDTH)
+    ) u_rotation_b (
+        .u          (b_u),
+        .w          (b_w),
+        .compensate (compensate),
+        .shift      (rotation_shift),
+        .plus       (rotation_sign),
+        .u_next     (b_u_next),
+        .w_next     (b_w_next)
+    );
+
+    logic update_matrix;
+    logic update_row [3];
+    logic signed [VECTOR_WIDTH-1:0] row_u_next [3];
+    logic signed [VECTOR_WIDTH-1:0] row_w_next [3];
+
+    assign update_matrix = update && first_half;
+    assign update_row[0] = update && !first_half;
+    assign update_row[1] = update && first_half;
+    assign update_row[2] = update && !first_half;
+    assign row_u_next[0] = a_u_next[VECTOR_WIDTH-1:0];
+    assign row_w_next[0] = a_w_next[VECTOR_WIDTH-1:0];
+    assign row_u_next[1] = b_u_next;
+    assign row_w_next[1] = b_w_next;
+    assign row_u_next[2] = b_u_next;
+    assign row_w_next[2] = b_w_next;
 
     always_ff @(posedge gclk) begin
         if (offset_q == 10'd22) begin
@@ -495,57 +557,36 @@ module sma_svd (
             m01_q <= normalized;
         end else if (write_back && pair_q == 2'd0) begin
             m01_q <= '0;
-        end else if (update && pair_q != 2'd0) begin
-            m01_q <= pair_u_next;
+        end else if (update_matrix && pair_q != 2'd0) begin
+            m01_q <= a_u_next;
         end
 
         if (offset_q == 10'd40) begin
             m02_q <= normalized;
         end else if (write_back && pair_q == 2'd1) begin
             m02_q <= '0;
-        end else if (update && pair_q == 2'd0) begin
-            m02_q <= pair_u_next;
-        end else if (update && pair_q == 2'd2) begin
-            m02_q <= pair_w_next;
+        end else if (update_matrix && pair_q == 2'd0) begin
+            m02_q <= a_u_next;
+        end else if (update_matrix && pair_q == 2'd2) begin
+            m02_q <= a_w_next;
         end
 
         if (offset_q == 10'd44) begin
             m12_q <= normalized;
         end else if (write_back && pair_q == 2'd2) begin
             m12_q <= '0;
-        end else if (update && pair_q != 2'd2) begin
-            m12_q <= pair_w_next;
+        end else if (update_matrix && pair_q != 2'd2) begin
+            m12_q <= a_w_next;
         end
     end
 
-    // Rotation of the rows of V
-    logic signed [WIDTH-1:0] row_u [3];
-    logic signed [WIDTH-1:0] row_w [3];
-    logic signed [WIDTH-1:0] row_u_next [3];
-    logic signed [WIDTH-1:0] row_w_next [3];
-
-    for (genvar row = 0; row < 3; row++) begin : g_row
-        assign row_u[row] = pair_q == 2'd2 ? vector_q[row][1] : vector_q[row][0];
-        assign row_w[row] = pair_q == 2'd0 ? vector_q[row][1] : vector_q[row][2];
-
-        sma_svd_rotation #(
-            .WIDTH (WIDTH)
-        ) u_rotation_vector (
-            .u          (row_u[row]),
-            .w          (row_w[row]),
-            .compensate (compensate),
-            .shift      (rotation_shift),
-            .plus       (rotation_sign),
-            .u_next     (row_u_next[row]),
-            .w_next     (row_w_next[row])
-        );
-
+    for (genvar row = 0; row < 3; row++) begin : g_vector
         always_ff @(posedge gclk) begin
             if (offset_q == JACOBI_LOAD) begin
-                vector_q[row][0] <= row == 0 ? WIDTH'(1 << FRACTION) : '0;
-                vector_q[row][1] <= row == 1 ? WIDTH'(1 << FRACTION) : '0;
-                vector_q[row][2] <= row == 2 ? WIDTH'(1 << FRACTION) : '0;
-            end else if (update) begin
+                vector_q[row][0] <= row == 0 ? VECTOR_WIDTH'(1 << FRACTION) : '0;
+                vector_q[row][1] <= row == 1 ? VECTOR_WIDTH'(1 << FRACTION) : '0;
+                vector_q[row][2] <= row == 2 ? VECTOR_WIDTH'(1 << FRACTION) : '0;
+            end else if (update_row[row]) begin
                 if (pair_q != 2'd2) begin
                     vector_q[row][0] <= row_u_next[row];
                 end
@@ -605,14 +646,15 @@ module sma_svd (
     end
 
     // Wave normal, rounded half up, then turned to the positive side
-    logic signed [WIDTH-1:0] normal_raw [3];
+    logic signed [VECTOR_WIDTH-1:0] normal_raw [3];
     logic signed [16:0]      normal_rounded [3];
     logic signed [15:0]      normal_q [3];
     logic                    turn;
 
     for (genvar row = 0; row < 3; row++) begin : g_normal
-        assign normal_raw[row] = vector_q[row][column_q] + WIDTH'(1 << (FRACTION - 16));
-        assign normal_rounded[row] = normal_raw[row][WIDTH-1:FRACTION-15];
+        assign normal_raw[row] = (column_q == 2'd0 ? vector_q[row][0] : (column_q == 2'd1 ? vector_q[row][1] : vector_q[row][2]))
+                               + VECTOR_WIDTH'(1 << (FRACTION - 16));
+        assign normal_rounded[row] = normal_raw[row][VECTOR_WIDTH-1:FRACTION-15];
     end
 
     assign turn = normal_q[2] < 0 || (normal_q[2] == 0 && (normal_q[0] < 0 || (normal_q[0] == 0 && normal_q[1] < 0)));

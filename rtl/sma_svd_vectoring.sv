@@ -6,9 +6,9 @@ module sma_svd_vectoring #(
     input  logic                    clk,
     input  logic                    load,
     input  logic                    iterate,
+    input  logic                    first_half,
     input  logic                    compensate,
-    input  logic [4:0]              own_shift,
-    input  logic [4:0]              cross_shift,
+    input  logic [4:0]              shift,
     input  logic signed [WIDTH-1:0] diagonal_p,
     input  logic signed [WIDTH-1:0] diagonal_q,
     input  logic signed [WIDTH-1:0] off_diagonal,
@@ -19,27 +19,27 @@ module sma_svd_vectoring #(
     logic signed [WIDTH-1:0] x_q;
     logic signed [WIDTH-1:0] y_q;
     logic                    negative_q;
+    logic                    plus_q;
     logic signed [WIDTH-1:0] difference;
-    logic signed [WIDTH-1:0] x_own;
-    logic signed [WIDTH-1:0] y_own;
-    logic signed [WIDTH-1:0] x_cross;
-    logic signed [WIDTH-1:0] y_cross;
-    logic signed [WIDTH-1:0] x_term;
-    logic signed [WIDTH-1:0] y_term;
+    logic signed [WIDTH-1:0] x_next;
+    logic signed [WIDTH-1:0] y_next;
 
     assign difference = diagonal_p - diagonal_q;
 
-    // Turn towards the axis on the side where x started
-    assign plus = y_q[WIDTH-1] == negative_q;
+    // Turn towards the axis on the side where x started, the same way in both halves
+    assign plus = first_half ? y_q[WIDTH-1] == negative_q : plus_q;
 
-    assign x_own = x_q >>> own_shift;
-    assign y_own = y_q >>> own_shift;
-    assign x_cross = x_q >>> cross_shift;
-    assign y_cross = y_q >>> cross_shift;
-
-    // Drop the cross term of x while compensating
-    assign x_term = compensate ? '0 : (plus ? y_cross : -y_cross);
-    assign y_term = plus ? -x_cross : x_cross;
+    sma_svd_rotation #(
+        .WIDTH (WIDTH)
+    ) u_step (
+        .u          (x_q),
+        .w          (y_q),
+        .compensate (compensate),
+        .shift      (shift),
+        .plus       (plus && !compensate),
+        .u_next     (x_next),
+        .w_next     (y_next)
+    );
 
     always_ff @(posedge clk) begin
         if (load) begin
@@ -47,10 +47,11 @@ module sma_svd_vectoring #(
             y_q <= off_diagonal <<< 1;
             negative_q <= difference[WIDTH-1];
         end else if (iterate) begin
-            x_q <= x_q - x_own + x_term;
-            y_q <= y_q - y_own + y_term;
+            x_q <= x_next;
+            y_q <= y_next;
+            plus_q <= plus;
         end else if (compensate) begin
-            x_q <= x_q - x_own + x_term;
+            x_q <= x_next;
         end
     end
 

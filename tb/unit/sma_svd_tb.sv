@@ -12,7 +12,7 @@ module sma_svd_tb;
     localparam int SVD_BASE = 416;
     localparam int SVD_DEPTH = 20;
     localparam int SLOT = 640;
-    localparam int VALUE_OFFSET = 494;
+    localparam int VALUE_OFFSET = 629;
     localparam int DONE_CYCLE = 1 + SLOT * (BANDS - 1) + VALUE_OFFSET + 5;
     localparam int TIMEOUT = DONE_CYCLE + 100;
 
