@@ -1,6 +1,6 @@
 // Vicuna-SMA top level
 module vicuna_sma #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
