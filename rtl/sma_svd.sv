@@ -81,10 +81,10 @@ module sma_svd (
     end
 
     // Reads of words 0 to 4, memory v mod 3 at 416 + v div 3
-    logic       read_now;
-    logic [1:0] read_memory_q;
-    logic [8:0] read_address_q;
-    logic [1:0] data_memory_q [3];
+    logic        read_now;
+    logic [1:0]  read_memory_q;
+    logic [8:0]  read_address_q;
+    logic [1:0]  data_memory_q [3];
     logic [63:0] data;
 
     always_comb begin
@@ -95,6 +95,7 @@ module sma_svd (
     end
 
     assign mem_req = read_now ? (3'b001 << read_memory_q) : 3'b000;
+
     always_comb begin
         for (int m = 0; m < 3; m++) begin
             mem_addr[9*m +: 9] = mem_req[m] ? read_address_q : 9'd0;
@@ -114,6 +115,7 @@ module sma_svd (
         end
     end
 
+    // Follow each read to its data, three cycles later
     always_ff @(posedge gclk) begin
         data_memory_q[0] <= read_memory_q;
         data_memory_q[1] <= data_memory_q[0];
@@ -150,18 +152,44 @@ module sma_svd (
         end
     end
 
-    always_ff @(posedge gclk) begin
-        if (offset_q == 10'd3) begin
-            raw00_q <= data[63:32];
-            raw11_q <= data[31:0];
-        end
-        if (offset_q == 10'd4) begin
-            raw22_q <= data[63:32];
-            input_shift_q <= largest_length > 6'd15 ? 5'(largest_length - 6'd15) : 5'd0;
-        end
-        if (offset_q == 10'd5 || offset_q == 10'd7 || offset_q == 10'd9) begin
-            low_q <= data[31:0];
-        end
+    // Buffers for the diagonal terms and the low halves
+    logic diagonal_clock;
+    logic shift_clock;
+    logic low_clock;
+
+    sma_clock_gate u_diagonal_gate (
+        .clk       (gclk),
+        .enable    (offset_q == 10'd3),
+        .scan_en   (scan_en),
+        .gated_clk (diagonal_clock)
+    );
+
+    sma_clock_gate u_shift_gate (
+        .clk       (gclk),
+        .enable    (offset_q == 10'd4),
+        .scan_en   (scan_en),
+        .gated_clk (shift_clock)
+    );
+
+    sma_clock_gate u_low_gate (
+        .clk       (gclk),
+        .enable    (offset_q == 10'd5 || offset_q == 10'd7 || offset_q == 10'd9),
+        .scan_en   (scan_en),
+        .gated_clk (low_clock)
+    );
+
+    always_ff @(posedge diagonal_clock) begin
+        raw00_q <= data[63:32];
+        raw11_q <= data[31:0];
+    end
+
+    always_ff @(posedge shift_clock) begin
+        raw22_q <= data[63:32];
+        input_shift_q <= largest_length > 6'd15 ? 5'(largest_length - 6'd15) : 5'd0;
+    end
+
+    always_ff @(posedge low_clock) begin
+        low_q <= data[31:0];
     end
 
     // Input normalization, rounded half up and saturated
@@ -195,11 +223,18 @@ module sma_svd (
     end
 
     // Terms in arrival order: S01, S02, S12 (real, imaginary), S00, S11, S22
-    always_ff @(posedge gclk) begin
-        for (int t = 0; t < 9; t++) begin
-            if (offset_q == 10'(5 + t)) begin
-                term_q[t] <= term_out;
-            end
+    for (genvar t = 0; t < 9; t++) begin : g_term
+        logic term_clock;
+
+        sma_clock_gate u_term_gate (
+            .clk       (gclk),
+            .enable    (offset_q == 10'(5 + t)),
+            .scan_en   (scan_en),
+            .gated_clk (term_clock)
+        );
+
+        always_ff @(posedge term_clock) begin
+            term_q[t] <= term_out;
         end
     end
 
@@ -264,30 +299,72 @@ module sma_svd (
     logic signed [15:0] factor_b;
     logic signed [15:0] factor_a_q;
     logic signed [15:0] factor_b_q;
-    logic [3:0]         factor_control_q;
+    logic               factor_valid_q;
+    logic               factor_negate_q;
+    logic               factor_double_q;
+    logic               factor_first_q;
     logic signed [31:0] product_q;
-    logic [3:0]         product_control_q;
+    logic               product_valid_q;
+    logic               product_negate_q;
+    logic               product_double_q;
+    logic               product_first_q;
     logic signed [32:0] addend;
     logic signed [34:0] sum_q;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            factor_control_q <= '0;
-            product_control_q <= '0;
+            factor_valid_q <= 1'b0;
+            factor_negate_q <= 1'b0;
+            factor_double_q <= 1'b0;
+            factor_first_q <= 1'b0;
+            product_valid_q <= 1'b0;
+            product_negate_q <= 1'b0;
+            product_double_q <= 1'b0;
+            product_first_q <= 1'b0;
         end else begin
-            factor_control_q <= {product_issue, product_negate, product_double, product_first};
-            product_control_q <= factor_control_q;
+            factor_valid_q <= product_issue;
+            factor_negate_q <= product_negate;
+            factor_double_q <= product_double;
+            factor_first_q <= product_first;
+            product_valid_q <= factor_valid_q;
+            product_negate_q <= factor_negate_q;
+            product_double_q <= factor_double_q;
+            product_first_q <= factor_first_q;
         end
     end
 
-    always_ff @(posedge gclk) begin
-        if (product_issue) begin
-            factor_a_q <= factor_a;
-            factor_b_q <= factor_b;
-        end
-        if (factor_control_q[3]) begin
-            product_q <= factor_a_q * factor_b_q;
-        end
+    logic factor_clock;
+    logic product_clock;
+    logic sum_clock;
+
+    sma_clock_gate u_factor_gate (
+        .clk       (gclk),
+        .enable    (product_issue),
+        .scan_en   (scan_en),
+        .gated_clk (factor_clock)
+    );
+
+    sma_clock_gate u_product_gate (
+        .clk       (gclk),
+        .enable    (factor_valid_q),
+        .scan_en   (scan_en),
+        .gated_clk (product_clock)
+    );
+
+    sma_clock_gate u_sum_gate (
+        .clk       (gclk),
+        .enable    (product_valid_q),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clock)
+    );
+
+    always_ff @(posedge factor_clock) begin
+        factor_a_q <= factor_a;
+        factor_b_q <= factor_b;
+    end
+
+    always_ff @(posedge product_clock) begin
+        product_q <= factor_a_q * factor_b_q;
     end
 
     always_comb begin
@@ -303,12 +380,11 @@ module sma_svd (
         end
     end
 
-    assign addend = product_control_q[1] ? {product_q, 1'b0} : {product_q[31], product_q};
+    // Off-diagonal squares count twice in the trace
+    assign addend = product_double_q ? {product_q, 1'b0} : {product_q[31], product_q};
 
-    always_ff @(posedge gclk) begin
-        if (product_control_q[3]) begin
-            sum_q <= (product_control_q[0] ? 35'sd0 : sum_q) + (product_control_q[2] ? -35'(addend) : 35'(addend));
-        end
+    always_ff @(posedge sum_clock) begin
+        sum_q <= (product_first_q ? 35'sd0 : sum_q) + (product_negate_q ? -35'(addend) : 35'(addend));
     end
 
     // Block normalization of M by the length of its trace
@@ -410,21 +486,21 @@ module sma_svd (
     assign vectoring_shift = compensate ? 5'({step - 5'd17, 2'b00} - 7'd2) : step;
 
     // Matrix and eigenvectors
-    logic signed [WIDTH-1:0] m00_q;
-    logic signed [WIDTH-1:0] m11_q;
-    logic signed [WIDTH-1:0] m22_q;
-    logic signed [WIDTH-1:0] m01_q;
-    logic signed [WIDTH-1:0] m02_q;
-    logic signed [WIDTH-1:0] m12_q;
+    logic signed [WIDTH-1:0]        m00_q;
+    logic signed [WIDTH-1:0]        m11_q;
+    logic signed [WIDTH-1:0]        m22_q;
+    logic signed [WIDTH-1:0]        m01_q;
+    logic signed [WIDTH-1:0]        m02_q;
+    logic signed [WIDTH-1:0]        m12_q;
     logic signed [VECTOR_WIDTH-1:0] vector_q [3][3];
-    logic signed [WIDTH-1:0] diagonal_p;
-    logic signed [WIDTH-1:0] diagonal_q;
-    logic signed [WIDTH-1:0] off_diagonal;
-    logic signed [WIDTH-1:0] radius;
-    logic signed [WIDTH-1:0] total_q;
-    logic signed [WIDTH:0]   upper_sum;
-    logic signed [WIDTH-1:0] upper;
-    logic signed [WIDTH-1:0] lower;
+    logic signed [WIDTH-1:0]        diagonal_p;
+    logic signed [WIDTH-1:0]        diagonal_q;
+    logic signed [WIDTH-1:0]        off_diagonal;
+    logic signed [WIDTH-1:0]        radius;
+    logic signed [WIDTH-1:0]        total_q;
+    logic signed [WIDTH:0]          upper_sum;
+    logic signed [WIDTH-1:0]        upper;
+    logic signed [WIDTH-1:0]        lower;
 
     assign diagonal_p = pair_q == 2'd2 ? m11_q : m00_q;
     assign diagonal_q = pair_q == 2'd0 ? m11_q : m22_q;
@@ -441,6 +517,7 @@ module sma_svd (
         .WIDTH (WIDTH)
     ) u_vectoring (
         .clk          (gclk),
+        .scan_en      (scan_en),
         .load         (load),
         .iterate      (iterate && !skip_q),
         .first_half   (first_half),
@@ -453,28 +530,36 @@ module sma_svd (
         .radius       (radius)
     );
 
-    always_ff @(posedge gclk) begin
-        if (load) begin
-            total_q <= diagonal_p + diagonal_q;
-            skip_q <= off_diagonal == '0;
-        end
+    logic load_clock;
+
+    sma_clock_gate u_load_gate (
+        .clk       (gclk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (load_clock)
+    );
+
+    always_ff @(posedge load_clock) begin
+        total_q <= diagonal_p + diagonal_q;
+        skip_q <= off_diagonal == '0;
     end
 
+    // Diagonal update from the radius, keeping the pair's sum exact
     assign upper_sum = total_q + radius;
     assign upper = upper_sum[WIDTH:1];
     assign lower = total_q - upper;
 
     // Rotation unit A: the pair (m_pr, m_qr), then row 0 of V
-    logic signed [WIDTH-1:0] pair_u;
-    logic signed [WIDTH-1:0] pair_w;
+    logic signed [WIDTH-1:0]        pair_u;
+    logic signed [WIDTH-1:0]        pair_w;
     logic signed [VECTOR_WIDTH-1:0] row_u [3];
     logic signed [VECTOR_WIDTH-1:0] row_w [3];
-    logic signed [WIDTH-1:0] a_u;
-    logic signed [WIDTH-1:0] a_w;
+    logic signed [WIDTH-1:0]        a_u;
+    logic signed [WIDTH-1:0]        a_w;
     logic signed [VECTOR_WIDTH-1:0] b_u;
     logic signed [VECTOR_WIDTH-1:0] b_w;
-    logic signed [WIDTH-1:0] a_u_next;
-    logic signed [WIDTH-1:0] a_w_next;
+    logic signed [WIDTH-1:0]        a_u_next;
+    logic signed [WIDTH-1:0]        a_w_next;
     logic signed [VECTOR_WIDTH-1:0] b_u_next;
     logic signed [VECTOR_WIDTH-1:0] b_w_next;
 
@@ -516,8 +601,8 @@ module sma_svd (
         .w_next     (b_w_next)
     );
 
-    logic update_matrix;
-    logic update_row [3];
+    logic                           update_matrix;
+    logic                           update_row [3];
     logic signed [VECTOR_WIDTH-1:0] row_u_next [3];
     logic signed [VECTOR_WIDTH-1:0] row_w_next [3];
 
@@ -532,72 +617,83 @@ module sma_svd (
     assign row_u_next[2] = b_u_next;
     assign row_w_next[2] = b_w_next;
 
-    always_ff @(posedge gclk) begin
-        if (offset_q == 10'd22) begin
-            m00_q <= normalized;
-        end else if (write_back && pair_q != 2'd2) begin
-            m00_q <= upper;
-        end
+    // Matrix registers, each behind its own gate
+    logic                    matrix_enable [6];
+    logic signed [WIDTH-1:0] matrix_next [6];
+    logic                    matrix_clock [6];
 
-        if (offset_q == 10'd27) begin
-            m11_q <= normalized;
-        end else if (write_back && pair_q == 2'd0) begin
-            m11_q <= lower;
-        end else if (write_back && pair_q == 2'd2) begin
-            m11_q <= upper;
-        end
+    assign matrix_enable[0] = offset_q == 10'd22 || (write_back && pair_q != 2'd2);
+    assign matrix_enable[1] = offset_q == 10'd27 || (write_back && pair_q != 2'd1);
+    assign matrix_enable[2] = offset_q == 10'd32 || (write_back && pair_q != 2'd0);
+    assign matrix_enable[3] = offset_q == 10'd36 || (write_back && pair_q == 2'd0) || (update_matrix && pair_q != 2'd0);
+    assign matrix_enable[4] = offset_q == 10'd40 || (write_back && pair_q == 2'd1) || (update_matrix && pair_q != 2'd1);
+    assign matrix_enable[5] = offset_q == 10'd44 || (write_back && pair_q == 2'd2) || (update_matrix && pair_q != 2'd2);
 
-        if (offset_q == 10'd32) begin
-            m22_q <= normalized;
-        end else if (write_back && pair_q != 2'd0) begin
-            m22_q <= lower;
-        end
+    assign matrix_next[0] = write_back ? upper : normalized;
+    assign matrix_next[1] = !write_back ? normalized : (pair_q == 2'd0 ? lower : upper);
+    assign matrix_next[2] = write_back ? lower : normalized;
+    assign matrix_next[3] = !jacobi_q ? normalized : (write_back ? '0 : a_u_next);
+    assign matrix_next[4] = !jacobi_q ? normalized : (write_back ? '0 : (pair_q == 2'd0 ? a_u_next : a_w_next));
+    assign matrix_next[5] = !jacobi_q ? normalized : (write_back ? '0 : a_w_next);
 
-        if (offset_q == 10'd36) begin
-            m01_q <= normalized;
-        end else if (write_back && pair_q == 2'd0) begin
-            m01_q <= '0;
-        end else if (update_matrix && pair_q != 2'd0) begin
-            m01_q <= a_u_next;
-        end
-
-        if (offset_q == 10'd40) begin
-            m02_q <= normalized;
-        end else if (write_back && pair_q == 2'd1) begin
-            m02_q <= '0;
-        end else if (update_matrix && pair_q == 2'd0) begin
-            m02_q <= a_u_next;
-        end else if (update_matrix && pair_q == 2'd2) begin
-            m02_q <= a_w_next;
-        end
-
-        if (offset_q == 10'd44) begin
-            m12_q <= normalized;
-        end else if (write_back && pair_q == 2'd2) begin
-            m12_q <= '0;
-        end else if (update_matrix && pair_q != 2'd2) begin
-            m12_q <= a_w_next;
-        end
+    for (genvar index = 0; index < 6; index++) begin : g_matrix
+        sma_clock_gate u_matrix_gate (
+            .clk       (gclk),
+            .enable    (matrix_enable[index]),
+            .scan_en   (scan_en),
+            .gated_clk (matrix_clock[index])
+        );
     end
 
+    always_ff @(posedge matrix_clock[0]) begin
+        m00_q <= matrix_next[0];
+    end
+
+    always_ff @(posedge matrix_clock[1]) begin
+        m11_q <= matrix_next[1];
+    end
+
+    always_ff @(posedge matrix_clock[2]) begin
+        m22_q <= matrix_next[2];
+    end
+
+    always_ff @(posedge matrix_clock[3]) begin
+        m01_q <= matrix_next[3];
+    end
+
+    always_ff @(posedge matrix_clock[4]) begin
+        m02_q <= matrix_next[4];
+    end
+
+    always_ff @(posedge matrix_clock[5]) begin
+        m12_q <= matrix_next[5];
+    end
+
+    // Eigenvector registers, one gate each; column 1 takes u only in pair (1, 2)
     for (genvar row = 0; row < 3; row++) begin : g_vector
-        always_ff @(posedge gclk) begin
-            if (offset_q == JACOBI_LOAD) begin
-                vector_q[row][0] <= row == 0 ? VECTOR_WIDTH'(1 << FRACTION) : '0;
-                vector_q[row][1] <= row == 1 ? VECTOR_WIDTH'(1 << FRACTION) : '0;
-                vector_q[row][2] <= row == 2 ? VECTOR_WIDTH'(1 << FRACTION) : '0;
-            end else if (update_row[row]) begin
-                if (pair_q != 2'd2) begin
-                    vector_q[row][0] <= row_u_next[row];
+        for (genvar column = 0; column < 3; column++) begin : g_column
+            logic                           vector_clock;
+            logic signed [VECTOR_WIDTH-1:0] vector_next;
+
+            always_comb begin
+                if (offset_q == JACOBI_LOAD) begin
+                    vector_next = row == column ? VECTOR_WIDTH'(1 << FRACTION) : '0;
+                end else if (column == 0 || (column == 1 && pair_q == 2'd2)) begin
+                    vector_next = row_u_next[row];
+                end else begin
+                    vector_next = row_w_next[row];
                 end
-                if (pair_q == 2'd0) begin
-                    vector_q[row][1] <= row_w_next[row];
-                end else if (pair_q == 2'd2) begin
-                    vector_q[row][1] <= row_u_next[row];
-                end
-                if (pair_q != 2'd0) begin
-                    vector_q[row][2] <= row_w_next[row];
-                end
+            end
+
+            sma_clock_gate u_vector_gate (
+                .clk       (gclk),
+                .enable    (offset_q == JACOBI_LOAD || (update_row[row] && pair_q != 2'(2 - column))),
+                .scan_en   (scan_en),
+                .gated_clk (vector_clock)
+            );
+
+            always_ff @(posedge vector_clock) begin
+                vector_q[row][column] <= vector_next;
             end
         end
     end
@@ -635,42 +731,64 @@ module sma_svd (
         end
     end
 
-    always_ff @(posedge gclk) begin
-        if (offset_q == SELECT) begin
-            column_q <= column;
-            smallest_q <= column == 2'd2 ? eigen2 : (column == 2'd1 ? eigen1 : eigen0);
-            largest_q <= other_a >= other_b ? other_a : other_b;
-            middle_q <= other_a >= other_b ? other_b : other_a;
-            empty_q <= other_a == '0 && other_b == '0;
-        end
+    logic select_clock;
+
+    sma_clock_gate u_select_gate (
+        .clk       (gclk),
+        .enable    (offset_q == SELECT),
+        .scan_en   (scan_en),
+        .gated_clk (select_clock)
+    );
+
+    always_ff @(posedge select_clock) begin
+        column_q <= column;
+        smallest_q <= column == 2'd2 ? eigen2 : (column == 2'd1 ? eigen1 : eigen0);
+        largest_q <= other_a >= other_b ? other_a : other_b;
+        middle_q <= other_a >= other_b ? other_b : other_a;
+        empty_q <= other_a == '0 && other_b == '0;
     end
 
     // Wave normal, rounded half up, then turned to the positive side
+    logic signed [VECTOR_WIDTH-1:0] normal_column [3];
     logic signed [VECTOR_WIDTH-1:0] normal_raw [3];
-    logic signed [16:0]      normal_rounded [3];
-    logic signed [15:0]      normal_q [3];
-    logic                    turn;
+    logic signed [16:0]             normal_rounded [3];
+    logic signed [15:0]             normal_q [3];
+    logic                           turn;
 
     for (genvar row = 0; row < 3; row++) begin : g_normal
-        assign normal_raw[row] = (column_q == 2'd0 ? vector_q[row][0] : (column_q == 2'd1 ? vector_q[row][1] : vector_q[row][2]))
-                               + VECTOR_WIDTH'(1 << (FRACTION - 16));
+        always_comb begin
+            case (column_q)
+                2'd0:    normal_column[row] = vector_q[row][0];
+                2'd1:    normal_column[row] = vector_q[row][1];
+                default: normal_column[row] = vector_q[row][2];
+            endcase
+        end
+
+        assign normal_raw[row] = normal_column[row] + VECTOR_WIDTH'(1 << (FRACTION - 16));
         assign normal_rounded[row] = normal_raw[row][VECTOR_WIDTH-1:FRACTION-15];
     end
 
     assign turn = normal_q[2] < 0 || (normal_q[2] == 0 && (normal_q[0] < 0 || (normal_q[0] == 0 && normal_q[1] < 0)));
 
-    always_ff @(posedge gclk) begin
+    logic normal_clock;
+
+    sma_clock_gate u_normal_gate (
+        .clk       (gclk),
+        .enable    (offset_q == ROUND || (offset_q == ORIENT && turn)),
+        .scan_en   (scan_en),
+        .gated_clk (normal_clock)
+    );
+
+    always_ff @(posedge normal_clock) begin
         for (int row = 0; row < 3; row++) begin
-            if (offset_q == ROUND) begin
-                if (normal_rounded[row] > 17'sd32767) begin
-                    normal_q[row] <= 16'sd32767;
-                end else if (normal_rounded[row] < -17'sd32767) begin
-                    normal_q[row] <= -16'sd32767;
-                end else begin
-                    normal_q[row] <= normal_rounded[row][15:0];
-                end
-            end else if (offset_q == ORIENT && turn) begin
+            if (offset_q == ORIENT) begin
                 normal_q[row] <= -normal_q[row];
+            end else if (normal_rounded[row] > 17'sd32767) begin
+                normal_q[row] <= 16'sd32767;
+            end else if (normal_rounded[row] < -17'sd32767) begin
+                normal_q[row] <= -16'sd32767;
+            end else begin
+                normal_q[row] <= normal_rounded[row][15:0];
             end
         end
     end
@@ -682,6 +800,7 @@ module sma_svd (
     sma_svd_root u_root (
         .clk         (gclk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .start       (offset_q == ROUND),
         .largest     (largest_q),
         .middle      (middle_q),

@@ -3,6 +3,7 @@
 module sma_svd_root (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [24:0] largest,
     input  logic [24:0] middle,
@@ -87,7 +88,25 @@ module sma_svd_root (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock the working registers only while a phase runs
+    logic work_clock;
+    logic result_clock;
+
+    sma_clock_gate u_work_gate (
+        .clk       (clk),
+        .enable    (start || phase_q != IDLE),
+        .scan_en   (scan_en),
+        .gated_clk (work_clock)
+    );
+
+    sma_clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (last && (phase_q == ROOT_ELLIPTICITY || phase_q == ROOT_FOURTH)),
+        .scan_en   (scan_en),
+        .gated_clk (result_clock)
+    );
+
+    always_ff @(posedge work_clock) begin
         if (start) begin
             remainder_q <= {5'd0, middle};
             radicand_q <= '0;
@@ -95,7 +114,7 @@ module sma_svd_root (
             remainder_q <= last ? '0 : remainder_step;
             radicand_q <= quotient_step;
             root_q <= '0;
-        end else if (phase_q != IDLE) begin
+        end else begin
             root_q <= last ? '0 : root_step;
             if (!last) begin
                 remainder_q <= remainder_step;
@@ -111,11 +130,10 @@ module sma_svd_root (
     end
 
     // Results, saturated to Q1.15
-    always_ff @(posedge clk) begin
-        if (phase_q == ROOT_ELLIPTICITY && last) begin
+    always_ff @(posedge result_clock) begin
+        if (phase_q == ROOT_ELLIPTICITY) begin
             ellipticity <= root_step[15] ? 16'h7FFF : {1'b0, root_step[14:0]};
-        end
-        if (phase_q == ROOT_FOURTH && last) begin
+        end else begin
             planarity <= root_step[15:0] == 16'd0 ? 16'h7FFF : 16'h8000 - root_step[15:0];
         end
     end

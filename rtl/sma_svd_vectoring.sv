@@ -4,6 +4,7 @@ module sma_svd_vectoring #(
     parameter int WIDTH = 27
 ) (
     input  logic                    clk,
+    input  logic                    scan_en,
     input  logic                    load,
     input  logic                    iterate,
     input  logic                    first_half,
@@ -41,17 +42,35 @@ module sma_svd_vectoring #(
         .w_next     (y_next)
     );
 
-    always_ff @(posedge clk) begin
+    // Gate x over the whole rotation and y over the iterations
+    logic x_clock;
+    logic y_clock;
+
+    sma_clock_gate u_x_gate (
+        .clk       (clk),
+        .enable    (load || iterate || compensate),
+        .scan_en   (scan_en),
+        .gated_clk (x_clock)
+    );
+
+    sma_clock_gate u_y_gate (
+        .clk       (clk),
+        .enable    (load || iterate),
+        .scan_en   (scan_en),
+        .gated_clk (y_clock)
+    );
+
+    always_ff @(posedge x_clock) begin
+        x_q <= load ? difference : x_next;
+    end
+
+    always_ff @(posedge y_clock) begin
         if (load) begin
-            x_q <= difference;
             y_q <= off_diagonal <<< 1;
             negative_q <= difference[WIDTH-1];
-        end else if (iterate) begin
-            x_q <= x_next;
+        end else begin
             y_q <= y_next;
             plus_q <= plus;
-        end else if (compensate) begin
-            x_q <= x_next;
         end
     end
 
