@@ -491,11 +491,11 @@ planarity       1 - sqrt(w3 / w1)
 =============== ================================================================
 
 All five are Q1.15 (32767 for 1.0). The nine inputs carry an unknown common
-positive scale, which none of the results depends on. The engine is bit-exact
-to the reference model, and every step below is integer arithmetic with the
-notation of `Processing`_. ``bitlen(v)`` is the position of the leading one
-plus one for v > 0, and 0 for v <= 0. ``isqrt(v)`` is the floor of the square
-root.
+positive scale, which the results do not depend on apart from rounding. The
+engine is bit-exact to the reference model, and every step below is integer
+arithmetic with the notation of `Processing`_. ``bitlen(v)`` is the position
+of the leading one plus one for v > 0, and 0 for v <= 0. ``isqrt(v)`` is the
+floor of the square root.
 
 Normalization
 ~~~~~~~~~~~~~
@@ -572,9 +572,9 @@ that angle, so each vectoring iteration takes two half steps in the same
 direction, and the rotations follow the vectoring's directions without an
 angle register. The vectoring starts at i = 1 and covers +-109.8 degrees,
 more than the +-90 degrees of (x, y), so every rotation angle is within +-45
-degrees. Where x is negative, the directions drive (x, y) towards the negative axis
-and the final x is minus the radius, which makes the diagonal update the same
-in both cases. Each compensation list is a product of (1 + s 2^-k) factors
+degrees. Where x is negative, the directions drive (x, y) towards the
+negative axis and the final x is minus the radius, which makes the diagonal
+update the same in both cases. Each compensation list is a product of (1 + s 2^-k) factors
 within 2^-26 of the inverse gain of 17 steps, so that the columns of V keep
 the same length and mix correctly in the next rotation.
 
@@ -634,7 +634,8 @@ Divisions and square roots                   506 to 628       31 + 16 + 31 + 29 
 kx, ky, kz, ellipticity, planarity           629 to 633       One a cycle on ``value_valid`` and ``value``
 ============================================ ================ ================================================
 
-``done`` is high in offset 634 of band 11, 7,675 cycles after ``start``.
+``value`` is 0 whenever ``value_valid`` is low. ``done`` is high in offset
+634 of band 11, 7,675 cycles after ``start``.
 
 The rotations run on three CORDIC units with the same shift-and-add step.
 Each iteration and each compensation step takes two cycles, in which the
