@@ -114,6 +114,7 @@ module vicuna_sma_tb;
   logic [31:0] ctrl_model = '0;
   logic [31:0] config_model = '0;
   int disable_cycle = 0;
+  bit late_ready_flagged = 1'b0;
   int status_records = 0;
   int status_sequence = 0;
   realtime last_completion = -1.0e9;
@@ -155,6 +156,14 @@ module vicuna_sma_tb;
     $finish;
   endtask
 
+  // Report a timing deviation and go on, so that one run shows every fault; the run fails at its end
+  int deviations = 0;
+
+  task automatic flag(input string message);
+    $display("%12.1f ns  ERROR: %s", $realtime, message);
+    deviations++;
+  endtask
+
   function automatic string hex64(input logic [63:0] value);
     return $sformatf("%016h", value);
   endfunction
@@ -177,8 +186,13 @@ module vicuna_sma_tb;
       fail("s_ready still high in the cycle after the 256th word of a snapshot");
     if (since_release <= 1 && s_ready)
       fail("s_ready high during the core reset or in the first cycle after it");
-    if (!ctrl_model[0] && cycle >= disable_cycle + DISABLE_CYCLES && s_ready)
-      fail($sformatf("s_ready high %0d cycles after ENABLE was cleared", cycle - disable_cycle));
+    if (!ctrl_model[0] && cycle >= disable_cycle + DISABLE_CYCLES && s_ready) begin
+      if (cycle >= disable_cycle + 4 * DISABLE_CYCLES)
+        fail($sformatf("s_ready still high %0d cycles after ENABLE was cleared", cycle - disable_cycle));
+      if (!late_ready_flagged)
+        flag($sformatf("s_ready high %0d cycles after ENABLE was cleared", cycle - disable_cycle));
+      late_ready_flagged = 1'b1;
+    end
     if (hold_ready && !s_ready)
       fail("s_ready fell while the block was enabled and waiting for samples");
     expect_ready_low = 1'b0;
@@ -429,10 +443,11 @@ module vicuna_sma_tb;
     if (error !== refused)
       fail($sformatf("write of %08h to %03h: pslverr %b, expected %b", value, address, error, refused));
     if (waits != waits_expected)
-      fail($sformatf("write to %03h took %0d wait states, expected %0d", address, waits, waits_expected));
+      flag($sformatf("write to %03h took %0d wait states, expected %0d", address, waits, waits_expected));
     if (!refused && address[11:2] == CTRL[11:2]) begin
       if (ctrl_model[0] && !value[0]) begin
         disable_cycle = apb_done_cycle;
+        late_ready_flagged = 1'b0;
         sustained = 1'b0;
       end
       ctrl_model = {31'b0, value[0]};
@@ -449,7 +464,7 @@ module vicuna_sma_tb;
     if (error !== refused)
       fail($sformatf("read of %03h: pslverr %b, expected %b", address, error, refused));
     if (waits != waits_expected)
-      fail($sformatf("read of %03h took %0d wait states, expected %0d", address, waits, waits_expected));
+      flag($sformatf("read of %03h took %0d wait states, expected %0d", address, waits, waits_expected));
     if (data !== value)
       fail($sformatf("read of %03h returned %08h, expected %08h", address, data, value));
   endtask
@@ -524,8 +539,10 @@ module vicuna_sma_tb;
   task automatic apb_reset_assert();
     @(posedge pclk);
     #7 presetn = 1'b0;
-    if (ctrl_model[0])
+    if (ctrl_model[0]) begin
       disable_cycle = cycle;
+      late_ready_flagged = 1'b0;
+    end
     ctrl_model = '0;
     config_model = '0;
     sustained = 1'b0;
@@ -831,6 +848,8 @@ module vicuna_sma_tb;
       fail("an interval ended without its record");
     if (record_latency >= 0)
       $display("FIGURE record_latency_cycles %0d", record_latency);
+    if (deviations != 0)
+      fail($sformatf("%0d deviations reported above", deviations));
     $display("%12.1f ns  run %s done after %0d cycles", $realtime, test, cycle);
     $display("BENCH PASS");
     $finish;
