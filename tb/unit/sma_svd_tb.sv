@@ -232,6 +232,38 @@ module sma_svd_tb;
                  set, read_count, value_count, done_cycle, bad_bands, BANDS);
     endtask
 
+    // Cut a run with the core reset, then check that the engine stays silent
+    task automatic run_cut_by_reset();
+        int errors;
+        errors = 0;
+        @(posedge clk);
+        gate_en <= 1'b1;
+        repeat (2) @(posedge clk);
+        start <= 1'b1;
+        @(posedge clk);
+        start <= 1'b0;
+        repeat (3 * SLOT + 100) @(posedge clk);
+        rst_n <= 1'b0;
+        gate_en <= 1'b0;
+        repeat (3) @(posedge clk);
+        rst_n <= 1'b1;
+        gate_en <= 1'b1;
+        for (int n = 0; n < SLOT + 10; n++) begin
+            @(posedge clk);
+            if (value_valid || done || mem_req != 3'd0) begin
+                errors++;
+            end
+        end
+        gate_en <= 1'b0;
+        repeat (8) @(posedge clk);
+        $display("reset in band 3: %0d cycles with activity after the reset", errors);
+        if (errors == 0) begin
+            passed++;
+        end else begin
+            failed++;
+        end
+    endtask
+
     initial begin
         void'($value$plusargs("vectors=%s", vectors));
         require_file($sformatf("%s/svd_memory.hex", vectors));
@@ -254,6 +286,9 @@ module sma_svd_tb;
             load_set(set);
             run_set();
             check_set(set);
+            if (set == 0) begin
+                run_cut_by_reset();
+            end
         end
 
         if (protocol_errors != 0) begin
