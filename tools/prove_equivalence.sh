@@ -9,12 +9,7 @@ rtl_list=$2
 stages=$3
 out_dir=$(mkdir -p "$4" && realpath "$4")
 threads=${THREADS:-4}
-libs=$PDK_ROOT/ihp-sg13g2/libs.ref
-liberty=(
-    "$libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-    "$libs/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
-    "$libs/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
-)
+mapfile -t liberty < <(echo 'source flow/settings.tcl; source flow/views.tcl; puts [join [concat $cell_lib $macro_libs] \n]' | tclsh)
 
 # Start from an empty folder; eqcheck refuses links, so work in the real path
 rm -rf "$out_dir/in" "$out_dir/report.json" "$out_dir/eqcheck.log"

@@ -2,21 +2,17 @@
 
 set top vicuna_sma
 set out_dir $::env(SYNTH_DIR)
-set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+source flow/settings.tcl
+source flow/views.tcl
 
 set_thread_count $::env(THREADS)
 
 # Read the slow corner, cells first and macros last
-read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $srams/lib/${macro}_slow_1p08V_125C.lib
+foreach lib [concat $cell_lib $macro_libs] {
+    read_liberty $lib
 }
-read_lef $cells/lef/sg13g2_tech.lef
-read_lef $cells/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $srams/lef/$macro.lef
+foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
+    read_lef $lef
 }
 
 # Restrict the cells
