@@ -5,14 +5,12 @@ set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
 # Read the slow corner
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro [list $sample_macro $accum_macro] {
-    read_lef $pdk/sg13g2_sram/lef/$macro.lef
-    read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+source flow/views.tcl
+foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat $cell_lib $macro_libs] {
+    read_liberty $lib
 }
 
 # Convert between microns and database units

@@ -6,7 +6,7 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
 SDC_FUNC ?= constraints/vicuna_sma_func.sdc
 PLACEMENT_IMAGE ?= doc/images/placement.png
-IMAGE_WIDTH ?= 900
+IMAGE_WIDTH ?= 600
 
 include tools/tools.mk
 

@@ -11,7 +11,7 @@ source flow/scan_stitch.tcl
 # Place the pins and the cells for good
 set pin_options {}
 source flow/pins.tcl
-global_placement -density $place_density -routability_driven
+global_placement -density $place_density -routability_driven -timing_driven
 
 # Stop on an unconstrained endpoint
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints}
