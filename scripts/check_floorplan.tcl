@@ -1,7 +1,6 @@
 # Floorplan check of vicuna_sma
 
 source flow/settings.tcl
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set placed_def $::env(PLACED_DEF)
 set floorplan_def $::env(FLOORPLAN_DEF)
 set problems 0
@@ -24,10 +23,9 @@ foreach file [list $floorplan_def $placed_def] {
     }
 }
 
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro [list $sample_macro $accum_macro] {
-    read_lef $pdk/sg13g2_sram/lef/$macro.lef
+source flow/views.tcl
+foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
+    read_lef $lef
 }
 read_def $placed_def
 set db [ord::get_db]

@@ -1,10 +1,9 @@
 # Deliberately bad placement for the floorplan check
 
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_lef $pdk/sg13g2_sram/lef/$macro.lef
+source flow/settings.tcl
+source flow/views.tcl
+foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
+    read_lef $lef
 }
 read_def $::env(BAD_DEF_IN)
 set block [ord::get_db_block]
