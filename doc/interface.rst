@@ -110,9 +110,11 @@ APB registers
 -------------
 
 Transfers follow APB3. ``apb_pready`` is high in the access phase of every
-transfer, so there are no wait states, except while the APB logic is in reset
-(``presetn`` asserted, and the first pclk cycle after its release), when it
-stays low.
+transfer, so there are no wait states, except around an APB reset. While
+``presetn`` is low, and until the fourth rising edge of ``pclk`` after it
+rises, ``apb_pready`` stays low (two synchronizer stages and one cycle in which
+the slave arms). A transfer that starts in that time is extended by wait
+states and then completes normally.
 
 ======== ========= ====== ================================================================
 Offset   Name      Access Fields
@@ -172,6 +174,7 @@ Core reset (``rst_n``) alone               Any record in progress is cut (``r_va
 APB reset (``presetn``) alone              CTRL and CONFIG return to 0, so the core stops as for a disable.
                                            RECORDS and LAST_SEQUENCE read 0 until the next record completes. No
                                            record is counted twice or counted without having been sent.
-Access in the first pclk cycle after a     A transfer whose setup phase is in that cycle completes normally,
-reset ends                                 with one wait state if ``presetn`` was released in that cycle.
+Access in the first pclk cycle after a     After ``presetn``, the transfer waits as the APB registers section
+reset ends                                 says, then completes normally. After ``rst_n`` alone it has no wait
+                                           state, and a STATUS read returns 0 for RECORDS.
 ========================================== ======================================================================
