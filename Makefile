@@ -1,0 +1,57 @@
+# Vicuna-SMA build
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/vicuna_sma.toml
+
+.PHONY: help check-model vectors check-vectors units sim sim-verilator signoff-function early signoff ci
+
+help:
+	@echo "check-model     accumulation schedule check of the reference model"
+	@echo "vectors         regenerate every generated file from its generator"
+	@echo "check-vectors   regenerate and fail if a committed file differs"
+	@echo "units           unit testbenches in the simulator"
+	@echo "sim             bench runs of design.json in the simulator"
+	@echo "synth, floorplan, place, check-floorplan, image, ci-flow   layout flow"
+	@echo "early           early sign-off on the globally placed DEF"
+	@echo "signoff         the whole sign-off"
+	@echo "ci              what continuous integration runs"
+
+include flow/flow.mk
+
+# Reference model and generated files
+check-model:
+	python3 model/sma_model.py schedule
+
+vectors:
+	python3 model/gen_roms.py
+	python3 model/gen_unit_front.py
+	python3 model/gen_unit_middle.py
+	python3 model/gen_unit_back.py
+	python3 model/gen_unit_svd.py
+	python3 tests/cases/generate_bench.py
+
+check-vectors: vectors
+	@git diff --exit-code --stat -- rtl tests/cases || { echo "generated files differ from their generators"; exit 1; }
+	@echo "generated files match their generators"
+
+# Simulation
+units:
+	python3 tools/run_units.py
+
+sim:
+	python3 tools/run_bench.py
+
+sim-verilator:
+	python3 tools/run_bench.py --verilator
+
+# Sign-off
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(FLOW_BUILD)/3_global_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+ci: check-model check-vectors units signoff-function ci-flow early check-floorplan check-floorplan-bad
