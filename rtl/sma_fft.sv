@@ -31,17 +31,21 @@ module sma_fft (
   logic               read_a;
   logic               read_b;
   logic [6:0]         twiddle_index;
-  logic [2:0]         a_delay;
-  logic [2:0]         b_delay;
+  logic [3:0]         a_delay;
+  logic [3:0]         b_delay;
   logic               write_next;
   logic               stage_end;
   logic               write_last;
   logic [15:0]        rom_re;
   logic [15:0]        rom_im;
   logic [31:0]        picked;
-  logic signed [15:0] picked_re;
-  logic signed [15:0] picked_im;
+  logic               clk_operand;
+  logic signed [15:0] operand_re;
+  logic signed [15:0] operand_im;
   logic               clk_twiddle;
+  logic               clk_twiddle_hold;
+  logic signed [15:0] w_early_re;
+  logic signed [15:0] w_early_im;
   logic signed [15:0] w_re;
   logic signed [15:0] w_im;
   logic               clk_product;
@@ -95,8 +99,7 @@ module sma_fft (
     .gated_clk (clk_control)
   );
 
-  // Read b before a, so that the products are ready when a arrives and a
-  // needs no register of its own.
+  // Read b before a, so that the products are ready when a arrives.
   always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       target        <= '0;
@@ -150,9 +153,9 @@ module sma_fft (
       write_last  <= 1'b0;
       done        <= 1'b0;
     end else begin
-      a_delay    <= {a_delay[1:0], read_a};
-      b_delay    <= {b_delay[1:0], read_b};
-      write_next <= a_delay[1] || a_delay[2];
+      a_delay    <= {a_delay[2:0], read_a};
+      b_delay    <= {b_delay[2:0], read_b};
+      write_next <= a_delay[2] || a_delay[3];
       wr_req     <= write_next ? target : 5'b00000;
       write_last <= stage_end && stage == 3'd7;
       done       <= write_last;
@@ -173,8 +176,24 @@ module sma_fft (
     end
   end
 
-  assign picked_re = picked[31:16];
-  assign picked_im = picked[15:0];
+  // Register the operand in the centre, since the data come over the long
+  // wire from the sample column and the adder or multiplier follows.
+  sma_clock_gate u_gate_operand (
+    .clk       (clk),
+    .enable    (a_delay[2] || b_delay[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_re <= '0;
+      operand_im <= '0;
+    end else begin
+      operand_re <= picked[31:16];
+      operand_im <= picked[15:0];
+    end
+  end
 
   // Butterflies enter every second cycle, so the twiddle and the products
   // still belong to the current butterfly at the edges that use them, while
@@ -196,18 +215,36 @@ module sma_fft (
 
   always_ff @(posedge clk_twiddle or negedge rst_n) begin
     if (!rst_n) begin
+      w_early_re <= '0;
+      w_early_im <= '0;
+    end else begin
+      w_early_re <= rom_re;
+      w_early_im <= rom_im;
+    end
+  end
+
+  // hold the twiddle beside the operand register
+  sma_clock_gate u_gate_twiddle_hold (
+    .clk       (clk),
+    .enable    (b_delay[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_twiddle_hold)
+  );
+
+  always_ff @(posedge clk_twiddle_hold or negedge rst_n) begin
+    if (!rst_n) begin
       w_re <= '0;
       w_im <= '0;
     end else begin
-      w_re <= rom_re;
-      w_im <= rom_im;
+      w_re <= w_early_re;
+      w_im <= w_early_im;
     end
   end
 
   // multiply b by the twiddle
   sma_clock_gate u_gate_product (
     .clk       (clk),
-    .enable    (b_delay[2]),
+    .enable    (b_delay[3]),
     .scan_en   (scan_en),
     .gated_clk (clk_product)
   );
@@ -219,16 +256,16 @@ module sma_fft (
       p_ri <= '0;
       p_ir <= '0;
     end else begin
-      p_rr <= picked_re * w_re;
-      p_ii <= picked_im * w_im;
-      p_ri <= picked_re * w_im;
-      p_ir <= picked_im * w_re;
+      p_rr <= operand_re * w_re;
+      p_ii <= operand_im * w_im;
+      p_ri <= operand_re * w_im;
+      p_ir <= operand_im * w_re;
     end
   end
 
   // add a, halve with round half up and saturate
-  assign a_re_term = (33'(picked_re) <<< 15) + 33'sd32768;
-  assign a_im_term = (33'(picked_im) <<< 15) + 33'sd32768;
+  assign a_re_term = (33'(operand_re) <<< 15) + 33'sd32768;
+  assign a_im_term = (33'(operand_im) <<< 15) + 33'sd32768;
   assign t_re      = 33'(p_rr) - 33'(p_ii);
   assign t_im      = 33'(p_ri) + 33'(p_ir);
   assign top       = {halve(a_re_term + t_re), halve(a_im_term + t_im)};
@@ -236,7 +273,7 @@ module sma_fft (
 
   sma_clock_gate u_gate_hold (
     .clk       (clk),
-    .enable    (a_delay[2]),
+    .enable    (a_delay[3]),
     .scan_en   (scan_en),
     .gated_clk (clk_hold)
   );
@@ -261,7 +298,7 @@ module sma_fft (
     if (!rst_n) begin
       wr_data <= '0;
     end else begin
-      wr_data <= a_delay[2] ? top : bottom_hold;
+      wr_data <= a_delay[3] ? top : bottom_hold;
     end
   end
 
