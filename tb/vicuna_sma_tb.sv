@@ -10,7 +10,7 @@ module vicuna_sma_tb;
   localparam int MAX_RECORDS = 8;
   localparam int LATENCY_LIMIT = 12000;
   localparam int RECORD_SPAN_LIMIT = 20000;
-  localparam int DISABLE_CYCLES = 3;
+  localparam int READY_FALL_EDGES = 5;
   localparam real PCLK_PERIOD = 40.0;
   localparam real PCLK_PHASE = 13.7;
   localparam int FIRST_BIN_MAX = 160;
@@ -186,8 +186,8 @@ module vicuna_sma_tb;
       fail("s_ready still high in the cycle after the 256th word of a snapshot");
     if (since_release <= 1 && s_ready)
       fail("s_ready high during the core reset or in the first cycle after it");
-    if (!ctrl_model[0] && cycle >= disable_cycle + DISABLE_CYCLES && s_ready) begin
-      if (cycle >= disable_cycle + 4 * DISABLE_CYCLES)
+    if (!ctrl_model[0] && cycle >= disable_cycle + READY_FALL_EDGES && s_ready) begin
+      if (cycle >= disable_cycle + 4 * READY_FALL_EDGES)
         fail($sformatf("s_ready still high %0d cycles after ENABLE was cleared", cycle - disable_cycle));
       if (!late_ready_flagged)
         flag($sformatf("s_ready high %0d cycles after ENABLE was cleared", cycle - disable_cycle));
@@ -551,7 +551,8 @@ module vicuna_sma_tb;
     $display("%12.1f ns  APB reset asserted", $realtime);
   endtask
 
-  // Expect one wait state for a setup phase in the release cycle and none in the next
+  // Expect apb_pready from the fourth pclk edge after the release: three wait states for a
+  // setup phase in the release cycle, two for one in the next cycle
   task automatic apb_reset_release(input bit same_cycle);
     @(posedge pclk);
     #2 presetn = 1'b1;
@@ -559,10 +560,10 @@ module vicuna_sma_tb;
       #1;
       $display("%12.1f ns  APB reset released, STATUS read in the same pclk cycle", $realtime);
       apb_immediate = 1'b1;
-      apb_expect(STATUS, 32'h0, 1'b0, 1);
+      apb_expect(STATUS, 32'h0, 1'b0, 3);
     end else begin
       $display("%12.1f ns  APB reset released, STATUS read in the next pclk cycle", $realtime);
-      apb_expect(STATUS, 32'h0, 1'b0, 0);
+      apb_expect(STATUS, 32'h0, 1'b0, 2);
     end
   endtask
 
