@@ -17,6 +17,7 @@ help:
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk
+include tools/checks.mk
 
 # Reference model and generated files
 check-model:
