@@ -1,9 +1,9 @@
-# Scan shift check in the simulator
+# Scan shift and reset checks in the simulator
 
 CHECKS_BUILD ?= build/checks
 SCAN_NETLIST ?= $(FLOW_BUILD)/3_global_place.v
 
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
 
 scan-shift: $(SCAN_NETLIST)
 	python3 tools/scan_shift.py $(SCAN_NETLIST) --out $(CHECKS_BUILD)/scan_shift
@@ -19,3 +19,19 @@ scan-shift-bad: $(SCAN_NETLIST)
 		|| ! grep -q "^8 passed, 1 failed$$" $(CHECKS_BUILD)/scan_shift_bad/runner.log; then \
 		echo "scan-shift-bad: the check failed, but not on chain 3 alone"; exit 1; fi; \
 	echo "scan-shift-bad: the check refused the broken chain, as it must"
+
+xcheck:
+	python3 tools/xcheck.py --out $(CHECKS_BUILD)/xcheck
+
+# The check must refuse RTL whose capture_open register has no reset
+xcheck-bad:
+	@rm -rf $(CHECKS_BUILD)/xcheck_bad
+	@mkdir -p $(CHECKS_BUILD)/xcheck_bad
+	cp -r rtl $(CHECKS_BUILD)/xcheck_bad/
+	patch -s -p1 -d $(CHECKS_BUILD)/xcheck_bad < tests/cases/xcheck/capture_open_no_reset.patch
+	@python3 tools/xcheck.py --root $(CHECKS_BUILD)/xcheck_bad --out $(CHECKS_BUILD)/xcheck_bad \
+		> $(CHECKS_BUILD)/xcheck_bad/runner.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/xcheck_bad/runner.log; \
+	if [ $$status -eq 0 ]; then echo "xcheck-bad: the check passed RTL with a register left unknown"; exit 1; fi; \
+	if ! grep -q "s_ready is unknown" $(CHECKS_BUILD)/xcheck_bad/runner.log; then \
+		echo "xcheck-bad: the check failed, but not on s_ready"; exit 1; fi; \
+	echo "xcheck-bad: the check refused RTL with a register left unknown, as it must"

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Unknown-value check of the RTL after reset"""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+CELLS = os.path.join(PDK, "sg13g2_stdcell", "verilog")
+SRAM = os.path.join(PDK, "sg13g2_sram", "verilog")
+BEHAVIOURAL = {
+    "RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", default=ROOT, help="folder that holds the RTL files of design.json")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "xcheck"))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    # Collect the RTL and the kit's models
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    files = ["+define+FUNCTIONAL"]
+    for macro in design["macros"]:
+        files += [os.path.join(SRAM, macro + ".v"), os.path.join(SRAM, BEHAVIOURAL[macro[:13]])]
+    files += [os.path.join(CELLS, "sg13g2_udp.v"), os.path.join(CELLS, "sg13g2_stdcell.v")]
+    files += [os.path.join(os.path.abspath(arguments.root), name) for name in design["files"]]
+    files.append(os.path.join(ROOT, "tb", "xcheck_tb.sv"))
+    missing = [name for name in files[1:] if not os.path.isfile(name)]
+    if missing:
+        print(f"missing {', '.join(missing)}")
+        print("XCHECK FAIL")
+        return 1
+
+    # Run from an unknown start
+    log = os.path.join(arguments.out, "xcheck.log")
+    command = ["poppy", "sim", "--top", "xcheck_tb", "--seed", "1", "--threads", "1", "-nospecify"] + files
+    print(f"simulating {len(design['files'])} RTL files from {arguments.root} ({log})", flush=True)
+    start = time.time()
+    try:
+        with open(log, "w") as handle:
+            code = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=600).returncode
+    except (OSError, subprocess.TimeoutExpired) as error:
+        code = None
+        with open(log, "a") as handle:
+            handle.write(f"{error}\n")
+    with open(log) as handle:
+        lines = [line.rstrip() for line in handle]
+    for line in lines:
+        if re.match(r"\s+\d+\.\d ns: |\s+\w+ sampled |\d+ checks", line):
+            print("  " + line.strip())
+    print(f"  simulated in {time.time() - start:.1f} s, exit status {code}")
+
+    # Judge
+    passed = code == 0 and "XCHECK PASS" in lines and "XCHECK FAIL" not in lines
+    if not passed:
+        print(f"fault: see {log}")
+    print("XCHECK PASS" if passed else "XCHECK FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
