@@ -165,22 +165,40 @@ Every step has a fixed length, so each record word leaves at a fixed number
 of cycles after the interval's last accepted sample, the same for N = 1 and
 N = 16.
 
-========================================= =============================================
-Step                                      Cycles (LANES = 2, butterfly depth L)
-========================================= =============================================
-Capture of 256 words (samples every cycle) 256 plus the capture pipeline
-Transform                                 5 x 8 x (256 + L)
-Accumulation pass 1 (768 words)           512, inside the transform of component 4
-Accumulation pass 2 (480 words)           320 plus the lane and accumulator pipeline
-Band averager (1,248 words)               12 x 104
-SVD engine                                12 x 640
-========================================= =============================================
+The block is built with one product lane (LANES = 1). The table gives each
+step's length with one lane and, for comparison, with two. The unit figures
+are from the unit testbenches, and the period and latency with one lane from
+the bench's workload run. The two-lane period and latency are derived from
+the pass 2 difference.
 
-The next snapshot's capture starts when pass 2 has written its last word, so
-the sustained snapshot period is the sum of the first four rows. L is the
+============================================ ================== ==================
+Step                                         LANES = 1          LANES = 2
+============================================ ================== ==================
+Capture of 256 words (samples every cycle)   256 + 4            256 + 4
+Transform, 5 x (8 x (255 + L) + 2), L = 7    5 x 2,098          5 x 2,098
+Accumulation pass 1 (768 words)              969, hidden        520, hidden
+Accumulation pass 2 (480 words)              489                328
+Sequencer hand-overs                         20                 20
+Snapshot period, sustained                   11,259             11,098
+Band averager (1,248 words, 300 values)      1,262              1,262
+SVD engine                                   12 x 640           12 x 640
+Record latency (last sample to header)       11,005             10,844
+============================================ ================== ==================
+
+Pass 1 runs while component 4 is transformed, so it adds nothing to the
+period. The next snapshot's capture starts when pass 2 has written its last
+word, so the sustained period is capture, transform and pass 2. L is the
 number of cycles from the last read request of a stage to its last write
-request, plus one. It must not exceed 16 for the period to stay within 11,500
-cycles.
+request, plus one. The period stays within 11,500 cycles for L up to 12 with
+one lane and up to 16 with two.
+
+The header leaves three cycles after the last snapshot's pass 2 ends, together
+with the averager's start. Matrix value v of band b, in record order, leaves
+from the averager 21 + 104 b + 8 w + h cycles after that start (w the
+accumulator word and h the half of the value), and a record word leaves in the
+cycle after its fourth value. Parameter value k of band b leaves 630 + 640 b + k
+cycles after the SVD engine starts, which is three cycles after the averager
+ends. Every offset is the same in every interval and for every N.
 
 The averager starts after the last pass 2 of an interval and reads the
 accumulators before the next interval's pass 1 can write them (the next
@@ -439,7 +457,8 @@ record_done       out   1      Pulse with the record's 91st word
 ================= ===== ====== ==============================================
 Port              Dir   Width  Function
 ================= ===== ====== ==============================================
-pclk, presetn_sync in   1      APB clock and synchronized APB reset
+pclk              in    1      APB clock
+presetn_sync      in    1      Synchronized APB reset
 core_reset_n      in    1      Core reset as seen in pclk (synchronized)
 apb_*             in/out       The APB ports
 enable            out   1      CTRL.ENABLE
