@@ -460,7 +460,7 @@ Port              Dir   Width  Function
 pclk              in    1      APB clock
 presetn_sync      in    1      Synchronized APB reset
 core_reset_n      in    1      Core reset as seen in pclk (synchronized)
-apb_*             in/out       The APB ports
+apb_*             both  APB    The APB ports
 enable            out   1      CTRL.ENABLE
 average           out   4      CONFIG.AVERAGE
 first_bin         out   8      CONFIG.FIRST_BIN
