@@ -129,7 +129,8 @@ value. The record value is
 
 rounded once to IEEE binary16, round to nearest with ties to even, with
 subnormal results kept. Zero gives +0 (0x0000). Each accumulator holds at
-most N x 2^26 in magnitude, so |S| is at most N x 2^29, |v| at most 2^14, and
+most N x 2^26 in magnitude, so the magnitude of S is at most N x 2^29, that of
+v at most 2^14, and
 no reachable value overflows. A larger quotient would round to infinity as
 IEEE 754 says. The factor 2^-15 is the averaging factor 1/(8N)
 times a fixed scale of 2^-12. Without that scale a full-scale sine above about
@@ -529,7 +530,7 @@ half up, to 16 bits:
    shift = max(0, bitlen(D) - 15)
    n     = sat16((((2 x) >> shift) + 1) >> 1)
 
-In a positive semidefinite S every |Sij| is at most the largest diagonal
+In a positive semidefinite S the magnitude of every Sij is at most the largest diagonal
 term, so the saturation acts only on inputs that no accumulation can produce.
 With S00, S11 and S22 the names of the normalized terms from here on, M is
 formed exactly:
