@@ -736,3 +736,52 @@ Crossings:
   stable for thousands of pclk cycles around each toggle.
 - The synchronized core reset is taken into pclk by a reset synchronizer, so
   that the status receiver is held in reset while the core is in reset.
+
+Scan
+~~~~
+
+Every flip-flop is replaced by its scan twin (sg13g2_sdfrbp_1) after the
+floorplan, and nine chains are stitched by location after global placement:
+eight on ``clk`` (``scan_in[0..7]`` to ``scan_out[0..7]``) and one on
+``pclk`` (``scan_in[8]`` to ``scan_out[8]``). No chain crosses a domain, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
+The clock gates' SCE input is ``scan_en``, so every register clocks in shift.
+The scan ports stand in the RTL with ``scan_out`` tied low.
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist. Standard cells take
+529,720 um2 and the eight macros 931,640 um2 (five of 702.8 x 137.0 um and
+three of 784.5 x 191.3 um). At 53% starting utilization, counting cells and
+macros over the core, the core needs 2.76 mm2, which at a ratio of 2:1 is
+2,351.0 x 1,175.6 um (52.9% once snapped to rows and sites). The die adds
+20 um west and east and 10 um south and north, so it is 2,391.0 x 1,195.6 um,
+also 2:1.
+
+Data flows west to east through five regions of the core:
+
+================== ====================== ==================================================
+Region             x (um, over the core)  Contents
+================== ====================== ==================================================
+West strip         0 to 120               Input registers and capture
+Sample column      120 to 863             S0 to S4 with 20 um halos
+Centre             863 to 1,293           Butterfly engine, lane, sequencer, accumulation
+Accumulator column 1,293 to 2,118         A0 to A2 with 20 um halos, SVD engine north of A2
+East strip         2,118 to 2,351         Averager, converter, formatter, output registers
+================== ====================== ==================================================
+
+Every macro has its pins on one long edge and is placed in R0 (pins south)
+or MX (pins north), in pairs that face one pin channel. From south to north
+the sample column holds a 90 um channel, S0 (R0), S1 (MX), a 110 um channel,
+S2 (R0), S3 (MX), a 110 um channel and S4 (R0). The accumulator column holds a
+90 um channel, A0 (R0), A1 (MX), a 110 um channel and A2 (R0), which leaves
+about 340 um north of A2 for the SVD engine. Each channel opens east into the
+centre, and each macro's interface registers sit in its channel.
+
+Pins: the sample port on the west edge, the record port on the east edge, and
+APB, clocks, resets and scan on the south edge, with ``clk`` near the middle.
+Signals route on Metal1 to Metal5. The power grid has Metal1 rails, horizontal
+Metal5 straps that also cross the SRAMs' Metal4 supply pins on both their
+VDD! and VDDARRAY! bands, and vertical TopMetal1 straps that are the block's
+supply pins. TopMetal2 is left to the chip.
