@@ -14,6 +14,25 @@ sdc = ["constraints/vicuna_sma_func.sdc"]
 name = "shift"
 sdc = ["constraints/vicuna_sma_shift.sdc"]
 
+# ports outside the specification's budgets: scan in both modes, every port in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.667]
+output_ns = [0.0, 1.667]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# drive and load of every port, in both modes
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
