@@ -642,6 +642,27 @@ module vicuna_sma_tb;
     send_interval(3, 1);
     wait_records(3, 40000);
     check_status();
+
+    // Reset the core in test mode, with the record toggle left at 1
+    if (status_records % 2 != 1)
+      fail("an even number of records since the last core reset, the toggle would be at 0");
+    test_mode = 1'b1;
+    $display("%12.1f ns  test_mode set, scan_en low", $realtime);
+    core_reset_assert();
+    repeat (4) @(posedge pclk);
+    apb_expect(STATUS, 32'h0);
+    apb_expect(CTRL, 32'h1);
+    apb_expect(CONFIG, settings);
+    core_reset_release();
+
+    // Keep the bypass until both synchronizers hold ones, or clearing test_mode would reset the core again
+    repeat (40) @(posedge pclk);
+    apb_expect(STATUS, 32'h0);
+    test_mode = 1'b0;
+    $display("%12.1f ns  test_mode cleared", $realtime);
+    send_interval(4, 1);
+    wait_records(4, 40000);
+    check_status();
   endtask
 
   task automatic run_apb_reset();
@@ -736,6 +757,19 @@ module vicuna_sma_tb;
     wait_records(1, 60000);
     check_status();
     apb_expect(CONFIG, settings);
+
+    // Disable during the transform of the second snapshot of an N = 4 interval
+    reconfigure({settings[31:4], 4'd3});
+    send_words(4, 2 * POINTS, 1'b0);
+    wait_accepted(6 * POINTS, 30000);
+    wait_cycles(2000);
+    $display("%12.1f ns  disable during the transform of the second snapshot", $realtime);
+
+    // Enable again before that snapshot is accumulated, so only the sequencer's drop can end the interval
+    reconfigure(config_of(1));
+    send_interval(6, 12);
+    wait_records(2, 13 * 12000 + 20000);
+    check_status();
   endtask
 
   task automatic run_full_scale();
@@ -816,9 +850,9 @@ module vicuna_sma_tb;
       "workload": watchdog_cycles = 100000;
       "reconfigure": watchdog_cycles = 320000;
       "edge_bins": watchdog_cycles = 120000;
-      "core_reset": watchdog_cycles = 160000;
+      "core_reset": watchdog_cycles = 200000;
       "apb_reset": watchdog_cycles = 160000;
-      "control": watchdog_cycles = 120000;
+      "control": watchdog_cycles = 320000;
       "full_scale": watchdog_cycles = 120000;
       "idle": watchdog_cycles = 40000;
       "quarter_rate": watchdog_cycles = 200000;

@@ -158,6 +158,7 @@ def core_reset(rng):
         Interval(0, 50, [sines(rng, [(55, 12000), (100, 4000)], 300)], 0),
         Interval(0, 50, [random_snapshot(rng)], 1),
         Interval(0, 50, [circular_wave(rng, 120.5, 5000, 80, 10, 150)], 0),
+        Interval(0, 50, [sines(rng, [(66.5, 10000), (130, 5000)], 250)], 0),
     ]
 
 
@@ -172,7 +173,11 @@ def apb_reset(rng):
 def control(rng):
     dropped = [random_snapshot(rng) for _ in range(2)]
     kept = [circular_wave(rng, 100, 10000, 50, 80, 500) for _ in range(2)]
-    return [Interval(1, 60, dropped, None), Interval(1, 60, kept, 0)]
+    cut = [sines(rng, [(75, 14000), (120, 9000)], 300) for _ in range(2)]
+    twelve = [add_words(circular_wave(rng, 44.5, 2500 + 400 * s, 40, 160, 300), sines(rng, [(90, 1500)], 0))
+              for s in range(12)]
+    return [Interval(1, 60, dropped, None), Interval(1, 60, kept, 0),
+            Interval(3, 60, cut, None), Interval(11, 36, twelve, 1)]
 
 
 def full_scale(rng):
