@@ -67,7 +67,9 @@
       "+test=control",
       "+test=full_scale",
       "+test=idle",
-      "+test=quarter_rate"
+      "+test=quarter_rate",
+      "+test=workload +average=16",
+      "+test=quarter_rate +average=16"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,6 +89,8 @@ module vicuna_sma_tb;
 
   // Hold the vectors
   string test = "workload";
+  string vectors = "";
+  int average = 0;
   int seed = 1;
   logic [15:0] plan [3] = '{16'hFFFF, 16'hFFFF, 16'hFFFF};
   logic [79:0] samples [MAX_SNAPSHOTS * POINTS];
@@ -365,6 +367,21 @@ module vicuna_sma_tb;
       tick();
   endtask
 
+  task automatic wait_ready(input int limit, input string reason);
+    int deadline = cycle + limit;
+    while (!s_ready) begin
+      if (cycle > deadline)
+        fail($sformatf("s_ready not raised within %0d cycles %s", limit, reason));
+      tick();
+    end
+  endtask
+
+  // Measure from the last snapshot start to the edge at which s_ready would take the next word
+  task automatic ready_period(output int period);
+    wait_ready(20000, "after a snapshot");
+    period = cycle + 1 - snapshot_starts[snapshot_starts.size() - 1];
+  endtask
+
   // Queue sample words
   task automatic send_words(input int snapshot, input int words, input bit ends_interval);
     int first = snapshot * POINTS;
@@ -569,10 +586,12 @@ module vicuna_sma_tb;
 
   // Run the scenarios
   task automatic run_workload();
+    int snapshots = snapshot_count / record_count;
+
     enable(config_of(0));
-    for (int i = 0; i < 4; i++)
-      send_interval(i, 1);
-    wait_records(4, 100000);
+    for (int i = 0; i < record_count; i++)
+      send_interval(i * snapshots, snapshots);
+    wait_records(record_count, (snapshot_count + 4) * 12000);
     check_status();
     if (snapshot_period < 0)
       fail("no sustained snapshot period was measured");
@@ -781,15 +800,8 @@ module vicuna_sma_tb;
   endtask
 
   task automatic run_idle();
-    int deadline;
-
-    enable(32'h0);
-    deadline = cycle + 1000;
-    while (!s_ready) begin
-      if (cycle > deadline)
-        fail("s_ready not raised after the enable");
-      tick();
-    end
+    enable(average == 0 ? 32'h0 : 32'(average - 1));
+    wait_ready(1000, "after the enable");
     hold_ready = 1'b1;
     $display("FIGURE idle_from_ns %0d", int'($realtime));
     wait_cycles(20000);
@@ -801,6 +813,7 @@ module vicuna_sma_tb;
   // Start the last two snapshots four periods apart
   task automatic run_quarter_rate();
     int period;
+    int ready;
 
     enable(config_of(0));
     send_interval(0, 1);
@@ -813,7 +826,11 @@ module vicuna_sma_tb;
     wait_until_cycle(snapshot_starts[1] + 4 * period - 2);
     $display("FIGURE quarter_from_ns %0d", int'($realtime));
     send_interval(2, 1);
-    wait_accepted(2 * POINTS + 1, 1000);
+    wait_accepted(3 * POINTS, 1000);
+    ready_period(ready);
+    if (ready != period)
+      fail($sformatf("s_ready rose %0d cycles after the snapshot start, the sustained period is %0d", ready,
+                     period));
     wait_until_cycle(snapshot_starts[2] + 4 * period - 2);
     $display("FIGURE quarter_to_ns %0d", int'($realtime));
     send_interval(3, 1);
@@ -821,33 +838,70 @@ module vicuna_sma_tb;
     check_status();
   endtask
 
+  // Start the snapshots of one interval four periods apart, the period taken from s_ready after the first
+  task automatic run_quarter_interval();
+    int from_cycle;
+    int period;
+
+    enable(config_of(0));
+    wait_ready(1000, "after the enable");
+    wait_cycles(10);
+    from_cycle = cycle;
+    $display("FIGURE quarter_from_ns %0d", int'($realtime));
+    send_words(0, POINTS, 1'b0);
+    wait_accepted(POINTS, 1000);
+    ready_period(period);
+    $display("%12.1f ns  snapshot period %0d cycles, snapshots every %0d", $realtime, period, 4 * period);
+
+    for (int i = 1; i < snapshot_count; i++) begin
+      wait_until_cycle(from_cycle + 4 * i * period);
+      send_words(i, POINTS, i == snapshot_count - 1);
+    end
+    wait_until_cycle(from_cycle + 4 * snapshot_count * period);
+    $display("FIGURE quarter_to_ns %0d", int'($realtime));
+
+    // Check the schedule and the record
+    foreach (snapshot_starts[i])
+      if (snapshot_starts[i] != snapshot_starts[0] + 4 * i * period)
+        fail($sformatf("snapshot %0d started at cycle %0d, %0d cycles late", i, snapshot_starts[i],
+                       snapshot_starts[i] - snapshot_starts[0] - 4 * i * period));
+    if (snapshot_starts.size() != snapshot_count)
+      fail($sformatf("%0d snapshots started, %0d sent", snapshot_starts.size(), snapshot_count));
+    wait_records(record_count, 1000);
+    check_status();
+  endtask
+
   // Load the vectors and run
   initial begin : main
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("average=%d", average));
     void'($value$plusargs("seed=%d", seed));
+    vectors = average == 0 ? test : $sformatf("%s_n%0d", test, average);
     void'($urandom(seed));
     foreach (interval_end[i])
       interval_end[i] = 1'b0;
 
-    $readmemh({"tests/cases/bench/", test, ".plan.hex"}, plan);
+    $readmemh({"tests/cases/bench/", vectors, ".plan.hex"}, plan);
     if (plan[0] === 16'hFFFF || $isunknown(plan[0]))
-      fail($sformatf("no vectors for run %s", test));
+      fail($sformatf("no vectors %s for run %s", vectors, test));
     snapshot_count = int'(plan[0]);
     record_count = int'(plan[1]);
     compared_words = int'(plan[2]);
     if (snapshot_count > MAX_SNAPSHOTS || record_count > MAX_RECORDS || compared_words > RECORD_WORDS)
       fail($sformatf("vectors of run %s do not fit the bench", test));
     if (snapshot_count > 0)
-      $readmemh({"tests/cases/bench/", test, ".samples.hex"}, samples);
+      $readmemh({"tests/cases/bench/", vectors, ".samples.hex"}, samples);
     if (record_count > 0)
-      $readmemh({"tests/cases/bench/", test, ".records.hex"}, expected);
-    $display("run %s: %0d snapshots, %0d records, %0d of %0d words compared, clk period %0.3f ns", test,
+      $readmemh({"tests/cases/bench/", vectors, ".records.hex"}, expected);
+    $display("run %s: %0d snapshots, %0d records, %0d of %0d words compared, clk period %0.3f ns", vectors,
              snapshot_count, record_count, compared_words, RECORD_WORDS, period_ns);
+    if (average != 0 && record_count > 0 && int'(config_of(0) & 32'hF) != average - 1)
+      fail($sformatf("vectors %s are not for N = %0d", vectors, average));
     if (compared_words < RECORD_WORDS)
       $display("note: the wave parameter words are not compared, their model is missing");
 
     case (test)
-      "workload": watchdog_cycles = 100000;
+      "workload": watchdog_cycles = average == 0 ? 100000 : 260000;
       "reconfigure": watchdog_cycles = 320000;
       "edge_bins": watchdog_cycles = 120000;
       "core_reset": watchdog_cycles = 200000;
@@ -855,7 +909,7 @@ module vicuna_sma_tb;
       "control": watchdog_cycles = 320000;
       "full_scale": watchdog_cycles = 120000;
       "idle": watchdog_cycles = 40000;
-      "quarter_rate": watchdog_cycles = 200000;
+      "quarter_rate": watchdog_cycles = average == 0 ? 200000 : 800000;
       default: fail($sformatf("unknown run %s", test));
     endcase
 
@@ -870,7 +924,7 @@ module vicuna_sma_tb;
       "control": run_control();
       "full_scale": run_full_scale();
       "idle": run_idle();
-      "quarter_rate": run_quarter_rate();
+      "quarter_rate": if (average == 0) run_quarter_rate(); else run_quarter_interval();
       default: ;
     endcase
 
@@ -885,7 +939,7 @@ module vicuna_sma_tb;
       $display("FIGURE record_latency_cycles %0d", record_latency);
     if (deviations != 0)
       fail($sformatf("%0d deviations reported above", deviations));
-    $display("%12.1f ns  run %s done after %0d cycles", $realtime, test, cycle);
+    $display("%12.1f ns  run %s done after %0d cycles", $realtime, vectors, cycle);
     $display("BENCH PASS");
     $finish;
   end

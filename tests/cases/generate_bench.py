@@ -187,6 +187,19 @@ def full_scale(rng):
     return [Interval(2, 64, same_bin, 0), Interval(2, 64, mixed, 1)]
 
 
+def workload_n16(rng):
+    snapshots = ([circular_wave(rng, 40, 9000, 30, 20, 400) for _ in range(6)]
+                 + [sines(rng, [(31.5, 6000), (77, 16000)], 300) for _ in range(5)]
+                 + [random_snapshot(rng) for _ in range(5)])
+    return [Interval(15, 24, snapshots, 0)]
+
+
+def quarter_rate_n16(rng):
+    snapshots = [add_words(circular_wave(rng, 36, 6000, 25, 135, 400), sines(rng, [(64.5, 4000)], 0))
+                 for _ in range(16)]
+    return [Interval(15, 20, snapshots, 0)]
+
+
 def quarter_rate(rng):
     return [
         Interval(0, 20, [circular_wave(rng, 36, 8000, 25, 135, 400)], 0),
@@ -206,6 +219,9 @@ RUNS = {
     "full_scale": full_scale,
     "idle": lambda rng: [],
     "quarter_rate": quarter_rate,
+    "workload_n16": workload_n16,
+    "quarter_rate_n16": quarter_rate_n16,
+    "idle_n16": lambda rng: [],
 }
 
 
