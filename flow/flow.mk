@@ -16,7 +16,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
 FLOW_ENV := FLOW_DIR=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) THREADS=$(FLOW_THREADS)
 DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad image ci-flow FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-equivalence-bad image ci-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -110,6 +110,13 @@ $(FLOW_BUILD)/equivalence.hash: $(FLOW_BUILD)/3_global_place.v $(SYNTH_BUILD)/sy
 $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/equivalence.hash
 	@$(call prove_equivalence,$(FLOW_BUILD)/3_global_place.v,$(SYNTH_BUILD)/rtl.f,$(SYNTH_BUILD)/stages,$(FLOW_BUILD)/equivalence)
 	@touch $@
+
+# The check must refuse a netlist with two register inputs swapped
+check-equivalence-bad: $(FLOW_BUILD)/3_global_place.v $(SYNTH_BUILD)/synth.hash
+	python3 tests/cases/equivalence/break_netlist.py $(FLOW_BUILD)/3_global_place.v $(FLOW_BUILD)/bad_netlist.v
+	@if $(call prove_equivalence,$(FLOW_BUILD)/bad_netlist.v,$(SYNTH_BUILD)/rtl.f,$(SYNTH_BUILD)/stages,$(FLOW_BUILD)/bad_equivalence); then \
+		echo "check-equivalence-bad: the check passed a broken netlist"; exit 1; \
+	else echo "check-equivalence-bad: the check refused the broken netlist, as it must"; fi
 
 ci-flow: $(FLOW_BUILD)/3_global_place.def $(FLOW_BUILD)/equivalence.pass
 	@echo "DEF for the early sign-off: $(FLOW_BUILD)/3_global_place.def"
