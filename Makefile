@@ -17,6 +17,7 @@ help:
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk
+include flow/backend.mk
 include tools/checks.mk
 
 # Reference model and generated files
@@ -47,7 +48,7 @@ sim-verilator:
 
 # Sign-off
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(FLOW_BUILD)/3_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def
