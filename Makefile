@@ -56,4 +56,4 @@ early: $(FLOW_BUILD)/3_global_place.def
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
-ci: check-model check-vectors units signoff-function ci-flow early check-floorplan check-floorplan-bad
+ci: check-model check-vectors units signoff-function ci-flow early check-floorplan scan-shift xcheck check-floorplan-bad
