@@ -67,15 +67,14 @@ foreach inst [concat $sample_rams $accum_rams] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Soften placement over the channels that congestion names
+# A soft blockage only keeps the global placer out, and DEF allows no density beside it.
 foreach entry $channel_blockages {
     lassign $entry column index
     set insts [expr {$column eq "sample" ? $sample_rams : $accum_rams}]
-    set below [lindex $insts $index]
-    set above [lindex $insts [expr {$index + 1}]]
-    set blockage [odb::dbBlockage_create $block [[$below getBBox] xMin] [expr {[[$below getBBox] yMax] + [units $macro_halo]}] \
-        [[$below getBBox] xMax] [expr {[[$above getBBox] yMin] - [units $macro_halo]}]]
-    $blockage setSoft
-    $blockage setMaxDensity [expr {100.0 * $channel_blockage_density}]
+    set below [[lindex $insts $index] getBBox]
+    set above [[lindex $insts [expr {$index + 1}]] getBBox]
+    create_blockage -soft -region [list [microns [$below xMin]] [microns [expr {[$below yMax] + [units $macro_halo]}]] \
+        [microns [$below xMax]] [microns [expr {[$above yMin] - [units $macro_halo]}]]]
 }
 
 # Check the macros

@@ -38,7 +38,6 @@ set sample_stack {{R0 south} {MX halo} {R0 channel} {MX halo} {R0 channel}}
 set accum_stack {{R0 south} {MX halo} {R0 channel}}
 # Soft blockages over channels: {column index} pairs, empty until congestion asks
 set channel_blockages {}
-set channel_blockage_density 0.6
 
 # Power grid
 set rail_width 0.44
