@@ -6,4 +6,6 @@ foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+
+# Hide the supply straps so that the macros and cells show
+save_image -width $::env(IMAGE_WIDTH) -display_option {Layers/TopMetal1 false} $::env(IMAGE_FILE)
