@@ -257,8 +257,8 @@ foreach {clock count} $scan_chains {
     lappend chain_clocks {*}[lrepeat $count $clock]
 }
 set lengths {}
-foreach clock $chain_clocks chain [lsort -integer [lmap index $chain_clocks {incr counter}]] {
-    set chain [expr {$chain - 1}]
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+    set clock [lindex $chain_clocks $chain]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} { fail "chain $chain has no ports"; continue }
@@ -284,7 +284,7 @@ foreach clock $chain_clocks chain [lsort -integer [lmap index $chain_clocks {inc
         if {$flop_clock ne $clock} { fail "chain $chain holds [$inst getName] on clock '$flop_clock'" }
         set net [[$inst findITerm Q] getNet]
     }
-    lappend lengths [llength $flops]
+    dict lappend lengths $clock [llength $flops]
     if {![llength $flops]} continue
 
     # A synchronizer's first stage must not end the chain
@@ -300,10 +300,15 @@ foreach clock $chain_clocks chain [lsort -integer [lmap index $chain_clocks {inc
     if {$feeds_flop && $foreign} { fail "chain $chain ends on the synchronizer stage [$last getName]" }
     puts [format "  chain %d on %s: %d flops, ends on %s" $chain $clock [llength $flops] [$last getName]]
 }
-set missed [llength [lmap {inst seen} $scan_flops { if {$seen} continue; set inst }]]
+set missed 0
+dict for {inst seen} $scan_flops {
+    if {!$seen} { incr missed }
+}
 if {$missed} { fail "$missed scan flops are on no chain" }
-if {[llength $lengths] && [tcl::mathfunc::max {*}[lrange $lengths 0 end-1]] - [tcl::mathfunc::min {*}[lrange $lengths 0 end-1]] > 2} {
-    fail "the clk chains differ by more than two flops"
+dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 2} {
+        fail "the chains on $clock differ by more than two flops"
+    }
 }
 
 # Scan enable

@@ -11,10 +11,12 @@ set block [ord::get_db_block]
 # Turn the first macro upside down, in place
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
     $inst setPlacementStatus PLACED
     $inst setOrient R180
-    $inst setLocation [$box xMin] [$box yMin]
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] [expr {$origin_y + $y - [[$inst getBBox] yMin]}]
     puts "Turned [$inst getName] to R180"
     break
 }
@@ -30,5 +32,16 @@ set die [$block getDieArea]
 set x [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
 puts "Moved s_valid to the north edge"
+
+# Break a scan chain at its tenth flop
+set count 0
+foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} continue
+    if {[incr count] < 10} continue
+    $scan_data disconnect
+    puts "Cut the scan input of [$inst getName]"
+    break
+}
 
 write_def $::env(BAD_DEF_OUT)
