@@ -38,6 +38,7 @@ set core_x [units $die_margin_west]
 set core_y [units $die_margin_south]
 set die_width [expr {$core_x + $core_width + [units $die_margin_east]}]
 set die_height [expr {$core_y + $core_height + [units $die_margin_north]}]
+
 # Lay the die and the rows
 # Rows are made here rather than by initialize_floorplan, which would snap the
 # core to a multiple of the site from the die's corner and shift the margins.

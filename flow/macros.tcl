@@ -57,12 +57,12 @@ if {$east_strip < [units $east_strip_min]} {
 }
 
 # Keep cells out of the halos
+set halo [units $macro_halo]
 foreach inst [concat $sample_rams $accum_rams] {
     set box [$inst getBBox]
-    set halo [units $macro_halo]
-    set blockage [odb::dbBlockage_create $block \
+    odb::dbBlockage_create $block \
         [expr {max($core_lx, [$box xMin] - $halo)}] [expr {max($core_ly, [$box yMin] - $halo)}] \
-        [expr {min($core_ux, [$box xMax] + $halo)}] [expr {min($core_uy, [$box yMax] + $halo)}]]
+        [expr {min($core_ux, [$box xMax] + $halo)}] [expr {min($core_uy, [$box yMax] + $halo)}]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -78,7 +78,8 @@ foreach entry $channel_blockages {
 }
 
 # Check the macros
-foreach inst [concat $sample_rams $accum_rams] {
+set macros [concat $sample_rams $accum_rams]
+foreach inst $macros {
     set box [$inst getBBox]
     if {[$inst getOrient] ni {R0 MX}} { error "[$inst getName] is [$inst getOrient]" }
     if {([$box xMin] - $core_lx) % $site_width || ([$box yMin] - $core_ly) % $row_height} {
@@ -88,10 +89,8 @@ foreach inst [concat $sample_rams $accum_rams] {
         error "[$inst getName] lies outside the core"
     }
 }
-set macros [concat $sample_rams $accum_rams]
 foreach inst $macros {
     set box [$inst getBBox]
-    set halo [units $macro_halo]
     foreach other $macros {
         if {$other eq $inst} continue
         set near [$other getBBox]

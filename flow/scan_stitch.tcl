@@ -25,6 +25,7 @@ proc clock_source {iterm} {
     }
 }
 
+# List the input pins and ports on a net
 proc loads {net} {
     set found {}
     if {$net eq "NULL"} { return $found }
@@ -32,6 +33,26 @@ proc loads {net} {
         if {[$iterm isInputSignal]} { lappend found $iterm }
     }
     concat $found [$net getBTerms]
+}
+
+# Name what drives a net, behind buffers and inverters: a port, a constant, a flop or logic
+proc data_source {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return port }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {$master eq $::scan_cell} { return $driver }
+        if {[string match *tie* $master]} break
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return logic }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return const
 }
 
 # Sort the scan flops by clock
@@ -46,8 +67,8 @@ foreach inst [$block getInsts] {
 }
 
 # Keep each synchronizer's first stage in front of its second
-# A first stage takes its data from a port, a constant or another clock and
-# feeds only the next flop; ending a chain on it would give it a second reader.
+# A first stage takes its data from a port, a constant or the other clock and
+# feeds only the next flop. A chain that ended on it would give it a second reader.
 set follower {}
 set followed {}
 dict for {clock insts} $domains {
@@ -56,19 +77,9 @@ dict for {clock insts} $domains {
         set next [loads $q]
         if {[llength $next] != 1 || ![string match *dbITerm $next]} continue
         if {[[$next getMTerm] getName] ne "D" || [[$next getInst] getMaster] ne [$inst getMaster]} continue
-        set d [[$inst findITerm D] getNet]
-        set source "const"
-        if {$d ne "NULL"} {
-            foreach bterm [$d getBTerms] { set source port }
-            foreach iterm [$d getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set driver [$iterm getInst]
-                if {[[$driver getMaster] getName] eq $scan_cell} {
-                    set source [expr {[lindex [clock_source [$driver findITerm CLK]] 0] eq $clock ? "same" : "other"}]
-                } elseif {![string match *tie* [[$driver getMaster] getName]]} {
-                    set source logic
-                }
-            }
+        set source [data_source [[$inst findITerm D] getNet]]
+        if {[string match *dbInst $source]} {
+            set source [expr {[lindex [clock_source [$source findITerm CLK]] 0] eq $clock ? "same" : "other"}]
         }
         if {$source in {const port other}} {
             dict set follower $inst [$next getInst]
