@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist with the RTL
-#
-# Usage: tools/prove_equivalence.sh NETLIST RTL_LIST STAGES OUT_DIR
 set -euo pipefail
 
 netlist=$1
@@ -10,8 +8,12 @@ stages=$3
 out_dir=$(mkdir -p "$4" && realpath "$4")
 threads=${THREADS:-4}
 mapfile -t liberty < <(echo 'source flow/settings.tcl; source flow/views.tcl; puts [join [concat $cell_lib $macro_libs] \n]' | tclsh)
+for file in "${liberty[@]}"; do
+    [ -f "$file" ] || { echo "EQUIVALENCE FAIL: no Liberty file '$file'"; exit 1; }
+done
+[ "${#liberty[@]}" -eq 3 ] || { echo "EQUIVALENCE FAIL: expected three Liberty files"; exit 1; }
 
-# Start from an empty folder; eqcheck refuses links, so work in the real path
+# Start from an empty folder in the real path, since eqcheck refuses links
 rm -rf "$out_dir/in" "$out_dir/report.json" "$out_dir/eqcheck.log"
 mkdir -p "$out_dir/in"
 

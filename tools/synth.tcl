@@ -16,7 +16,7 @@ foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
 }
 
 # Restrict the cells
-# Plain reset flops only: the layout swaps each for its scan twin.
+# Only plain reset flops are allowed, because the layout swaps each for its scan twin.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dll*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
