@@ -3,6 +3,7 @@
 source flow/common.tcl
 read_stage 2_scan
 set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
 
 # Place roughly, then stitch the chains by location
 global_placement -skip_io -density $place_density
