@@ -12,7 +12,7 @@ include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 NETLIST := $(SYNTH_BUILD)/vicuna_sma.v
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC)
 FLOW_ENV := FLOW_DIR=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) THREADS=$(FLOW_THREADS)
 DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
@@ -35,7 +35,7 @@ $(SYNTH_BUILD)/rtl.f: FORCE
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_BUILD)/synth.hash: $(SYNTH_BUILD)/rtl.f $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) FORCE
+$(SYNTH_BUILD)/synth.hash: $(SYNTH_BUILD)/rtl.f $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC) FORCE
 	$(hash_inputs)
 
 $(NETLIST): $(SYNTH_BUILD)/synth.hash
@@ -95,7 +95,7 @@ check-floorplan-bad: $(FLOW_BUILD)/4_detail_place.def
 	else echo "check-floorplan-bad: the check refused the bad layout, as it must"; fi
 
 # Picture of the placed layout
-$(FLOW_BUILD)/image.hash: $(FLOW_BUILD)/4_detail_place.def flow/image.tcl FORCE
+$(FLOW_BUILD)/image.hash: $(FLOW_BUILD)/4_detail_place.def flow/image.tcl flow/views.tcl FORCE
 	$(hash_inputs)
 
 image: $(PLACEMENT_IMAGE)
@@ -104,7 +104,7 @@ $(PLACEMENT_IMAGE): $(FLOW_BUILD)/image.hash
 	DEF_FILE=$(FLOW_BUILD)/4_detail_place.def IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) $(DRAW) flow/image.tcl
 
 # Continuous integration: synthesis to global placement, equivalence, DEF for the early sign-off
-$(FLOW_BUILD)/equivalence.hash: $(FLOW_BUILD)/3_global_place.v $(SYNTH_BUILD)/synth.hash tools/prove_equivalence.sh tools/equivalence.yaml FORCE
+$(FLOW_BUILD)/equivalence.hash: $(FLOW_BUILD)/3_global_place.v $(SYNTH_BUILD)/synth.hash tools/prove_equivalence.sh tools/equivalence.yaml flow/views.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/equivalence.hash
