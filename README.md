@@ -11,17 +11,25 @@ edge. The processor controls it over APB from the south edge.
 
 ![Placed layout](doc/images/placement.png)
 
-The block is **not signed off**. The table below says what has been measured
-and where the figure comes from.
+The block is **not signed off**: the layout is being taken through the
+clock tree and routing, and the whole sign-off has not run yet. The table
+gives each target against what has been measured, with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | placed worst setup slack -0.21 ns (before the clock tree) | flow through placement, see runs/ |
-| Snapshot period (sustained) | at most 11,500 cycles | 11,259 cycles | bench `workload`, FIGURE snapshot_cycles |
-| Record latency | at most 12,000 cycles, fixed | 11,005 cycles, equal in every interval and for N = 1 and 16 | bench, FIGURE record_latency_cycles |
-| Standard cells | about 32,000 (estimate) | 39,896 at first synthesis, LANES = 1 | runs/001_first_synthesis.rst |
-| Starting utilization | 53% | see the placement record | flow |
-| Bit-exact records | against the reference model | every word of every record of the bench | bench |
+| Bit-exact records | every word against the reference model | all 91 words of every record in 11 bench runs | `make signoff-function` (bench 15 of 15) |
+| Snapshot period, sustained | at most 11,500 cycles | 11,259 cycles | bench `workload`, FIGURE snapshot_cycles |
+| Record latency, fixed | at most 12,000 cycles | 11,005 cycles at N = 1, 4, 12 and 16 | bench, FIGURE record_latency_cycles |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C | placed worst setup slack -0.05 ns, no clock tree yet | `make place`, build/flow/4_detail_place.rpt |
+| Standard cells | about 32,000 (estimate) | 39,467 at first synthesis (37,937 without buffers and ties), LANES = 1 | `make synth`, runs/001_first_synthesis.rst |
+| Starting utilization | 53% | 52.87% (57.9% after the scan swap) | `make floorplan` |
+| Outline | 2:1, pins by edge | core 2,351.0 x 1,175.6 um, die 2,391.0 x 1,195.6 um | `make check-floorplan` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | `make signoff-function` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `make signoff-function` |
+| Equivalence | netlist equal to the RTL | proved for the globally placed scan netlist | `make ci-flow` |
+| Scan | full scan, 9 chains | 8 chains of 534 or 535 flops on clk, 1 of 88 on pclk, each shifted | `make scan-shift` |
+| Power ratios | idle at most 15%, quarter rate at most 40% of full load | not measured yet | |
+| Static IR drop | 3% per rail | not measured yet | |
 
 ## Contents
 
