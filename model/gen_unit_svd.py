@@ -46,8 +46,8 @@ def cross(a, b):
 def wave(axis, ratio, angle=0.0):
     """Field of an elliptical wave whose normal is axis, axis ratio |ratio|."""
     k = unit(axis)
-    helper = [1.0, 0.0, 0.0] if abs(k[0]) < 0.9 else [0.0, 1.0, 0.0]
-    e1 = unit(cross(k, helper))
+    axis = [1.0, 0.0, 0.0] if abs(k[0]) < 0.9 else [0.0, 1.0, 0.0]
+    e1 = unit(cross(k, axis))
     e2 = cross(k, e1)
     c, s = math.cos(angle), math.sin(angle)
     f1 = [c * x + s * y for x, y in zip(e1, e2)]
