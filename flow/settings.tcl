@@ -36,8 +36,8 @@ set channel_min 60.0
 # Orientation of each macro, south to north, and the gap below it
 set sample_stack {{R0 south} {MX halo} {R0 channel} {MX halo} {R0 channel}}
 set accum_stack {{R0 south} {MX halo} {R0 channel}}
-# Soft blockages over channels: {column index} pairs, empty until congestion asks
-set channel_blockages {}
+# Partial blockages over channels: {column index} pairs, empty until congestion asks
+set channel_blockages {{accum 1}}
 
 # Power grid
 set rail_width 0.44
@@ -60,3 +60,27 @@ set tie_low_cell sg13g2_tielo
 
 # Placement
 set place_density 0.62
+
+# Corners after placement
+set fast_cell_corner fast_1p32V_m40C
+set fast_macro_corner fast_1p32V_m55C
+# Sign-off spreads the extracted capacitance by 12% either way
+set capacitance_spread {slow 1.12 fast 0.88}
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.2
+set clock_gate_cell sg13g2_slgcp_1
+set macro_clock_buffer sg13g2_buf_8
+set scan_enable_fanout 8
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+set global_route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set router_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
