@@ -39,6 +39,58 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits [1:0] are ignored, since every register is a 32-bit word (interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has write bits [7:4] or [31:16]: CTRL holds [0] and CONFIG [3:0] and [15:8] (interface, APB registers)"
+
+# clk and pclk crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable"]
+to = ["u_sequencer.u_enable_sync.sync_stage1_q"]
+reason = "CTRL.ENABLE enters the clk domain through the two-stage synchronizer u_sequencer.u_enable_sync (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.record_toggle"]
+to = ["u_apb_regs.u_toggle_sync.sync_stage1_q"]
+reason = "each record toggles record_toggle, which enters the pclk domain through the two-stage synchronizer u_apb_regs.u_toggle_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.average", "u_apb_regs.first_bin"]
+to = ["u_sequencer.interval_average", "u_sequencer.interval_first_bin"]
+gated_by = ["u_sequencer.u_enable_sync.sync_stage2_q"]
+reason = "CONFIG is quasi-static: it changes only while ENABLE is 0, and the core copies it only while the synchronized ENABLE is 1, at least 80 ns after the last write (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.record_sequence"]
+to = ["u_apb_regs.last_sequence"]
+gated_by = ["u_apb_regs.u_toggle_sync.sync_stage2_q"]
+reason = "the record sequence is held around each toggle and taken into LAST_SEQUENCE only on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.sync_stage1_q", "u_core_reset_sync.sync_stage2_q", "u_core_reset_pclk_sync.sync_stage1_q", "u_core_reset_pclk_sync.sync_stage2_q"]
+modes = ["func"]
+reason = "rst_n is released through the core reset synchronizer in clk, and through u_core_reset_pclk_sync in pclk for the status receiver"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.sync_stage1_q", "u_apb_reset_sync.sync_stage2_q"]
+modes = ["func"]
+reason = "presetn is released through the APB reset synchronizer in pclk"
+
 # scan chains and their ports are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
