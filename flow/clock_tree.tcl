@@ -38,6 +38,10 @@ if {$widest > $scan_enable_fanout} {
     error "scan_en drives $widest pins from one net"
 }
 
+# Put a buffer between each port and the logic behind it
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Build the trees from the clock pins
 set_cts_config -sink_clustering_size $cts_cluster_size
 set cts_options {}
