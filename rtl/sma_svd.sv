@@ -197,7 +197,8 @@ module sma_svd (
     logic signed [32:0] term_shifted;
     logic signed [33:0] term_rounded;
     logic signed [15:0] term_out;
-    logic signed [15:0] term_q [9];
+    // Packed, so that the terms stay plain registers under their own gates
+    logic [8:0][15:0] term_q;
 
     always_comb begin
         case (offset_q)
@@ -492,7 +493,7 @@ module sma_svd (
     logic signed [WIDTH-1:0]        m01_q;
     logic signed [WIDTH-1:0]        m02_q;
     logic signed [WIDTH-1:0]        m12_q;
-    logic signed [VECTOR_WIDTH-1:0] vector_q [3][3];
+    logic [2:0][2:0][VECTOR_WIDTH-1:0] vector_q;
     logic signed [WIDTH-1:0]        diagonal_p;
     logic signed [WIDTH-1:0]        diagonal_q;
     logic signed [WIDTH-1:0]        off_diagonal;
