@@ -4,10 +4,7 @@ include tools/router.mk
 
 BACKEND_ENV := $(FLOW_ENV) FLOW_HOOKS=$(ROUTER_HOOKS)
 BACKEND_COMMON := flow/corners.tcl $(FLOW_COMMON) $(ROUTER_HOOK_FILES)
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LAYOUT_IMAGE ?= doc/images/layout.png
-KLAYOUT ?= klayout
 
 .PHONY: cts global-route route routed-timing eco final gds views layout-image backend
 
@@ -110,5 +107,4 @@ $(FLOW_BUILD)/layout_image.hash: $(FLOW_BUILD)/final.def flow/image.py FORCE
 
 $(LAYOUT_IMAGE): $(FLOW_BUILD)/layout_image.hash
 	@mkdir -p $(@D)
-	@DEF_FILE=$(FLOW_BUILD)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-		$(KLAYOUT) -zz -r flow/image.py 2>&1 | grep -v "No mapping for purpose"
+	@$(call draw_layout,$(FLOW_BUILD)/final.def,$@)

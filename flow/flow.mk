@@ -14,7 +14,13 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 NETLIST := $(SYNTH_BUILD)/vicuna_sma.v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC)
 FLOW_ENV := FLOW_DIR=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) THREADS=$(FLOW_THREADS)
-DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KLAYOUT ?= klayout
+
+# Draw the DEF $(1) into the picture $(2)
+draw_layout = DEF_FILE=$(1) IMAGE_FILE=$(2) IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	$(KLAYOUT) -zz -r flow/image.py 2>&1 | grep -v "No mapping for"
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad check-equivalence-bad image ci-flow FORCE
 
@@ -95,13 +101,13 @@ check-floorplan-bad: $(FLOW_BUILD)/4_detail_place.def
 	else echo "check-floorplan-bad: the check refused the bad layout, as it must"; fi
 
 # Picture of the placed layout
-$(FLOW_BUILD)/image.hash: $(FLOW_BUILD)/4_detail_place.def flow/image.tcl flow/views.tcl FORCE
+$(FLOW_BUILD)/image.hash: $(FLOW_BUILD)/4_detail_place.def flow/image.py FORCE
 	$(hash_inputs)
 
 image: $(PLACEMENT_IMAGE)
 $(PLACEMENT_IMAGE): $(FLOW_BUILD)/image.hash
 	@mkdir -p $(@D)
-	DEF_FILE=$(FLOW_BUILD)/4_detail_place.def IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) $(DRAW) flow/image.tcl
+	@$(call draw_layout,$(FLOW_BUILD)/4_detail_place.def,$@)
 
 # Continuous integration: synthesis to global placement, equivalence, DEF for the early sign-off
 $(FLOW_BUILD)/equivalence.hash: $(FLOW_BUILD)/3_global_place.v $(SYNTH_BUILD)/synth.hash tools/prove_equivalence.sh tools/equivalence.yaml flow/views.tcl FORCE
