@@ -1,0 +1,438 @@
+#!/usr/bin/env python3
+"""Standard-cell power from bench activity"""
+
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LIBS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+CELLS = os.path.join(LIBS, "sg13g2_stdcell", "verilog")
+SRAM = os.path.join(LIBS, "sg13g2_sram", "verilog")
+BEHAVIOURAL = {
+    "RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+}
+SDC = os.path.join("constraints", "vicuna_sma_func.sdc")
+STAGES = {
+    "placed": (os.path.join("build", "flow", "4_detail_place.odb"), "placement"),
+    "routed": (os.path.join("build", "flow", "final.odb"), "extract"),
+}
+SCOPE = "vicuna_sma_tb/dut"
+POINTS = 256
+SIMULATION_HOURS = 6
+
+# Bench run, N (0 leaves the bench's own) and label of each case
+CASES = {
+    "full_n1": ("workload", 0, "full load, N = 1"),
+    "quarter_n1": ("quarter_rate", 0, "quarter rate, N = 1"),
+    "idle_n1": ("idle", 0, "idle, N = 1"),
+    "full_n16": ("workload", 16, "full load, N = 16"),
+    "quarter_n16": ("quarter_rate", 16, "quarter rate, N = 16"),
+    "idle_n16": ("idle", 16, "idle, N = 16"),
+}
+
+# Dump control beside the bench: reports each snapshot's first accepted word
+# and dumps every pin of the design in the window given by plusargs.
+WINDOW_MODULE = """`timescale 1ns / 1ps
+module power_window;
+  string file_name;
+  real from_ns;
+  real to_ns;
+  int accepted = 0;
+
+  always @(negedge vicuna_sma_tb.dut.clk)
+    if (vicuna_sma_tb.dut.s_valid === 1'b1 && vicuna_sma_tb.dut.s_ready === 1'b1) begin
+      if (accepted % %POINTS% == 0)
+        $display("POWER snapshot %0d at_ns %0.3f", accepted / %POINTS%, $realtime);
+      accepted++;
+    end
+
+  initial
+    if ($value$plusargs("power_vcd=%s", file_name)) begin
+      void'($value$plusargs("power_from_ns=%f", from_ns));
+      void'($value$plusargs("power_to_ns=%f", to_ns));
+      $dumpfile(file_name);
+      #(from_ns);
+      $dumpvars(0, vicuna_sma_tb.dut);
+      $display("POWER dump from_ns %0.3f", $realtime);
+      #(to_ns - from_ns);
+      $dumpflush;
+      $dumpoff;
+      $display("POWER dump to_ns %0.3f", $realtime);
+    end
+endmodule
+""".replace("%POINTS%", str(POINTS))
+
+
+class Failure(Exception):
+    pass
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def digest(paths, words=()):
+    hasher = hashlib.sha256("\n".join(words).encode())
+    for path in paths:
+        hasher.update(path.encode())
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                hasher.update(block)
+    return hasher.hexdigest()
+
+
+def run(command, log, timeout, env=None):
+    try:
+        with open(log, "w") as handle:
+            return subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=timeout, env=env).returncode
+    except subprocess.TimeoutExpired:
+        raise Failure(f"{command[0]} ran past {timeout} s, see {log}")
+
+
+def lines_of(log):
+    with open(log, errors="replace") as handle:
+        return [line.rstrip() for line in handle]
+
+
+class Stage:
+    """The layout, its parasitics and the netlist written from it"""
+
+    def __init__(self, name, design, parasitics, out):
+        self.name = name
+        self.out = out
+        self.source = os.path.abspath(design)
+        self.design = self.copy(design)
+        self.parasitics = parasitics if parasitics in ("placement", "extract") else self.copy(parasitics)
+        self.netlist = os.path.join(out, "layout", "vicuna_sma.v")
+
+    def copy(self, path):
+        """Copy an input, so that a flow run beside this one cannot change it halfway"""
+        if not os.path.isfile(path):
+            raise Failure(f"{path} is missing")
+        folder = os.path.join(self.out, "layout")
+        os.makedirs(folder, exist_ok=True)
+        target = os.path.join(folder, os.path.basename(path))
+        shutil.copyfile(path, target)
+        return target
+
+    def write_netlist(self):
+        folder = os.path.dirname(self.netlist)
+        os.makedirs(folder, exist_ok=True)
+        script = os.path.join(folder, "write_netlist.tcl")
+        reader = "read_db" if not self.design.endswith(".def") else "read_def"
+        with open(script, "w") as handle:
+            if reader == "read_def":
+                handle.write("source flow/settings.tcl\nsource flow/views.tcl\n")
+                handle.write("foreach lef [concat $tech_lef $cell_lef $macro_lefs] { read_lef $lef }\n")
+            handle.write(f"{reader} {self.design}\nwrite_verilog {self.netlist}\n")
+        log = os.path.join(folder, "write_netlist.log")
+        say(f"writing the netlist of {self.source}")
+        if run(["laypnr", "-exit", script], log, 600) != 0 or not os.path.isfile(self.netlist):
+            raise Failure(f"no netlist written, see {log}")
+
+
+def sources(design, netlist, window):
+    files = []
+    for macro in design["macros"]:
+        files += [os.path.join(SRAM, macro + ".v"), os.path.join(SRAM, BEHAVIOURAL[macro[:13]])]
+    files += [os.path.join(CELLS, "sg13g2_udp.v"), os.path.join(CELLS, "sg13g2_stdcell.v"), netlist]
+    files += [os.path.join(ROOT, name) for name in design["bench"]["files"]] + [window]
+    missing = [name for name in files if not os.path.isfile(name)]
+    if missing:
+        raise Failure(f"missing {', '.join(missing)}")
+    return files
+
+
+def simulate(files, plusargs, log, design):
+    command = ["poppy", "sim", "--top", design["bench"]["top"], "--top", "power_window", "--seed", "1",
+               "--threads", "1", "-nospecify", "+define+FUNCTIONAL"] + files + plusargs
+    code = run(command, log, SIMULATION_HOURS * 3600)
+    lines = lines_of(log)
+    last = next((line.strip() for line in reversed(lines) if line.strip()), "")
+    if code != 0 or last != "BENCH PASS":
+        raise Failure(f"the bench did not pass on the netlist (exit status {code}), see {log}")
+    return lines
+
+
+def bench_facts(lines, clock_ns):
+    facts = {"figures": {}, "snapshots": [], "records": []}
+    for line in lines:
+        match = re.match(r"FIGURE (\w+) (-?\d+)$", line)
+        if match:
+            facts["figures"][match.group(1)] = int(match.group(2))
+        match = re.match(r"POWER snapshot (\d+) at_ns ([\d.]+)$", line)
+        if match:
+            facts["snapshots"].append(float(match.group(2)))
+        match = re.match(r"\s*([\d.]+) ns  record \d+ complete", line)
+        if match:
+            facts["records"].append(float(match.group(1)))
+        match = re.search(r" ns  snapshot period (\d+) cycles", line)
+        if match:
+            facts["period"] = int(match.group(1))
+        match = re.match(r"run \S+: .* clk period ([\d.]+) ns$", line)
+        if match:
+            facts["clock_ns"] = float(match.group(1))
+    if abs(facts.get("clock_ns", 0.0) - clock_ns) > 1e-6:
+        raise Failure(f"the bench ran clk at {facts.get('clock_ns')} ns, not {clock_ns} ns")
+    return facts
+
+
+def window_of(test, average, facts, cycle_ns):
+    """Window of the case in ns, and the snapshot period in cycles"""
+    figures = facts["figures"]
+    starts = facts["snapshots"]
+    if test == "workload":
+        period = figures.get("snapshot_cycles")
+        if not period:
+            raise Failure("the workload run gave no snapshot period")
+        if average == 0:
+            # Skip the first period, which has no record work beside it
+            if len(starts) < 4:
+                raise Failure(f"{len(starts)} snapshots seen, the window needs 4")
+            window = (starts[1], starts[3])
+            expected = 2 * period * cycle_ns
+        else:
+            # Take the whole interval and run on until the record has left
+            if len(starts) != 16 or not facts["records"]:
+                raise Failure(f"{len(starts)} snapshots and {len(facts['records'])} records seen, need 16 and 1")
+            tail = facts["records"][-1] + 32 * cycle_ns - starts[0]
+            window = (starts[0], starts[0] + round(tail / cycle_ns) * cycle_ns)
+            expected = None
+            if abs(starts[15] - starts[0] - 15 * period * cycle_ns) > 0.01:
+                raise Failure("the 16 snapshots did not run back to back")
+    elif test == "quarter_rate":
+        period = facts.get("period")
+        window = (figures.get("quarter_from_ns"), figures.get("quarter_to_ns"))
+        expected = None
+        if not period:
+            raise Failure("the quarter-rate run gave no snapshot period")
+        if None not in window:
+            span = 4 * period * (16 if average else 1)
+            if abs((window[1] - window[0]) / cycle_ns - span) > 1:
+                raise Failure(f"the quarter-rate window is not {span} cycles")
+    else:
+        period = 0
+        window = (figures.get("idle_from_ns"), figures.get("idle_to_ns"))
+        expected = None
+    if None in window or window[1] <= window[0]:
+        raise Failure(f"no window found in the {test} run")
+    if expected is not None and abs(window[1] - window[0] - expected) > 0.01:
+        raise Failure(f"the window spans {window[1] - window[0]:.3f} ns, not {expected:.3f} ns")
+    return round(window[0], 3), round(window[1], 3), period
+
+
+def trim_dump(vcd, to_ns):
+    """Cut the unknown values that $dumpoff writes, so the dump ends at the window's end"""
+    if not os.path.isfile(vcd):
+        raise Failure(f"the simulation wrote no dump {vcd}")
+    size = os.path.getsize(vcd)
+    with open(vcd, "rb+") as handle:
+        start = max(0, size - (64 << 20))
+        handle.seek(start)
+        tail = handle.read()
+        cut = tail.rfind(b"$dumpoff")
+        if cut < 0:
+            raise Failure(f"{vcd} has no $dumpoff, the window did not close")
+        stamp = tail[:cut].rstrip().rsplit(b"\n", 1)[-1]
+        if stamp != b"#%d" % round(to_ns * 1000):
+            raise Failure(f"{vcd} ends at {stamp.decode()}, not at the window's end {to_ns} ns")
+        handle.truncate(start + cut)
+    return os.path.getsize(vcd)
+
+
+def report_power(stage, vcd, folder, threads):
+    report = os.path.join(folder, "power.rpt")
+    log = os.path.join(folder, "power.log")
+    env = dict(os.environ, POWER_DESIGN=stage.design, POWER_PARASITICS=stage.parasitics, POWER_VCD=vcd,
+               POWER_SCOPE=SCOPE, POWER_REPORT=report, SDC_FILE=SDC, THREADS=str(threads))
+    code = run(["laypnr", "-exit", os.path.join("scripts", "power.tcl")], log, 3 * 3600, env)
+    values = {}
+    for line in lines_of(log):
+        match = re.match(r"(Power \w+|Standard-cell power): ([\d.eE+-]+) mW$", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+        match = re.match(r"Annotated pins: (\d+) of (\d+)$", line)
+        if match:
+            values["annotated"] = [int(match.group(1)), int(match.group(2))]
+        match = re.match(r"Parasitics: (.*)$", line)
+        if match:
+            values["parasitics"] = match.group(1)
+    if code != 0 or "Standard-cell power" not in values:
+        raise Failure(f"the power report failed (exit status {code}), see {log}")
+    return values
+
+
+def run_case(case, stage, design, clock_ns, cycle_ns, arguments, key_files):
+    test, average, _ = CASES[case]
+    folder = os.path.join(stage.out, case)
+    os.makedirs(folder, exist_ok=True)
+    window_file = os.path.join(folder, "power_window.sv")
+    with open(window_file, "w") as handle:
+        handle.write(WINDOW_MODULE)
+    files = sources(design, stage.netlist, window_file)
+    vectors = test if not average else f"{test}_n{average}"
+    vector_files = [os.path.join(ROOT, "tests", "cases", "bench", f"{vectors}.{kind}.hex")
+                    for kind in ("plan", "samples", "records")]
+    key = digest(key_files + files + [name for name in vector_files if os.path.isfile(name)], [stage.parasitics])
+    result_file = os.path.join(folder, "result.json")
+    if arguments.reuse and os.path.isfile(result_file):
+        with open(result_file) as handle:
+            result = json.load(handle)
+        if result.get("key") == key:
+            say(f"{case}: reusing {result_file}")
+            return result
+
+    plusargs = [f"+test={test}", f"+period_ns={clock_ns}"] + ([f"+average={average}"] if average else [])
+
+    # Find the window
+    start = time.time()
+    say(f"{case}: running {' '.join(plusargs)} on the netlist")
+    facts = bench_facts(simulate(files, plusargs, os.path.join(folder, "bench.log"), design), clock_ns)
+    from_ns, to_ns, period = window_of(test, average, facts, cycle_ns)
+    say(f"{case}: window {from_ns:.3f} to {to_ns:.3f} ns ({(to_ns - from_ns) / cycle_ns:.0f} cycles), "
+        f"found in {time.time() - start:.0f} s")
+
+    # Dump it
+    start = time.time()
+    vcd = os.path.join(folder, "window.vcd")
+    lines = simulate(files, plusargs + [f"+power_vcd={vcd}", f"+power_from_ns={from_ns}", f"+power_to_ns={to_ns}"],
+                     os.path.join(folder, "dump.log"), design)
+    if bench_facts(lines, clock_ns)["snapshots"] != facts["snapshots"]:
+        raise Failure("the dump run took other snapshot times than the first run")
+    size = trim_dump(vcd, to_ns)
+    say(f"{case}: dumped {size / 1e9:.2f} GB in {time.time() - start:.0f} s")
+
+    # Report its power
+    start = time.time()
+    values = report_power(stage, vcd, folder, arguments.threads)
+    if not arguments.keep_dumps:
+        os.remove(vcd)
+    say(f"{case}: {values['Standard-cell power']:.3f} mW in standard cells, "
+        f"{values['annotated'][0]} of {values['annotated'][1]} pins annotated, "
+        f"reported in {time.time() - start:.0f} s")
+    result = {"key": key, "case": case, "test": test, "average": average or 1, "from_ns": from_ns,
+              "to_ns": to_ns, "period_cycles": period, "dump_bytes": size, **values}
+    with open(result_file, "w") as handle:
+        json.dump(result, handle, indent=1)
+    return result
+
+
+def compose_full_n16(full, idle, cycle_ns):
+    """Power of 16 back-to-back periods: the measured window less the idle background of its tail"""
+    span = 16 * full["period_cycles"] * cycle_ns
+    window = full["to_ns"] - full["from_ns"]
+    energy = full["Standard-cell power"] * window - idle["Standard-cell power"] * (window - span)
+    return energy / span
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--stage", choices=list(STAGES), default="routed")
+    parser.add_argument("--design", help="database or DEF in place of the stage's own")
+    parser.add_argument("--parasitics", help="placement, extract or a SPEF file, in place of the stage's own")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "power"))
+    parser.add_argument("--idle-limit", type=float, default=0.15, help="idle over full load")
+    parser.add_argument("--quarter-limit", type=float, default=0.40, help="quarter rate over full load")
+    parser.add_argument("--jobs", type=int, default=3, help="cases at a time, one thread each")
+    parser.add_argument("--threads", type=int, default=1, help="threads of each power report")
+    parser.add_argument("--reuse", action="store_true", help="take a case's result when none of its inputs changed")
+    parser.add_argument("--keep-dumps", action="store_true")
+    parser.add_argument("--summary", help="results file, by default summary.json in the stage's folder")
+    parser.add_argument("--cases", nargs="+", choices=list(CASES), default=list(CASES),
+                        help="a part of the cases; the ratios then fail unmeasured")
+    arguments = parser.parse_args()
+
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    clock_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk")
+    # The bench waits half a period at a time with 1 ps resolution, so clk runs at 8.334 ns
+    cycle_ns = 2 * round(clock_ns / 2 + 1e-9, 3)
+    out = os.path.join(arguments.out, arguments.stage)
+    os.makedirs(out, exist_ok=True)
+    results = {}
+    faults = []
+    try:
+        design_file, parasitics = STAGES[arguments.stage]
+        stage = Stage(arguments.stage, arguments.design or os.path.join(ROOT, design_file),
+                      arguments.parasitics or parasitics, out)
+        stage.write_netlist()
+        key_files = [os.path.abspath(__file__), os.path.join(ROOT, "scripts", "power.tcl"),
+                     os.path.join(ROOT, SDC), stage.design, stage.netlist]
+        say(f"power of the {stage.name} layout, "
+            f"parasitics: {stage.parasitics}, clk at {cycle_ns:.3f} ns in the simulator")
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = {pool.submit(run_case, case, stage, design, clock_ns, cycle_ns, arguments, key_files): case
+                       for case in sorted(arguments.cases, key=lambda name: "n16" not in name)}
+            for future in concurrent.futures.as_completed(futures):
+                case = futures[future]
+                try:
+                    results[case] = future.result()
+                except Failure as error:
+                    faults.append(f"{case}: {error}")
+                    say(f"{case}: FAIL, {error}")
+    except Failure as error:
+        faults.append(str(error))
+
+    # Take the full load at N = 16 over its 16 periods
+    powers = {case: result["Standard-cell power"] for case, result in results.items()}
+    if "full_n16" in results:
+        if "idle_n16" in results:
+            powers["full_n16"] = compose_full_n16(results["full_n16"], results["idle_n16"], cycle_ns)
+        else:
+            del powers["full_n16"]
+            faults.append("full load at N = 16 needs the idle power at N = 16")
+
+    # Table of the cases
+    say("")
+    say(f"{'Case':22} {'Cycles':>8} {'Standard cells (mW)':>20}  Parasitics")
+    for case, (_, _, label) in CASES.items():
+        result = results.get(case)
+        if not result or case not in powers:
+            say(f"{label:22} {'-':>8} {'not measured':>20}")
+            continue
+        cycles = (result["to_ns"] - result["from_ns"]) / cycle_ns
+        say(f"{label:22} {cycles:8.0f} {powers[case]:20.3f}  {result['parasitics']}")
+    if "full_n16" in powers:
+        full = results["full_n16"]
+        tail = (full["to_ns"] - full["from_ns"]) / cycle_ns - 16 * full["period_cycles"]
+        say(f"Full load at N = 16 is composed: {full['Standard-cell power']:.3f} mW over the interval and the "
+            f"{tail:.0f} cycles of its record after it, less the idle power of those cycles, over 16 periods.")
+
+    # Ratios against the limits
+    say("")
+    say(f"{'Ratio':30} {'Value':>7} {'Limit':>7}  Result")
+    for average in (1, 16):
+        for name, limit in (("idle", arguments.idle_limit), ("quarter", arguments.quarter_limit)):
+            part, full = f"{name}_n{average}", f"full_n{average}"
+            label = f"{name} / full load, N = {average}"
+            if part not in powers or full not in powers or powers[full] <= 0:
+                faults.append(f"{label} not measured")
+                say(f"{label:30} {'-':>7} {limit:7.1%}  FAIL")
+                continue
+            ratio = powers[part] / powers[full]
+            verdict = "pass" if ratio <= limit else "FAIL"
+            if verdict == "FAIL":
+                faults.append(f"{label} is {ratio:.1%}, above {limit:.1%}")
+            say(f"{label:30} {ratio:7.1%} {limit:7.1%}  {verdict}")
+
+    with open(arguments.summary or os.path.join(out, "summary.json"), "w") as handle:
+        json.dump({"powers_mw": powers, "faults": faults, "results": results}, handle, indent=1)
+    say("")
+    for fault in faults:
+        say(f"fault: {fault}")
+    say("POWER PASS" if not faults else "POWER FAIL")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
