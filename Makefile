@@ -19,6 +19,7 @@ help:
 include flow/flow.mk
 include flow/backend.mk
 include tools/checks.mk
+include tools/power.mk
 
 # Reference model and generated files
 check-model:
