@@ -100,6 +100,137 @@ reason = "the chains are stitched by location after global placement"
 
 [power]
 workload = "test=workload"
+# The chip's TopMetal2 grid is not known yet, so each TopMetal1 strap is fed
+# only where a TopMetal2 strap along the south and north edges would cross it,
+# the sparsest feed that the chip can give.
+sources.VDD = [
+    ["TopMetal1", 38.0, 12.0],
+    ["TopMetal1", 38.0, 1184.0],
+    ["TopMetal1", 113.6, 12.0],
+    ["TopMetal1", 113.6, 1184.0],
+    ["TopMetal1", 189.2, 12.0],
+    ["TopMetal1", 189.2, 1184.0],
+    ["TopMetal1", 264.8, 12.0],
+    ["TopMetal1", 264.8, 1184.0],
+    ["TopMetal1", 340.4, 12.0],
+    ["TopMetal1", 340.4, 1184.0],
+    ["TopMetal1", 416.0, 12.0],
+    ["TopMetal1", 416.0, 1184.0],
+    ["TopMetal1", 491.6, 12.0],
+    ["TopMetal1", 491.6, 1184.0],
+    ["TopMetal1", 567.2, 12.0],
+    ["TopMetal1", 567.2, 1184.0],
+    ["TopMetal1", 642.8, 12.0],
+    ["TopMetal1", 642.8, 1184.0],
+    ["TopMetal1", 718.4, 12.0],
+    ["TopMetal1", 718.4, 1184.0],
+    ["TopMetal1", 794.0, 12.0],
+    ["TopMetal1", 794.0, 1184.0],
+    ["TopMetal1", 869.6, 12.0],
+    ["TopMetal1", 869.6, 1184.0],
+    ["TopMetal1", 945.2, 12.0],
+    ["TopMetal1", 945.2, 1184.0],
+    ["TopMetal1", 1020.8, 12.0],
+    ["TopMetal1", 1020.8, 1184.0],
+    ["TopMetal1", 1096.4, 12.0],
+    ["TopMetal1", 1096.4, 1184.0],
+    ["TopMetal1", 1172.0, 12.0],
+    ["TopMetal1", 1172.0, 1184.0],
+    ["TopMetal1", 1247.6, 12.0],
+    ["TopMetal1", 1247.6, 1184.0],
+    ["TopMetal1", 1323.2, 12.0],
+    ["TopMetal1", 1323.2, 1184.0],
+    ["TopMetal1", 1398.8, 12.0],
+    ["TopMetal1", 1398.8, 1184.0],
+    ["TopMetal1", 1474.4, 12.0],
+    ["TopMetal1", 1474.4, 1184.0],
+    ["TopMetal1", 1550.0, 12.0],
+    ["TopMetal1", 1550.0, 1184.0],
+    ["TopMetal1", 1625.6, 12.0],
+    ["TopMetal1", 1625.6, 1184.0],
+    ["TopMetal1", 1701.2, 12.0],
+    ["TopMetal1", 1701.2, 1184.0],
+    ["TopMetal1", 1776.8, 12.0],
+    ["TopMetal1", 1776.8, 1184.0],
+    ["TopMetal1", 1852.4, 12.0],
+    ["TopMetal1", 1852.4, 1184.0],
+    ["TopMetal1", 1928.0, 12.0],
+    ["TopMetal1", 1928.0, 1184.0],
+    ["TopMetal1", 2003.6, 12.0],
+    ["TopMetal1", 2003.6, 1184.0],
+    ["TopMetal1", 2079.2, 12.0],
+    ["TopMetal1", 2079.2, 1184.0],
+    ["TopMetal1", 2154.8, 12.0],
+    ["TopMetal1", 2154.8, 1184.0],
+    ["TopMetal1", 2230.4, 12.0],
+    ["TopMetal1", 2230.4, 1184.0],
+    ["TopMetal1", 2306.0, 12.0],
+    ["TopMetal1", 2306.0, 1184.0],
+]
+sources.VSS = [
+    ["TopMetal1", 30.0, 12.0],
+    ["TopMetal1", 30.0, 1184.0],
+    ["TopMetal1", 105.6, 12.0],
+    ["TopMetal1", 105.6, 1184.0],
+    ["TopMetal1", 181.2, 12.0],
+    ["TopMetal1", 181.2, 1184.0],
+    ["TopMetal1", 256.8, 12.0],
+    ["TopMetal1", 256.8, 1184.0],
+    ["TopMetal1", 332.4, 12.0],
+    ["TopMetal1", 332.4, 1184.0],
+    ["TopMetal1", 408.0, 12.0],
+    ["TopMetal1", 408.0, 1184.0],
+    ["TopMetal1", 483.6, 12.0],
+    ["TopMetal1", 483.6, 1184.0],
+    ["TopMetal1", 559.2, 12.0],
+    ["TopMetal1", 559.2, 1184.0],
+    ["TopMetal1", 634.8, 12.0],
+    ["TopMetal1", 634.8, 1184.0],
+    ["TopMetal1", 710.4, 12.0],
+    ["TopMetal1", 710.4, 1184.0],
+    ["TopMetal1", 786.0, 12.0],
+    ["TopMetal1", 786.0, 1184.0],
+    ["TopMetal1", 861.6, 12.0],
+    ["TopMetal1", 861.6, 1184.0],
+    ["TopMetal1", 937.2, 12.0],
+    ["TopMetal1", 937.2, 1184.0],
+    ["TopMetal1", 1012.8, 12.0],
+    ["TopMetal1", 1012.8, 1184.0],
+    ["TopMetal1", 1088.4, 12.0],
+    ["TopMetal1", 1088.4, 1184.0],
+    ["TopMetal1", 1164.0, 12.0],
+    ["TopMetal1", 1164.0, 1184.0],
+    ["TopMetal1", 1239.6, 12.0],
+    ["TopMetal1", 1239.6, 1184.0],
+    ["TopMetal1", 1315.2, 12.0],
+    ["TopMetal1", 1315.2, 1184.0],
+    ["TopMetal1", 1390.8, 12.0],
+    ["TopMetal1", 1390.8, 1184.0],
+    ["TopMetal1", 1466.4, 12.0],
+    ["TopMetal1", 1466.4, 1184.0],
+    ["TopMetal1", 1542.0, 12.0],
+    ["TopMetal1", 1542.0, 1184.0],
+    ["TopMetal1", 1617.6, 12.0],
+    ["TopMetal1", 1617.6, 1184.0],
+    ["TopMetal1", 1693.2, 12.0],
+    ["TopMetal1", 1693.2, 1184.0],
+    ["TopMetal1", 1768.8, 12.0],
+    ["TopMetal1", 1768.8, 1184.0],
+    ["TopMetal1", 1844.4, 12.0],
+    ["TopMetal1", 1844.4, 1184.0],
+    ["TopMetal1", 1920.0, 12.0],
+    ["TopMetal1", 1920.0, 1184.0],
+    ["TopMetal1", 1995.6, 12.0],
+    ["TopMetal1", 1995.6, 1184.0],
+    ["TopMetal1", 2071.2, 12.0],
+    ["TopMetal1", 2071.2, 1184.0],
+    ["TopMetal1", 2146.8, 12.0],
+    ["TopMetal1", 2146.8, 1184.0],
+    ["TopMetal1", 2222.4, 12.0],
+    ["TopMetal1", 2222.4, 1184.0],
+    ["TopMetal1", 2298.0, 12.0],
+    ["TopMetal1", 2298.0, 1184.0],
+]
 
 [[coverage.exclude]]
 module = "sma_accumulate"
