@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives
+its main figures. Slack is in ns at the slow corner for setup and at the fast
+corner for hold, from sign-off where the run reached it. Overflow is the
+global route's, in tracks over the adjusted capacity, and the DRC count is
+that of the router and, after sign-off, of the kit's deck. The slack of run
+001 is the synthesis estimate.
+
+=============================== ================= ======== ======= ======== ============ ========= ===========================
+Run                             Stage reached     WNS      TNS     Hold     Overflow     DRC count Area
+=============================== ================= ======== ======= ======== ============ ========= ===========================
+001_first_synthesis             synthesis         +0.16                                               39,896 cells
+002_first_routed_layout         whole sign-off    +0.312   0       +0.029   60 (0 real)  0         47,198 cells, 59.0% of core
+=============================== ================= ======== ======= ======== ============ ========= ===========================
