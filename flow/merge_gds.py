@@ -2,7 +2,6 @@
 
 import os
 import re
-import sys
 
 import pya
 
@@ -42,10 +41,11 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit(f"expected one top cell, found {[cell.name for cell in top]}")
+    raise RuntimeError(f"expected one top cell, found {[cell.name for cell in top]}")
 top = top[0]
 
 # Check that every placed cell has a layout
+# Raise rather than exit: KLayout ends a script's sys.exit with status 0.
 missing = set()
 for index in top.each_child_cell():
     cell = layout.cell(index)
@@ -56,7 +56,7 @@ for cell in layout.each_cell():
             and not cell.name.startswith("VIA_"):
         missing.add(cell.name)
 if missing:
-    sys.exit(f"cells without a layout: {', '.join(sorted(missing))}")
+    raise RuntimeError(f"cells without a layout: {', '.join(sorted(missing))}")
 
 print(f"Writing {gds_file}: {top.name}, {len(list(top.each_child_cell()))} masters, "
       f"{layout.cells()} cells in all")
