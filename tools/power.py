@@ -83,7 +83,6 @@ def say(text):
 def digest(paths, words=()):
     hasher = hashlib.sha256("\n".join(words).encode())
     for path in paths:
-        hasher.update(path.encode())
         with open(path, "rb") as handle:
             for block in iter(lambda: handle.read(1 << 20), b""):
                 hasher.update(block)
