@@ -60,4 +60,6 @@ if missing:
 
 print(f"Writing {gds_file}: {top.name}, {len(list(top.each_child_cell()))} masters, "
       f"{layout.cells()} cells in all")
-layout.write(gds_file)
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
