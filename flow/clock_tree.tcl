@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 # Check the scan enable tree
 proc fanout_tree {net} {
     set loads 0
-    set widest 0
     set inputs {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { lappend inputs $iterm }
@@ -43,16 +42,15 @@ buffer_ports -inputs -outputs
 detailed_placement
 
 # Build the trees from the clock pins
-set_cts_config -sink_clustering_size $cts_cluster_size
 set cts_options {}
 hook clock_tree
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options
 
 # Clock each macro from its gate through a buffer of its own
 # The tree balances a macro's clock pin against the registers beside it. Fed
-# straight from its gate, the macro samples about one nanosecond earlier at the
-# slow corner, which gives hold margin on ADDR and DIN and setup margin on the
-# read path DOUT to register. ADDR and DIN have about 7 ns of setup to spare.
+# straight from its gate, the macro samples 0.2 to 0.4 ns earlier at the slow
+# corner, which gives hold margin on ADDR and DIN and setup margin on the read
+# path from DOUT. ADDR and DIN have about 7 ns of setup to spare.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }

@@ -1,9 +1,7 @@
 # Clock tree insertion delay and skew
 
-# Sourced in a timing session whose clocks are propagated. Each pin counts at
-# the middle of its early and late arrival of the rising edge, the way the
-# constraints measure the mean arrival for the port budgets.
-
+# Take each pin midway between its early and late rising arrival
+# This is how the constraints measure the mean arrival for the port budgets.
 proc clock_report_arrivals {clock corner pins} {
     set head "([get_name $clock] ^) r "
     set times {}
@@ -28,6 +26,7 @@ proc clock_report_row {clock corner kind times} {
     format "%-6s %-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $kind [llength $times] $low $mean $high [expr {$high - $low}]
 }
 
+# Print the table for every clock and corner, macros apart
 proc clock_report {{file ""}} {
     set lines [list [format "%-6s %-6s %-10s %6s %8s %8s %8s %8s" Clock Corner Sinks Count "Min ns" "Mean ns" "Max ns" "Skew ns"]]
     set corners [lmap scene [sta::scenes] { $scene name }]
