@@ -13,7 +13,8 @@ help:
 	@echo "sim             bench runs of design.json in the simulator"
 	@echo "synth, floorplan, place, check-floorplan, image, ci-flow   layout flow"
 	@echo "early           early sign-off on the globally placed DEF"
-	@echo "signoff         the whole sign-off"
+	@echo "final, views    routed layout, GDS and hand-off views"
+	@echo "signoff         the whole sign-off, then the own checks (floorplan, scan shift, reset X, power)"
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk
@@ -54,7 +55,9 @@ signoff-function:
 early: $(FLOW_BUILD)/3_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def
 
-signoff:
+# The whole sign-off rebuilds the layout first, then runs the project's own checks
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-floorplan scan-shift xcheck power
 
 ci: check-model check-vectors units signoff-function ci-flow early check-floorplan scan-shift xcheck check-floorplan-bad
