@@ -30,6 +30,16 @@ if {[file extension $design] eq ".def"} {
 }
 read_sdc $::env(SDC_FILE)
 
+# Count the drivers without parasitics
+proc unannotated_drivers {} {
+    tee -variable text -quiet report_parasitic_annotation
+    if {![regexp {Found ([0-9]+) unannotated drivers} $text -> count]} {
+        error "no count of unannotated drivers"
+    }
+    return $count
+}
+set drivers [unannotated_drivers]
+
 # Estimate, extract or read the parasitics
 set parasitics $::env(POWER_PARASITICS)
 if {$parasitics eq "placement"} {
@@ -50,11 +60,26 @@ if {$parasitics eq "placement"} {
     if {$routed < 0.99 * $signal_nets} {
         error "$routed of $signal_nets signal nets are routed, so there is nothing to extract"
     }
+
+    # Pass the extraction through a SPEF, since timing and power read only that
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file rootname $report].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     puts "Parasitics: extracted from $routed routed nets"
 } else {
     read_spef $parasitics
     puts "Parasitics: read from [file tail $parasitics]"
+}
+
+# Refuse parasitics that miss many drivers
+# Unconnected outputs (Q_N of most registers, unused macro outputs) never
+# get any, so about one driver in ten stays without.
+set missing [unannotated_drivers]
+puts "Drivers with parasitics: [expr {$drivers - $missing}] of $drivers"
+if {$missing > 0.25 * $drivers} {
+    error "$missing of $drivers drivers have no parasitics"
 }
 
 # Annotate the pins from the dump
