@@ -169,12 +169,32 @@ module sma_accumulate #(
 
     logic [2:0] buffer_empty;
 
+    // Run the pass control only inside the sequencer's window, so that it
+    // stands still between passes and while the block awaits samples.
+    logic control_enable;
+    logic control_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control_enable <= 1'b0;
+        end else begin
+            control_enable <= gate_en;
+        end
+    end
+
+    sma_clock_gate u_control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
     // Pass control and the lead schedule, four cycles ahead of the lanes
     assign pass_start = pass1_start || pass2_start;
     assign lead_valid = lead_active && !lead_gap;
     assign last_step  = second_pass ? 4'(PASS2_STEPS - 1) : 4'(PASS1_STEPS - 1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_busy   <= 1'b0;
             second_pass <= 1'b0;
@@ -218,7 +238,7 @@ module sma_accumulate #(
     assign bin_req = (lead_valid && lead_step == 4'd0) ? {second_pass, 4'b1111} : 5'b00000;
 
     // Schedule delay to the lanes
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             delay_valid <= '0;
             delay_step  <= '0;
@@ -284,7 +304,7 @@ module sma_accumulate #(
     // Word tags, along the lane latency to the sum stage
     assign issue_tag = '{issue_now.words, issue_now.pair, issue_now.hold};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_pipe[0] <= '0;
             tag_pipe[1] <= '0;
@@ -313,7 +333,7 @@ module sma_accumulate #(
     assign sum_memory_b  = next_memory(sum_memory);
     assign sum_address_b = sum_address + {8'd0, sum_memory == 2'd2};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_memory  <= '0;
             read_address <= '0;
@@ -380,7 +400,7 @@ module sma_accumulate #(
         assign push   = push_a || (sum_tag.words == 2'd2 && sum_memory_b == 2'(m));
         assign write  = count != 2'd0 && !read_slot[m];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge control_clk or negedge rst_n) begin
             if (!rst_n) begin
                 count <= '0;
                 head  <= 1'b0;

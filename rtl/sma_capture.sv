@@ -16,6 +16,7 @@ module sma_capture (
   output logic         wr_req,
   output logic [7:0]   wr_addr,
   output logic [159:0] wr_data,
+  output logic         write_active,
   output logic         done
 );
 
@@ -30,6 +31,7 @@ module sma_capture (
   logic [79:0]        word;
   logic [15:0]        window;
   logic [7:0]         word_addr;
+  logic               clk_word;
   logic               clk_product;
   logic               product_valid;
   logic               product_last;
@@ -73,20 +75,35 @@ module sma_capture (
     assign count_reversed[i] = count[7 - i];
   end
 
-  // register the input word
+  // register the handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_last  <= 1'b0;
-      word       <= '0;
-      window     <= '0;
-      word_addr  <= '0;
     end else begin
       word_valid <= accept;
       word_last  <= last_accept;
-      word       <= s_data;
-      window     <= hann;
-      word_addr  <= count_reversed;
+    end
+  end
+
+  // Clock the input word only on an accepted word, so that the block does
+  // not clock 100 flops in every cycle while it awaits samples.
+  sma_clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_n) begin
+    if (!rst_n) begin
+      word      <= '0;
+      window    <= '0;
+      word_addr <= '0;
+    end else begin
+      word      <= s_data;
+      window    <= hann;
+      word_addr <= count_reversed;
     end
   end
 
@@ -137,6 +154,10 @@ module sma_capture (
       end
     end
   end
+
+  // Open the sample memories' write clocks one cycle ahead of each request
+  // and for the cycle in which the macro takes it.
+  assign write_active = product_valid || wr_req;
 
   // write real parts with zero imaginary parts
   for (genvar k = 0; k < 5; k++) begin : g_data

@@ -2,6 +2,7 @@
 module sma_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // configuration from the APB domain
   input  logic         enable_async,
@@ -10,6 +11,7 @@ module sma_sequencer (
 
   // capture
   output logic         capture_open,
+  input  logic         capture_active,
   input  logic         capture_done,
 
   // transform
@@ -93,6 +95,7 @@ module sma_sequencer (
   logic [7:0]  record_first_bin;
   logic [15:0] sequence_count;
   logic        record_sent;
+  logic        record_clock;
 
   // synchronize ENABLE
   sma_sync u_enable_sync (
@@ -235,13 +238,22 @@ module sma_sequencer (
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      sample_b_gate_en[k] = capture_open || (fft_gate_en && fft_component == k[2:0]);
+      sample_b_gate_en[k] = capture_active || (fft_gate_en && fft_component == k[2:0]);
       sample_a_gate_en[k] = (fft_gate_en && fft_component == k[2:0]) || pass2_active || (pass1_active && k < 4);
     end
   end
 
+  // Run the record schedule only while a record is launched or in progress,
+  // because the block waits for samples most of the time.
+  sma_clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (record_launch || rec_state != REC_IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (record_clock)
+  );
+
   // record schedule
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge record_clock or negedge rst_n) begin
     if (!rst_n) begin
       rec_state        <= REC_IDLE;
       rec_lead         <= '0;

@@ -90,6 +90,7 @@ module vicuna_sma #(
 
   // sequencer
   logic         capture_open;
+  logic         capture_active;
   logic         capture_done;
   logic         fft_gate_en;
   logic         fft_start;
@@ -120,10 +121,12 @@ module vicuna_sma #(
   sma_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable_async       (ctrl_enable),
     .config_average     (config_average),
     .config_first_bin   (config_first_bin),
     .capture_open       (capture_open),
+    .capture_active     (capture_active),
     .capture_done       (capture_done),
     .fft_gate_en        (fft_gate_en),
     .fft_start          (fft_start),
@@ -170,6 +173,7 @@ module vicuna_sma #(
     .wr_req       (capture_wr_req),
     .wr_addr      (capture_wr_addr),
     .wr_data      (capture_wr_data),
+    .write_active (capture_active),
     .done         (capture_done)
   );
 
