@@ -5,16 +5,16 @@ vicuna_sma,bench_quarter_from_ns,469818
 vicuna_sma,bench_quarter_to_ns,845148
 vicuna_sma,bench_record_latency_cycles,11005
 vicuna_sma,bench_snapshot_cycles,11259
-vicuna_sma,cell_area_um2,692214
+vicuna_sma,cell_area_um2,695775
 vicuna_sma,core_area_um2,2.76384e+06
 vicuna_sma,die_area_um2,2.85868e+06
 vicuna_sma,excepted_endpoints,138
 vicuna_sma,exceptions,16
-vicuna_sma,hold_slack_ns,0.043221
+vicuna_sma,hold_slack_ns,0.039866
 vicuna_sma,max_delays_ns,8.333
 vicuna_sma,period_ns,8.333
-vicuna_sma,power_mw,16.9947
-vicuna_sma,setup_slack_ns,0.628189
-vicuna_sma,synth_cells,39497
-vicuna_sma,timed_endpoints,20377
-vicuna_sma,wire_length_um,2.74806e+06
+vicuna_sma,power_mw,15.5423
+vicuna_sma,setup_slack_ns,0.376141
+vicuna_sma,synth_cells,39409
+vicuna_sma,timed_endpoints,20388
+vicuna_sma,wire_length_um,2.86477e+06
