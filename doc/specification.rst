@@ -785,3 +785,13 @@ Signals route on Metal1 to Metal5. The power grid has Metal1 rails, horizontal
 Metal5 straps that also cross the SRAMs' Metal4 supply pins on both their
 VDD! and VDDARRAY! bands, and vertical TopMetal1 straps that are the block's
 supply pins. TopMetal2 is left to the chip.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 172edae. At that commit synthesis gives 39,417
+cells (4,362 registers) and 530,416 um2 of standard cells, the eight macros
+take 931,640 um2, and 53% starting utilization gives a core of
+2,351.04 x 1,175.58 um (52.90%) in a die of 2,391.04 x 1,195.58 um. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and the run record that gives it.
