@@ -11,31 +11,50 @@ edge. The processor controls it over APB from the south edge.
 
 ![Routed layout](doc/images/layout.png)
 
-The whole sign-off passes on the routed layout (SIGNOFF PASS in both modes,
-runs/003_signoff_pass.rst). The table gives each target against what has been
-measured, with the run that gave it.
+The whole sign-off passes on the routed layout: SIGNOFF PASS with 29 checks
+in both modes (`func`, `shift`) at the slow, typical and fast corners, on the
+layout of commit 172edae (run 004, `runs/004_idle_clocks.rst`, figures in
+`runs/signoff.csv`). The project's own checks pass too. The RTL is frozen at
+that commit. The table gives each target against what was measured, with
+the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bit-exact records | every word against the reference model | all 91 words of every record in 11 bench runs | `make signoff-function` (bench 15 of 15) |
-| Snapshot period, sustained | at most 11,500 cycles | 11,259 cycles | bench `workload`, FIGURE snapshot_cycles |
+| Bit-exact records | every word against the reference model | all 91 words of every record in 11 bench runs, also on the synthesized and final netlists | sign-off bench and gatesim, run 004 |
+| Snapshot period, sustained | at most 11,500 cycles | 11,259 cycles (LANES = 1, butterfly depth 7) | bench `workload`, FIGURE snapshot_cycles |
 | Record latency, fixed | at most 12,000 cycles | 11,005 cycles at N = 1, 4, 12 and 16 | bench, FIGURE record_latency_cycles |
-| Core clock | 120 MHz at slow, 1.08 V, 125 C | routed worst setup slack +0.63 ns at slow, hold +0.04 ns at fast | `make signoff`, runs/003_signoff_pass.rst |
-| Standard cells | about 32,000 (estimate) | 39,467 at first synthesis (37,937 without buffers and ties), LANES = 1 | `make synth`, runs/001_first_synthesis.rst |
-| Starting utilization | 53% | 52.87% (57.9% after the scan swap) | `make floorplan` |
-| Outline | 2:1, pins by edge | core 2,351.0 x 1,175.6 um, die 2,391.0 x 1,195.6 um | `make check-floorplan` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | `make signoff-function` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `make signoff-function` |
-| Equivalence | netlist equal to the RTL | proved for the globally placed scan netlist, and for the routed netlist by sign-off | `make ci-flow`, `make signoff` |
-| Scan | full scan, 9 chains | 8 chains of 534 or 535 flops on clk, 1 of 88 on pclk, each shifted | `make scan-shift` |
-| Power ratios | idle at most 15%, quarter rate at most 40% of full load | not measured yet | |
-| Static IR drop | 3% per rail | 0.08% on each rail, fed only at the strap ends | `make signoff`, runs/003_signoff_pass.rst |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C | setup slack +0.376 ns at slow | sign-off slack, run 004 |
+| Hold | at slow and fast | +0.040 ns at fast, +0.173 ns at slow | sign-off slack, run 004 |
+| Clock tree | IHP fanout 8, skew | insertion 1.97 ns, skew 0.31 ns at slow | sign-off clocks, run 004 |
+| Standard cells | about 32,000 (estimate) | 39,417 at the freeze (39,896 at first synthesis, runs/001) | `make synth` |
+| Starting utilization | 53% | 52.90% (58.9% routed, with scan, tree and repair) | `make floorplan`, `make final` |
+| Outline | 2:1, pins by edge | core 2,351.04 x 1,175.58 um, die 2,391.04 x 1,195.58 um | `make check-floorplan` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off routing, run 004 |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes) | sign-off drc and lvs, run 004 |
+| Static IR drop | 3% per rail | 0.089% per rail, fed at the strap ends | sign-off ir, run 004 |
+| Idle power | at most 15% of full load | 8.6% (N = 1), 12.9% (N = 16) | `make power`, run 004 |
+| Quarter-rate power | at most 40% of full load | 32.2% (N = 1), 34.3% (N = 16) | `make power`, run 004 |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | caught at or above both bars | sign-off mutants |
+| Equivalence | netlist equal to the RTL | proved for the placed scan netlist and the final netlist | `make ci-flow`, sign-off equiv and rtl |
+| Scan | full scan | 8 chains of 534 or 535 flops on clk, 1 of 88 on pclk, each shifted | `make scan-shift` |
+| Reset | no unknown control output | none in 3,796 samples after reset | `make xcheck` |
+
+Open and unchecked:
+
+- The locked limits give a planned size of 64,000 cells, twice the
+  requirements' estimate of about 32,000. It stands in `signoff/pending`.
+- The kit's density rules were not checked, since the block draws no metal
+  fill. The SRAMs are black boxes to DRC and LVS.
+- Glitch power and the macros' own power are not in the power figures, and
+  full load at N = 16 is composed from two measured windows (`doc/power.rst`).
+- The SRAM timing rests on the kit's Liberty views, which are abstract models.
 
 ## Contents
 
 | Folder | What it holds |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, power report |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and vector generators |
 | `tb/` | top-level testbench and unit testbenches |
