@@ -15,4 +15,5 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 002_first_routed_layout         whole sign-off    +0.312   0       +0.029   60 (0 real)  0         47,198 cells, 59.0% of core
 003_signoff_pass                whole sign-off    +0.628   0       +0.043   35 (0 real)  0         46,763 cells, 58.8% of core
 004_idle_clocks                 whole sign-off    +0.376   0       +0.040   73 (0 real)  0         46,682 cells, 58.9% of core
+005_power                       power analysis                                                     layouts of 003 and 004
 =============================== ================= ======== ======= ======== ============ ========= ===========================

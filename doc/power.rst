@@ -1,0 +1,196 @@
+Standard-cell power
+===================
+
+Vicuna-SMA is busy only a few percent of the orbit, inside a fixed power
+allocation, so the requirements bound the standard-cell power of
+``vicuna_sma`` at the typical corner (1.20 V, 25 C) in two partial loads
+against full load, from testbench activity:
+
+============================================ ============================
+Load                                         Limit
+============================================ ============================
+Idle, enabled and awaiting samples           At most 15% of full load
+Snapshots at a quarter of the highest rate   At most 40% of full load
+============================================ ============================
+
+Full load is snapshots back to back. Each load is measured at N = 1 and at
+N = 16, and both limits must hold at both. The SRAM macros are left out of
+every figure.
+
+Method
+------
+
+Layout and parasitics
+~~~~~~~~~~~~~~~~~~~~~
+
+The analysis reads a database of the layout flow with the typical Liberty
+views of the cells and macros and the functional constraints.
+
+=========== ======================= ==================================================
+Stage       Database                Parasitics
+=========== ======================= ==================================================
+Placed      ``4_detail_place.odb``  Estimated from placement with the platform's wire
+                                    values. There is no clock tree yet.
+Routed      ``final.odb``           Extracted from the routed wires with the
+                                    platform's extraction rules, at nominal
+                                    capacitance
+=========== ======================= ==================================================
+
+Activity
+~~~~~~~~
+
+The netlist is written from the same database, so that every name in the
+activity matches the layout. The testbench runs on it in the simulator with
+the kit's cell models and the SRAM models (``FUNCTIONAL``), without timing,
+and holds ``scan_en`` and ``test_mode`` at 0. Every run must end in a pass,
+so each record in a window is also checked against the reference model on
+the layout netlist.
+
+Each case runs twice. The first run finds the window, and the second dumps
+every pin of the design in that window and nothing outside it.
+
+==================== ============================ ===================================================== =========
+Case                 Testbench run                Window                                                Cycles
+==================== ============================ ===================================================== =========
+Full load, N = 1     ``workload``                 Start of the second snapshot to that of the fourth,    22,518
+                                                  two periods that each hold one snapshot and one
+                                                  record
+Quarter rate, N = 1  ``quarter_rate``             The run's own window, four periods that hold one       45,036
+                                                  snapshot and its record
+Idle, N = 1          ``idle``                     The run's own window after ENABLE                      20,000
+Full load, N = 16    ``workload +average=16``     First snapshot to 32 cycles after the record's last    189,116
+                                                  word, 16 periods and the record
+Quarter rate, N = 16 ``quarter_rate +average=16`` The run's own window, one interval of 16 snapshots     720,576
+                                                  four periods apart with its record
+Idle, N = 16         ``idle +average=16``         The run's own window after ENABLE                      20,000
+==================== ============================ ===================================================== =========
+
+A snapshot starts at the clock edge that accepts its first word. The
+workload windows begin and end half a cycle before such an edge, so they
+hold whole cycles.
+
+Note that ``clk`` runs at 8.334 ns in these runs, not 8.333 ns, because the
+testbench waits half a period at a time at a resolution of 1 ps. The
+frequency is 0.01% low, which is well below the precision of the figures.
+
+Full load at N = 16
+~~~~~~~~~~~~~~~~~~~
+
+At full load the record of one interval is computed beside the first
+snapshot of the next. The ``workload`` run at N = 16 has a single interval,
+so its record follows in a period without a snapshot. The full-load figure at
+N = 16 is therefore composed from two measured figures rather than measured
+in one window:
+
+.. code-block:: text
+
+   P_full = (P_window * T_window - P_idle * (T_window - 16 * T_period)) / (16 * T_period)
+
+``P_window`` is the power over the window above and ``T_window`` its length,
+``T_period`` is the snapshot period of 11,259 cycles, and ``P_idle`` is the
+idle power at N = 16. The idle power stands for the clock tree and the
+registers that run beside the record.
+
+Power report
+~~~~~~~~~~~~
+
+The power analysis takes each pin's toggle rate and duty from the dump. It
+stops when fewer than 95% of the pins have activity from the dump, because
+the power of the others would be guessed, and when more than a quarter of
+the drivers have no parasitics. Only unconnected outputs (about one driver
+in ten) have none on a routed layout. The standard-cell figure is the
+total less the macros. Each report also lists the busiest cells and a sum by
+unit, in which only registers, clock gates and tie cells keep their unit's
+name, so the logic and the clock tree are summed apart.
+
+Running it
+----------
+
+You run the analysis from the repository root:
+
+======================= ===========================================================
+Target                  What it does
+======================= ===========================================================
+``make power``          The six cases on the routed layout
+``make power-placed``   The six cases on the placed layout
+``make power-bad``      The routed cases with the idle limit tightened to 5%, which
+                        must fail on the idle ratio
+======================= ===========================================================
+
+Each case leaves its testbench logs, the power log and the report in
+``build/power/STAGE/CASE/``, and the stage's figures in
+``build/power/STAGE/summary.json``. A dump is deleted once its report is
+written. The largest dump (quarter rate at N = 16) is about 11 GB, and with
+four cases at a time the routed stage takes about 20 minutes. A case whose
+inputs have not changed takes its saved result. The run ends with a table of
+the six powers and the four ratios against their limits and the line
+``POWER PASS`` or ``POWER FAIL``, and a failed or unmeasured ratio gives exit
+status 1.
+
+Results
+-------
+
+The figures below are those of the layouts of commit 172edae, made with the
+scripts of commit 5930dae (runs 004 and 005). The placed figures rest on
+placement estimates and no clock tree, so they are estimates.
+
+======================= ================== ================
+Standard-cell power     Placed (estimate)  Routed
+======================= ================== ================
+Full load, N = 1        12.099 mW          15.807 mW
+Quarter rate, N = 1     3.367 mW           5.090 mW
+Idle, N = 1             0.313 mW           1.364 mW
+Full load, N = 16       8.456 mW           10.580 mW
+Quarter rate, N = 16    2.310 mW           3.630 mW
+Idle, N = 16            0.313 mW           1.364 mW
+======================= ================== ================
+
+======================= ======== ================== ================
+Ratio                   Limit    Placed (estimate)  Routed
+======================= ======== ================== ================
+Idle, N = 1             15%      2.6%               8.6%
+Quarter rate, N = 1     40%      27.8%              32.2%
+Idle, N = 16            15%      3.7%               12.9%
+Quarter rate, N = 16    40%      27.3%              34.3%
+======================= ======== ================== ================
+
+Every limit holds on the routed layout. Full load at N = 16 is lower than at
+N = 1 because the band averager and the SVD engine run once in 16 periods
+instead of in every period, so the ratios at N = 16 are the harder ones. The
+layout before the idle clocks were stopped missed all four limits (idle at
+22.9% and 32.4% of full load), as run 005 records.
+
+Idle power goes mostly to the clock tree above the clock gates, which toggles
+in every cycle. It is the same at N = 1 and N = 16, and the clock tree more
+than quadruples it from the placed to the routed layout:
+
+======================= ================== ================
+Idle, N = 1 (mW)        Placed (estimate)  Routed
+======================= ================== ================
+Clock tree                                 1.051
+Sequencer               0.099              0.099
+Capture                 0.050              0.050
+APB registers           0.046              0.046
+Sample memory wrappers  0.045              0.045
+Accumulation            0.017              0.017
+Everything else         0.056              0.056
+Total                   0.313              1.364
+======================= ================== ================
+
+A quarter-rate period holds one loaded period and three idle ones, so the
+quarter ratio is close to 25% plus three quarters of the idle ratio. The
+measured quarter-rate figures agree with this within 3.5%. The 40% limit
+therefore holds only while idle stays at or below about 20% of full load.
+
+What is estimated
+-----------------
+
+- The placed figures use placement estimates of the wires and have no clock
+  tree.
+- Full load at N = 16 is composed from the workload window and the idle
+  figure, as described above.
+- The macros' pin capacitances come from their typical Liberty views, which
+  are abstract models. The macros' own power is left out.
+- The simulation has no delays, so glitches are not counted. They would add
+  mostly to the loaded cases.
+- Only the typical corner is analysed.
