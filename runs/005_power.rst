@@ -64,12 +64,9 @@ A first pass without wires
 --------------------------
 
 The first pass of the routed cases on run 003's layout extracted the wires
-but reported power on pin loads alone, because the report reads an
-extraction only through a SPEF::
-
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
-
-The power script now writes the extraction to a SPEF and reads it back, and
+but reported power on pin loads alone, because the router's timing and power
+read an extraction only through a SPEF, as its log said. The power script
+now writes the extraction to a SPEF and reads it back, and
 it stops when more than a quarter of the drivers have no parasitics. Only
 unconnected outputs stay without them (47,258 of 51,779 drivers have
 parasitics).
