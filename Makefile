@@ -15,6 +15,7 @@ help:
 	@echo "early           early sign-off on the globally placed DEF"
 	@echo "final, views    routed layout, GDS and hand-off views"
 	@echo "signoff         the whole sign-off, then the own checks (floorplan, scan shift, reset X, power)"
+	@echo "scan-shift, xcheck, power   the project's own checks"
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk

@@ -76,8 +76,9 @@ review and C1 and C2 from the second.
        from ``s_ready`` alone, about 250 flops clocked in every idle cycle.
      - Medium
      - The capture gates take their enable beside the input register from the
-       registered handshake.
-     - Idle power run and its ratio (open until the routed power run)
+       handshake, and the input word itself clocks only on an accepted word.
+     - Routed idle power runs, 8.6% of full load at N = 1 and 12.9% at
+       N = 16 against 15% (passes, run 004)
    * - C1
      - A full-scale sine centred on a bin gives a band sum near 3.15 million
        per snapshot. Scaled by 1/(8N) alone it is 393,000, above the binary16
