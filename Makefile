@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/vicuna_sma.toml
 
-.PHONY: help check-model vectors check-vectors units sim sim-verilator signoff-function early signoff ci
+.PHONY: help check-model vectors check-vectors units sim sim-verilator signoff-function early handoff signoff ci
 
 help:
 	@echo "check-model     accumulation schedule check of the reference model"
@@ -14,6 +14,7 @@ help:
 	@echo "synth, floorplan, place, check-floorplan, image, ci-flow   layout flow"
 	@echo "early           early sign-off on the globally placed DEF"
 	@echo "final, views    routed layout, GDS and hand-off views"
+	@echo "handoff         GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
 	@echo "signoff         the whole sign-off, then the own checks (floorplan, scan shift, reset X, power)"
 	@echo "scan-shift, xcheck, power   the project's own checks"
 	@echo "ci              what continuous integration runs"
@@ -55,6 +56,22 @@ signoff-function:
 
 early: $(FLOW_BUILD)/3_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def
+
+# Hand-off views in one folder
+HANDOFF := build/handoff
+
+handoff: final views
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/vicuna_sma.gds
+	cp $(FLOW_BUILD)/vicuna_sma.lef $(HANDOFF)/vicuna_sma.lef
+	cp $(FLOW_BUILD)/vicuna_sma_slow.lib $(HANDOFF)/vicuna_sma_slow.lib
+	cp $(FLOW_BUILD)/vicuna_sma_fast.lib $(HANDOFF)/vicuna_sma_fast.lib
+	cp $(FLOW_BUILD)/final.v $(HANDOFF)/vicuna_sma.v
+	cp $(FLOW_BUILD)/final_slow.spef $(HANDOFF)/vicuna_sma_slow.spef
+	cp $(FLOW_BUILD)/final_fast.spef $(HANDOFF)/vicuna_sma_fast.spef
+	cp $(SDC_FUNC) $(HANDOFF)/vicuna_sma_func.sdc
+	cp constraints/vicuna_sma_shift.sdc $(HANDOFF)/vicuna_sma_shift.sdc
+	@ls -l $(HANDOFF)
 
 # The whole sign-off rebuilds the layout first, then runs the project's own checks
 signoff: final views

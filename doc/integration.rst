@@ -10,17 +10,22 @@ specification.
 Views
 -----
 
-================= =====================================================
-View              Made by
-================= =====================================================
-GDS               ``make final``, merged with the kit's cells and SRAMs
-Abstract LEF      ``make final``
-Liberty           ``make final``, slow (1.08 V, 125 C) and fast corners
-Netlist           ``make final``, scan-inserted
-SPEF              ``make final``, one file per corner
-SDC               ``constraints/vicuna_sma_func.sdc`` and
-                  ``constraints/vicuna_sma_shift.sdc``
-================= =====================================================
+``make handoff`` rebuilds the layout where its inputs changed and collects
+the views in ``build/handoff/``:
+
+============================== =========================================================
+File                           View
+============================== =========================================================
+``vicuna_sma.gds``             Layout, merged with the kit's cells and SRAMs
+``vicuna_sma.lef``             Abstract with pins, obstructions and supply straps
+``vicuna_sma_slow.lib``        Timing at the slow corner (1.08 V, 125 C)
+``vicuna_sma_fast.lib``        Timing at the fast corner (1.32 V, -40 C)
+``vicuna_sma.v``               Scan-inserted netlist of the final layout
+``vicuna_sma_slow.spef``       Parasitics at the slow corner (maximum RC)
+``vicuna_sma_fast.spef``       Parasitics at the fast corner (minimum RC)
+``vicuna_sma_func.sdc``        Functional constraints
+``vicuna_sma_shift.sdc``       Scan shift constraints
+============================== =========================================================
 
 The views are rebuilt from the repository. None is committed.
 
