@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan of Vicuna-SMA was read against the requirements by reviewers who had
-no part in it, and later cases were added from a second reading of the plan.
+The plan of Vicuna-SMA was checked against the requirements in an
+independent review, and later cases came from a second reading of the plan.
 Each finding below was shown with a failing case. The table gives the fix and
 the test or run that covers it, with its state. R1 to R7 come from the first
 review and C1 and C2 from the second.
