@@ -1,9 +1,9 @@
 Run 004: clocks that ran while the block awaited samples
 ========================================================
 
-Run 003 measured the routed idle power at 23% to 32% of full load against
-the specification's 15%, and the quarter rate above 40% with it. Its idle
-report named the registers that still clocked while the block awaited
+The power analysis (run 005) measured the routed layout of run 003 at an
+idle power of 23% to 32% of full load against the specification's 15%, and a
+quarter rate above 40% with it. Its idle report named the registers that still clocked while the block awaited
 samples, each behind the clock tree's part above the gates:
 
 =========================== ========= =================================================
@@ -29,7 +29,7 @@ the new RTL, and the flow rebuilt the layout from synthesis to GDS in 2
 minutes.
 
 =========================== ================ ================
-Routed, typical corner      Run 003          Run 004
+Routed, typical corner      Layout of 003    Layout of 004
 =========================== ================ ================
 Full load, N = 1 (mW)       16.468           15.807
 Quarter rate, N = 1 (mW)    7.062            5.090
