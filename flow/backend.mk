@@ -107,4 +107,4 @@ $(FLOW_BUILD)/layout_image.hash: $(FLOW_BUILD)/final.def flow/image.py FORCE
 
 $(LAYOUT_IMAGE): $(FLOW_BUILD)/layout_image.hash
 	@mkdir -p $(@D)
-	@$(call draw_layout,$(FLOW_BUILD)/final.def,$@)
+	@IMAGE_WIRES=1 $(call draw_layout,$(FLOW_BUILD)/final.def,$@)

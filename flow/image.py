@@ -39,9 +39,14 @@ layout_view.set_config("full-hierarchy-new-cell", "true")
 layout_view.load_layout(def_file, options, True)
 
 # Draw the cells' pins, the macros and the die, without wires or supplies
-# Fill cells have no pins, so the pins show where the logic stands.
+# Fill cells have no pins, so the pins show where the logic stands. A routed
+# layout is filled, so its picture shows the signal wires of Metal2 and
+# Metal3 instead.
+layers = [("8/2", 0x1f5fa0, 0), ("50/4", 0xb0603a, 0), ("189/4", 0xd0d0d0, 1)]
+if os.environ.get("IMAGE_WIRES") == "1":
+    layers = [("10/0", 0x4f8fd0, 0), ("30/0", 0x60b060, 0), ("50/4", 0xb0603a, 0)]
 layout_view.clear_layers()
-for source, colour, pattern in [("8/2", 0x1f5fa0, 0), ("50/4", 0xb0603a, 0), ("189/4", 0xd0d0d0, 1)]:
+for source, colour, pattern in layers:
     properties = pya.LayerPropertiesNode()
     properties.source = source
     properties.fill_color = colour
