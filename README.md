@@ -48,7 +48,7 @@ Open and unchecked:
   fill. The SRAMs are black boxes to DRC and LVS.
 - Glitch power and the macros' own power are not in the power figures, and
   full load at N = 16 is composed from two measured windows (`doc/power.rst`).
-- The SRAM timing rests on the kit's Liberty views, which are abstract models.
+- Flat timing across a hierarchy does not apply, since the block is flat.
 
 ## Contents
 
