@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/vicuna_sma.toml
 
-.PHONY: help check-model vectors check-vectors units sim sim-verilator signoff-function early handoff signoff ci
+.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff ci
 
 help:
 	@echo "check-model     accumulation schedule check of the reference model"
@@ -27,6 +27,12 @@ include tools/power.mk
 # Reference model and generated files
 check-model:
 	python3 model/sma_model.py schedule
+
+# The check must fail on a schedule without the empty cycle after every third bin
+check-model-bad:
+	@if python3 model/sma_model.py schedule-without-gaps; then \
+		echo "check-model-bad: the schedule check passed a schedule that overflows"; exit 1; \
+	else echo "check-model-bad: the schedule check refused it, as it must"; fi
 
 vectors:
 	python3 model/gen_roms.py

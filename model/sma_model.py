@@ -253,12 +253,12 @@ def lane_cycles(lanes, pass_number):
     return [1] * 6 + [0, 1, 0, 1] if pass_number == 1 else [1] * 5
 
 
-def schedule_check(lanes, pass_number, read_to_sum=3):
+def schedule_check(lanes, pass_number, read_to_sum=3, gaps=True):
     """Largest write-buffer occupancy of any accumulator memory in one pass."""
     issue = []
     for q in range(BINS):
         issue += lane_cycles(lanes, pass_number)
-        if lanes == 2 and q % 3 == 2:
+        if gaps and lanes == 2 and q % 3 == 2:
             issue.append(0)
     reads = {}
     ready = {}
@@ -284,10 +284,11 @@ def schedule_check(lanes, pass_number, read_to_sum=3):
 
 
 def main(arguments):
-    if arguments[:1] == ["schedule"]:
+    if arguments[:1] in (["schedule"], ["schedule-without-gaps"]):
+        gaps = arguments[0] == "schedule"
         for lanes in (1, 2):
             for pass_number in (1, 2):
-                cycles, largest = schedule_check(lanes, pass_number)
+                cycles, largest = schedule_check(lanes, pass_number, gaps=gaps)
                 print(f"lanes {lanes} pass {pass_number}: {cycles} issue cycles, "
                       f"write buffer at most {largest}")
                 if largest > 2:
@@ -295,7 +296,7 @@ def main(arguments):
                     return 1
         print("schedule check passed")
         return 0
-    print("usage: sma_model.py schedule")
+    print("usage: sma_model.py schedule | schedule-without-gaps")
     return 2
 
 
