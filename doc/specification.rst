@@ -190,8 +190,8 @@ Pass 1 runs while component 4 is transformed, so it adds nothing to the
 period. The next snapshot's capture starts when pass 2 has written its last
 word, so the sustained period is capture, transform and pass 2. L is the
 number of cycles from the last read request of a stage to its last write
-request, plus one. The period stays within 11,500 cycles for L up to 12 with
-one lane and up to 16 with two.
+request, plus one. The period stays within 11,500 cycles for L up to 13 with
+one lane and up to 17 with two.
 
 The header leaves three cycles after the last snapshot's pass 2 ends, together
 with the averager's start. Matrix value v of band b, in record order, leaves
