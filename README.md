@@ -14,8 +14,11 @@ edge. The processor controls it over APB from the south edge.
 The whole sign-off passes on the routed layout: SIGNOFF PASS with 29 checks
 in both modes (`func`, `shift`) at the slow, typical and fast corners, on the
 layout of commit 172edae (run 004, `runs/004_idle_clocks.rst`, figures in
-`runs/signoff.csv`). The project's own checks pass too. The RTL is frozen at
-that commit. The table gives each target against what was measured, with
+`runs/signoff.csv`). `make signoff` on commit 07bf13d rebuilt the layout
+and ran the command again, with SIGNOFF PASS in 30 checks (the recorded
+figures included), and then the project's own checks, which all pass
+(floorplan and scan, scan shift, reset X check, power). The RTL is frozen at
+commit 172edae. The table gives each target against what was measured, with
 the run that gave it.
 
 | Target | Specification | Measured | Run |
