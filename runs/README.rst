@@ -16,9 +16,10 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 003_signoff_pass                whole sign-off    +0.628   0       +0.043   35 (0 real)  0         46,763 cells, 58.8% of core
 004_idle_clocks                 whole sign-off    +0.376   0       +0.040   73 (0 real)  0         46,682 cells, 58.9% of core
 005_power                       power analysis                                                     layouts of 003 and 004
-006_make_signoff                whole sign-off    +0.376   0       +0.040   73 (0 real)  0         layout of 004, rebuilt
+006_make_signoff                whole sign-off    +0.376   0       +0.040   73 (0 real)  0         layout of 004
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
-07bf13d. Its sign-off lines are in ``006_make_signoff.txt``. It rebuilt the
-layout of run 004 and matched the recorded figures.
+07bf13d. Its sign-off lines are in ``006_make_signoff.txt``. Every layout
+stage of run 004 was up to date by content, so nothing was rebuilt, and the
+figures matched the recorded ones.

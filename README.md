@@ -14,7 +14,7 @@ edge. The processor controls it over APB from the south edge.
 The whole sign-off passes on the routed layout: SIGNOFF PASS with 29 checks
 in both modes (`func`, `shift`) at the slow, typical and fast corners, on the
 layout of commit 172edae (run 004, `runs/004_idle_clocks.rst`, figures in
-`runs/signoff.csv`). `make signoff` on commit 07bf13d rebuilt the layout
+`runs/signoff.csv`). `make signoff` on commit 07bf13d found every layout stage up to date by content
 and ran the command again, with SIGNOFF PASS in 30 checks (the recorded
 figures included), and then the project's own checks, which all pass
 (floorplan and scan, scan shift, reset X check, power). The RTL is frozen at
