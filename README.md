@@ -24,24 +24,24 @@ the run that gave it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bit-exact records | every word against the reference model | all 91 words of every record in 11 bench runs, also on the synthesized and final netlists | sign-off bench and gatesim, run 004 |
-| Snapshot period, sustained | at most 11,500 cycles | 11,259 cycles (LANES = 1, butterfly depth 7) | bench `workload`, FIGURE snapshot_cycles |
-| Record latency, fixed | at most 12,000 cycles | 11,005 cycles at N = 1, 4, 12 and 16 | bench, FIGURE record_latency_cycles |
+| Snapshot period, sustained | at most 11,500 cycles | 11,259 cycles (LANES = 1, butterfly depth 7) | bench `workload`, FIGURE snapshot_cycles, run 004 |
+| Record latency, fixed | at most 12,000 cycles | 11,005 cycles at N = 1, 4, 12 and 16 | bench, FIGURE record_latency_cycles, run 004 |
 | Core clock | 120 MHz at slow, 1.08 V, 125 C | setup slack +0.376 ns at slow | sign-off slack, run 004 |
 | Hold | at slow and fast | +0.040 ns at fast, +0.173 ns at slow | sign-off slack, run 004 |
 | Clock tree | IHP fanout 8, skew | insertion 1.97 ns, skew 0.31 ns at slow | sign-off clocks, run 004 |
-| Standard cells | about 32,000 (estimate) | 39,417 at the freeze (39,896 at first synthesis, runs/001) | `make synth` |
-| Starting utilization | 53% | 52.90% (58.9% routed, with scan, tree and repair) | `make floorplan`, `make final` |
-| Outline | 2:1, pins by edge | core 2,351.04 x 1,175.58 um, die 2,391.04 x 1,195.58 um | `make check-floorplan` |
+| Standard cells | about 32,000 (estimate) | 39,417 at the freeze (39,896 at first synthesis, runs/001) | `make synth` at commit 172edae, runs/001 |
+| Starting utilization | 53% | 52.90% (58.9% routed, with scan, tree and repair) | `make floorplan`, `make final`, run 004 |
+| Outline | 2:1, pins by edge | core 2,351.04 x 1,175.58 um, die 2,391.04 x 1,195.58 um | `make check-floorplan`, run 006 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off routing, run 004 |
 | DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes) | sign-off drc and lvs, run 004 |
 | Static IR drop | 3% per rail | 0.089% per rail, fed at the strap ends | sign-off ir, run 004 |
 | Idle power | at most 15% of full load | 8.6% (N = 1), 12.9% (N = 16) | `make power`, run 004 |
 | Quarter-rate power | at most 40% of full load | 32.2% (N = 1), 34.3% (N = 16) | `make power`, run 004 |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | caught at or above both bars | sign-off mutants |
-| Equivalence | netlist equal to the RTL | proved for the placed scan netlist and the final netlist | `make ci-flow`, sign-off equiv and rtl |
-| Scan | full scan | 8 chains of 534 or 535 flops on clk, 1 of 88 on pclk, each shifted | `make scan-shift` |
-| Reset | no unknown control output | none in 3,796 samples after reset | `make xcheck` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off coverage, run 006 |
+| Mutants | 26 of 30, 14 of 20 in control | caught at or above both bars | sign-off mutants, run 006 |
+| Equivalence | netlist equal to the RTL | proved for the placed scan netlist and the final netlist | `make ci-flow`, sign-off equiv and rtl, run 006 |
+| Scan | full scan | 8 chains of 534 or 535 flops on clk, 1 of 88 on pclk, each shifted | `make scan-shift`, run 006 |
+| Reset | no unknown control output | none in 3,796 samples after reset | `make xcheck`, run 006 |
 
 Open and unchecked:
 
