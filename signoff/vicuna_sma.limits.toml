@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 standard cells
+cells = 32000                  # planned size; synthesis may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail
@@ -55,7 +55,7 @@ modes = ["func"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
-# throughput with two lanes, from the workload run of the testbench
+# snapshot period and record latency, from the workload run of the testbench
 [[goal]]
 figure = "bench_snapshot_cycles"
 max = 11500
@@ -63,3 +63,9 @@ max = 11500
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 12000
+
+# outline at RTL freeze: 53% starting utilization of the frozen netlist, 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 2830000
+max = 2860000

@@ -45,8 +45,6 @@ the run that gave it.
 
 Open and unchecked:
 
-- The locked limits give a planned size of 64,000 cells, twice the
-  requirements' estimate of about 32,000. It stands in `signoff/pending`.
 - The kit's density rules were not checked, since the block draws no metal
   fill. The SRAMs are black boxes to DRC and LVS.
 - Glitch power and the macros' own power are not in the power figures, and
