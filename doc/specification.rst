@@ -751,13 +751,22 @@ The scan ports stand in the RTL with ``scan_out`` tied low.
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist. Standard cells take
-529,720 um2 and the eight macros 931,640 um2 (five of 702.8 x 137.0 um and
-three of 784.5 x 191.3 um). At 53% starting utilization, counting cells and
-macros over the core, the core needs 2.76 mm2, which at a ratio of 2:1 is
-2,351.0 x 1,175.6 um (52.9% once snapped to rows and sites). The die adds
-20 um west and east and 10 um south and north, so it is 2,391.0 x 1,195.6 um,
-also 2:1.
+The outline was derived from the netlist of the RTL freeze and is fixed in
+numbers from then on, so that a change of synthesis cannot move a die that
+the chip has already placed. At the freeze, standard cells take 530,416 um2
+and the eight macros 931,640 um2 (five of 702.8 x 137.0 um and three of
+784.5 x 191.3 um). At 53% starting utilization, counting cells and macros over
+the core, the core needs 2.76 mm2, which at a ratio of 2:1 is
+2,351.04 x 1,175.58 um once snapped to whole sites (0.48 um) and rows
+(3.78 um). The die adds 20 um west and east and 10 um south and north, so it
+is 2,391.04 x 1,195.58 um (2,858,680 um2), also 2:1.
+
+The floorplan lays exactly this die and core and reports the starting
+utilization that it finds (52.90% at the freeze). The floorplan check holds
+the die to these numbers and the utilization to 53% within half a point, so
+a netlist that changes the area of cells and macros together by more than
+about 1% (2.6% of the standard-cell area) fails that check rather than
+moving the outline.
 
 Data flows west to east through five regions of the core:
 

@@ -22,22 +22,23 @@ foreach inst [$block getInsts] {
 }
 puts [format "Standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core at the starting utilization, twice as wide as tall
+# Fit whole rows and sites into the fixed outline
 foreach lib [[ord::get_db] getLibs] {
     if {[set site [$lib findSite $site_name]] ne "NULL"} break
 }
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {int(round(sqrt($core_area / $core_aspect) / [microns $row_height]))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_aspect * $core_height / double($site_width)))}]
-set core_width [expr {$sites * $site_width}]
-
 set core_x [units $die_margin_west]
 set core_y [units $die_margin_south]
-set die_width [expr {$core_x + $core_width + [units $die_margin_east]}]
-set die_height [expr {$core_y + $core_height + [units $die_margin_north]}]
+set die_width [units $die_width]
+set die_height [units $die_height]
+set core_width [expr {$die_width - $core_x - [units $die_margin_east]}]
+set core_height [expr {$die_height - $core_y - [units $die_margin_north]}]
+if {$core_width % $site_width || $core_height % $row_height} {
+    error "core [microns $core_width] x [microns $core_height] um is not a whole number of sites and rows"
+}
+set rows [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
 
 # Lay the die and the rows
 # Rows are made here rather than by initialize_floorplan, which would snap the
@@ -48,9 +49,10 @@ for {set row 0} {$row < $rows} {incr row} {
         [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL $sites $site_width
 }
 $block setCoreArea [odb::new_Rect $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.2f%% (aim %.0f%%)" \
     [microns $core_width] [microns $core_height] [microns $die_width] [microns $die_height] \
-    [expr {100.0 * ($cell_area + $macro_area) / ([microns $core_width] * [microns $core_height])}]]
+    [expr {100.0 * ($cell_area + $macro_area) / ([microns $core_width] * [microns $core_height])}] \
+    [expr {100.0 * $core_utilization}]]
 
 # Lay tracks on the core's site grid
 set pitch_x [units $track_pitch_x]

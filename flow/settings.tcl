@@ -1,6 +1,10 @@
 # Vicuna-SMA layout settings
 
-# Outline
+# Outline at RTL freeze
+# The die is fixed in numbers, so that a change of synthesis cannot move it.
+# The specification derives it from 53% starting utilization at 2:1.
+set die_width 2391.04
+set die_height 1195.58
 set core_utilization 0.53
 set core_aspect 2.0
 set die_margin_west 20.0

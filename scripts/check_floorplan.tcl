@@ -51,10 +51,14 @@ while {[gets $channel line] >= 0} {
 close $channel
 set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
 puts [format "  %.2f%% of the core, aim %.1f%%" $utilization [expr {100.0 * $core_utilization}]]
-if {abs($utilization - 100.0 * $core_utilization) > 1.0} { fail "utilization is more than 1 point off" }
+if {abs($utilization - 100.0 * $core_utilization) > 0.5} { fail "utilization is more than half a point off" }
 
 # Outline
-check "core aspect and die margins"
+check "die outline, core aspect and die margins"
+puts [format "  die %.2f x %.2f um, frozen at %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
+if {abs([microns [$die dx]] - $die_width) > 0.005 || abs([microns [$die dy]] - $die_height) > 0.005} {
+    fail "die is not the frozen outline"
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "  core %.2f x %.2f um, width over height %.4f" [microns [$core dx]] [microns [$core dy]] $aspect]
 if {abs($aspect / $core_aspect - 1.0) > 0.005} { fail "core is not $core_aspect:1 within 0.5%" }

@@ -21,6 +21,12 @@ foreach inst [$block getInsts] {
     break
 }
 
+# Stretch the die by one row to the north
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + $row_height}]]
+puts "Stretched the die to the north"
+
 # Move s_valid to the north edge
 set bpin [lindex [[$block findBTerm s_valid] getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
