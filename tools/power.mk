@@ -6,8 +6,10 @@ POWER_RUN = python3 tools/power.py --out $(POWER_BUILD) --jobs $(POWER_JOBS) --r
 
 .PHONY: power power-placed power-bad
 
+# Keep the printed tables for the hand-off
 power: $(FLOW_BUILD)/final.odb
-	$(POWER_RUN) --stage routed
+	@mkdir -p $(POWER_BUILD)
+	set -o pipefail; $(POWER_RUN) --stage routed 2>&1 | tee $(POWER_BUILD)/routed.txt
 
 power-placed: $(FLOW_BUILD)/4_detail_place.odb
 	$(POWER_RUN) --stage placed
