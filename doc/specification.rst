@@ -11,7 +11,7 @@ from the south edge.
 This document gives the processing bit-exactly, the schedule, the memories,
 the units and their contracts, the clocking and the floorplan. The ports,
 registers and record format are given in the interface specification
-(``doc/interface.rst``). The reference model in ``model/`` implements the
+(Vicuna-SMA interface). The reference model in ``model/`` implements the
 arithmetic below and produces the test vectors.
 
 The sample word, the 256-point snapshot and the multiply-accumulate sequencing
