@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/vicuna_sma.toml
 
-.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff ci
+.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release ci
 
 help:
 	@echo "check-model     accumulation schedule check of the reference model"
@@ -14,13 +14,16 @@ help:
 	@echo "synth, floorplan, place, check-floorplan, image, ci-flow   layout flow"
 	@echo "early           early sign-off on the globally placed DEF"
 	@echo "final, views    routed layout, GDS and hand-off views"
-	@echo "handoff         GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
+	@echo "handoff         GDS, LEF, Liberty, netlist, SPEF, SDC and power reports in build/handoff"
+	@echo "handoff-sdc, check-handoff-sdc   stand-alone SDC of each mode and its check against sign-off"
 	@echo "signoff         the whole sign-off, then the own checks (floorplan, scan shift, reset X, power)"
+	@echo "release         signoff, handoff, then the sign-off's release bars"
 	@echo "scan-shift, xcheck, power   the project's own checks"
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tools/checks.mk
 include tools/power.mk
 
@@ -65,9 +68,11 @@ early: $(FLOW_BUILD)/3_global_place.def
 
 # Hand-off views in one folder
 HANDOFF := build/handoff
+POWER_CASES := full_n1 quarter_n1 idle_n1 full_n16 quarter_n16 idle_n16
 
-handoff: final views
-	@mkdir -p $(HANDOFF)
+handoff: final views power check-handoff-sdc
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/power
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/vicuna_sma.gds
 	cp $(FLOW_BUILD)/vicuna_sma.lef $(HANDOFF)/vicuna_sma.lef
 	cp $(FLOW_BUILD)/vicuna_sma_slow.lib $(HANDOFF)/vicuna_sma_slow.lib
@@ -75,13 +80,25 @@ handoff: final views
 	cp $(FLOW_BUILD)/final.v $(HANDOFF)/vicuna_sma.v
 	cp $(FLOW_BUILD)/final_slow.spef $(HANDOFF)/vicuna_sma_slow.spef
 	cp $(FLOW_BUILD)/final_fast.spef $(HANDOFF)/vicuna_sma_fast.spef
-	cp $(SDC_FUNC) $(HANDOFF)/vicuna_sma_func.sdc
-	cp constraints/vicuna_sma_shift.sdc $(HANDOFF)/vicuna_sma_shift.sdc
-	@ls -l $(HANDOFF)
+	cp $(FLOW_BUILD)/vicuna_sma_func_handoff.sdc $(HANDOFF)/vicuna_sma_func.sdc
+	cp $(FLOW_BUILD)/vicuna_sma_shift_handoff.sdc $(HANDOFF)/vicuna_sma_shift.sdc
+	cp $(POWER_BUILD)/routed.txt $(HANDOFF)/power/summary.txt
+	for case in $(POWER_CASES); do cp $(POWER_BUILD)/routed/$$case/power.rpt $(HANDOFF)/power/$$case.rpt; done
+	@{ echo "vicuna_sma hand-off views"; \
+		echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
+		echo "layout $(FLOW_BUILD)/final.def, sha256 $$(sha256sum $(FLOW_BUILD)/final.def | cut -d' ' -f1)"; \
+		echo "power reports from the routed layout above, with parasitics extracted from it"; \
+		echo; cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum; } > $(HANDOFF)/MANIFEST.txt
+	@cat $(HANDOFF)/MANIFEST.txt
+	@ls -lR $(HANDOFF)
 
 # The whole sign-off rebuilds the layout first, then runs the project's own checks
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) check-floorplan scan-shift xcheck power
+
+# Release: the whole sign-off with the own checks, the hand-off views, then the release bars
+release: signoff handoff
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
 
 ci: check-model check-vectors units signoff-function ci-flow early check-floorplan scan-shift xcheck check-floorplan-bad
