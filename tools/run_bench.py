@@ -62,8 +62,9 @@ def main(arguments):
                                       stdout=handle, stderr=subprocess.STDOUT).returncode
         else:
             code = run_poppy(design, plusargs, log)
+        # Leave out the simulator's closing report, whose lines start with "- "
         with open(log) as handle:
-            lines = [line.strip() for line in handle if line.strip()]
+            lines = [line.strip() for line in handle if line.strip() and not line.startswith("- ")]
         last = lines[-1] if lines else ""
         ok = code == 0 and last == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
         for line in lines:
