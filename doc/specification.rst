@@ -295,11 +295,7 @@ Unit contracts
 All core units run on ``clk`` and reset asynchronously on the synchronized
 core reset (active low). A ``start`` input is a one-cycle pulse, and a
 ``done`` output is a one-cycle pulse in the cycle after the unit's last
-action. Each unit owns its clock gates. A unit's gate enable input ``gate_en``
-comes from the sequencer, is registered beside the gate, and opens the clock
-from the second cycle after it rises. The sequencer raises it two cycles
-before ``start`` and drops it in the cycle after ``done``. Inside a unit,
-pipeline stages are gated further by their own valid bits.
+action. Each unit owns its clock gates, which `Clock gating`_ describes.
 
 Sample memory access is arbitrated by time. Port A of memory k is used by the
 butterfly engine while component k is transformed and by the lane schedule
@@ -308,9 +304,58 @@ wrapper ORs its clients' requests. It is an error, caught by an assertion,
 for two clients to request in one cycle. The accumulator memories are shared
 the same way by the accumulation pipeline, the averager and the SVD engine.
 
-The capture gates are the exception to sequencer enables. Their enable is
-formed beside the input register from the registered handshake, so that the
-capture stages clock only on accepted words.
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate of a unit is closed while the unit has no work, so that the
+block draws little power while it awaits samples and between records. A
+unit's gate enable input (``gate_en``, or ``gate_a_en`` and ``gate_b_en`` of a
+sample memory) comes from the sequencer and is registered beside the gate, so
+the gate opens in the cycle after the enable rises and closes in the cycle
+after it falls. Inside a unit, pipeline stages are gated further by their own
+valid bits.
+
+The sequencer runs two schedules. The snapshot schedule steps through idle,
+capture, a lead of two cycles and the transform for each of components 0 to
+4, a lead of two cycles or more and pass 2. Pass 1 runs beside the transform
+of component 4. The record schedule steps through idle, the averager's lead
+and run, the SVD engine's lead and run, and a drain step that waits for the
+record's last word. Each enable is high in the steps of the table and low in
+every other step:
+
+========================= ============================= ==================================================
+Enable                    Gate of                       High
+========================= ============================= ==================================================
+``fft_gate_en``           ``sma_fft``                   Leads and transforms of components 0 to 4
+``sample_a_gate_en[k]``   Port A of sample memory k     Lead and transform of component k, pass 1 (k = 0
+                                                        to 3) and pass 2
+``sample_b_gate_en[k]``   Port B of sample memory k     Lead and transform of component k, and the cycle
+                                                        before each capture write request and the
+                                                        request's own cycle
+``accumulate_gate_en``    ``sma_accumulate``            From the end of component 3's transform to the end
+                                                        of pass 1, and from the end of component 4's
+                                                        transform to the end of pass 2
+``accum_gate_en``         The accumulator memories      While ``accumulate_gate_en``, ``average_gate_en``
+                                                        or ``svd_gate_en`` is high
+``average_gate_en``       ``sma_band_average``          Averager lead and run
+``svd_gate_en``           ``sma_svd``                   SVD lead and run
+``format_gate_en``        ``sma_formatter``             Every record step but idle
+========================= ============================= ==================================================
+
+Every enable is therefore low in the core reset and from the reset until its
+unit first works, and low while its unit is idle between snapshots or between
+records. An enable rises two cycles before its unit's ``start`` (for the
+formatter, before ``header_valid``), so the gate is open from the cycle
+before the unit's first cycle of work. It falls in the cycle after the unit's ``done``,
+except ``format_gate_en``, which falls when the drain step ends, in the second
+cycle after the record's last word.
+
+The record schedule runs on a gate of its own, which is open in the cycle of
+a record's launch and in every record step but idle. The capture gates take
+no enable from the sequencer. The input word's gate is open only in a cycle in
+which a word is accepted, and the gates of the window multipliers and the
+rounding only in the two cycles that follow, so that the capture stages clock
+only on accepted words.
 
 Unit ports
 ~~~~~~~~~~

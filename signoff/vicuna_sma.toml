@@ -232,6 +232,13 @@ sources.VSS = [
     ["TopMetal1", 2298.0, 1184.0],
 ]
 
+# the cell checks bind to clock gates and macros inside the design, which only an extra bench may do
+[[extra_bench]]
+top = "vicuna_sma_tb"
+files = ["tb/vicuna_sma_tb.sv"]
+defines = ["CELL_CHECKS"]
+plusargs = ["+test=core_reset", "+test=control", "+test=edge_bins +seed=7", "+test=reconfigure"]
+
 [[coverage.exclude]]
 module = "sma_accumulate"
 text = ["if (sum[32] != sum[31]) begin", "add_saturate = sum[32] ? 32'h8000_0000 : 32'h7fff_ffff;"]

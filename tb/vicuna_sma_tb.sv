@@ -1,6 +1,12 @@
 // Top-level testbench of vicuna_sma
 `timescale 1ns / 1ps
 
+// The cell checks bind to cells inside the design, which sign-off allows only in an extra bench, so they
+// are compiled in with CELL_CHECKS alone.
+`ifdef CELL_CHECKS
+`include "tb/cell_checks.svh"
+`endif
+
 module vicuna_sma_tb;
 
   localparam int POINTS = 256;
@@ -14,12 +20,6 @@ module vicuna_sma_tb;
   localparam real PCLK_PERIOD = 40.0;
   localparam real PCLK_PHASE = 13.7;
   localparam int FIRST_BIN_MAX = 160;
-
-  localparam logic [11:0] CTRL = 12'h000;
-  localparam logic [11:0] CONFIG = 12'h004;
-  localparam logic [11:0] STATUS = 12'h008;
-  localparam logic [11:0] ID = 12'h00C;
-  localparam logic [31:0] ID_VALUE = 32'h5653_4D01;
 
   // Declare the ports
   logic clk = 1'b0;
@@ -44,6 +44,8 @@ module vicuna_sma_tb;
   logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
 
+  `include "tb/apb_tasks.svh"
+
   vicuna_sma dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -67,6 +69,17 @@ module vicuna_sma_tb;
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+
+`ifdef CELL_CHECKS
+  // Check the clock gates and the accumulator reads at their cells
+  cell_check u_cell_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .s_valid (s_valid),
+    .s_ready (s_ready),
+    .r_valid (r_valid)
+  );
+`endif
 
   // Generate both clocks
   real period_ns = 8.333;
@@ -415,14 +428,10 @@ module vicuna_sma_tb;
     end
     apb_immediate = 1'b0;
 
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? value : '0;
+    apb_setup(write, address, write ? value : '0);
     @(posedge pclk);
     #1;
-    apb_penable = 1'b1;
+    apb_access();
 
     waits = 0;
     @(negedge pclk);
@@ -442,11 +451,7 @@ module vicuna_sma_tb;
     @(posedge pclk);
     apb_done_cycle = cycle;
     #1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
+    apb_release();
     apb_free_at = $realtime;
   endtask
 
@@ -630,6 +635,7 @@ module vicuna_sma_tb;
 
   task automatic run_core_reset();
     logic [31:0] settings = config_of(0);
+    int cut_words [2] = '{20, 80};
 
     enable(settings);
     send_interval(0, 1);
@@ -649,16 +655,18 @@ module vicuna_sma_tb;
     wait_records(2, 40000);
     check_status();
 
-    // Reset the core during a record
-    send_interval(2, 1);
-    wait_record_word(2, 20, 30000);
-    core_reset_assert();
-    repeat (4) @(posedge pclk);
-    apb_expect(STATUS, 32'h0);
-    core_reset_release();
-    repeat (40) @(posedge pclk);
-    apb_expect(STATUS, 32'h0);
-    send_interval(3, 1);
+    // Reset the core during a record's matrix words, then during its wave parameters
+    foreach (cut_words[i]) begin
+      send_interval(2 + i, 1);
+      wait_record_word(2 + i, cut_words[i], 30000);
+      core_reset_assert();
+      repeat (4) @(posedge pclk);
+      apb_expect(STATUS, 32'h0);
+      core_reset_release();
+      repeat (40) @(posedge pclk);
+      apb_expect(STATUS, 32'h0);
+    end
+    send_interval(4, 1);
     wait_records(3, 40000);
     check_status();
 
@@ -679,7 +687,7 @@ module vicuna_sma_tb;
     apb_expect(STATUS, 32'h0);
     test_mode = 1'b0;
     $display("%12.1f ns  test_mode cleared", $realtime);
-    send_interval(4, 1);
+    send_interval(5, 1);
     wait_records(4, 40000);
     check_status();
   endtask
@@ -939,6 +947,9 @@ module vicuna_sma_tb;
       $display("FIGURE record_latency_cycles %0d", record_latency);
     if (deviations != 0)
       fail($sformatf("%0d deviations reported above", deviations));
+`ifdef CELL_CHECKS
+    u_cell_check.report();
+`endif
     $display("%12.1f ns  run %s done after %0d cycles", $realtime, vectors, cycle);
     $display("BENCH PASS");
     $finish;

@@ -11,8 +11,6 @@ module xcheck_tb;
     localparam int RUN_PCLK_CYCLES = 300;
     localparam int WAIT_LIMIT = 16;
     localparam int REPORT_LIMIT = 10;
-    localparam logic [11:0] ID = 12'h00C;
-    localparam logic [31:0] ID_VALUE = 32'h5653_4D01;
     localparam string WATCHED [6] = '{"s_ready", "r_valid", "r_data", "apb_pready", "apb_pslverr", "apb_prdata"};
 
     // Idle inputs, resets unknown until the bench asserts them
@@ -37,6 +35,8 @@ module xcheck_tb;
     logic        test_mode = 1'b0;
     logic [8:0]  scan_in = '0;
     logic [8:0]  scan_out;
+
+    `include "tb/apb_tasks.svh"
 
     vicuna_sma dut (
         .clk         (clk),
@@ -114,13 +114,10 @@ module xcheck_tb;
         int waits;
         @(posedge pclk);
         #1;
-        apb_paddr = address;
-        apb_pwrite = 1'b0;
-        apb_psel = 1'b1;
-        apb_penable = 1'b0;
+        apb_setup(1'b0, address, '0);
         @(posedge pclk);
         #1;
-        apb_penable = 1'b1;
+        apb_access();
         waits = 0;
         @(posedge pclk);
         while (apb_pready !== 1'b1 && waits < WAIT_LIMIT) begin
@@ -138,8 +135,7 @@ module xcheck_tb;
             $display("  %0.1f ns: read of 0x%03h returned %h after %0d wait states", $realtime, address, apb_prdata, waits);
         end
         #1;
-        apb_psel = 1'b0;
-        apb_penable = 1'b0;
+        apb_release();
     endtask
 
     initial begin

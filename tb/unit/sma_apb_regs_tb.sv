@@ -5,12 +5,6 @@ module sma_apb_regs_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam logic [11:0] CTRL_ADDRESS   = 12'h000;
-    localparam logic [11:0] CONFIG_ADDRESS = 12'h004;
-    localparam logic [11:0] STATUS_ADDRESS = 12'h008;
-    localparam logic [11:0] ID_ADDRESS     = 12'h00C;
-    localparam logic [31:0] ID_VALUE       = 32'h5653_4D01;
-
     // Records must be at least four pclk cycles apart to be seen one by one.
     localparam int MIN_GAP      = 30;
     localparam int MAX_GAP      = 200;
@@ -122,6 +116,8 @@ module sma_apb_regs_tb;
     logic [3:0]  average;
     logic [7:0]  first_bin;
 
+    `include "tb/apb_tasks.svh"
+
     sma_apb_regs dut (
         .pclk            (pclk),
         .presetn_sync    (presetn_sync),
@@ -210,18 +206,14 @@ module sma_apb_regs_tb;
                                 output logic [31:0] read_data, output bit error, output int sent,
                                 output int base);
         #1;
-        apb_psel    = 1'b1;
-        apb_penable = 1'b0;
-        apb_pwrite  = write;
-        apb_paddr   = address;
-        apb_pwdata  = data;
+        apb_setup(write, address, data);
         last_waits   = 0;
         last_aborted = 1'b0;
         @(posedge pclk);
         sent = records_sent - record_base;
         base = record_base;
         #1;
-        apb_penable = 1'b1;
+        apb_access();
         forever begin
             @(posedge pclk);
             if (!presetn_sync) begin
@@ -238,8 +230,7 @@ module sma_apb_regs_tb;
         read_data = apb_prdata;
         error     = apb_pslverr;
         #1;
-        apb_psel    = 1'b0;
-        apb_penable = 1'b0;
+        apb_release();
     endtask
 
     // Run a transfer and check it against the model
@@ -349,7 +340,7 @@ module sma_apb_regs_tb;
                 aligned_transfers++;
             end else if (core_align_request) begin
                 @(posedge core_reset_n);
-                apb_checked(1'b0, STATUS_ADDRESS, 32'd0, 0, read_data, read_error);
+                apb_checked(1'b0, STATUS, 32'd0, 0, read_data, read_error);
                 check(read_data == 32'd0, "STATUS not 0 in the first cycle after the core reset");
                 core_align_request = 1'b0;
                 aligned_transfers++;
@@ -432,40 +423,40 @@ module sma_apb_regs_tb;
     // Register access
     task automatic test_registers();
         $display("registers: reset values, fields and errors");
-        read_register(CTRL_ADDRESS, read_data);
+        read_register(CTRL, read_data);
         check(read_data == 32'd0 && !read_error, "CTRL reset value");
-        read_register(CONFIG_ADDRESS, read_data);
+        read_register(CONFIG, read_data);
         check(read_data == 32'd0 && !read_error, "CONFIG reset value");
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data == 32'd0 && !read_error, "STATUS reset value");
-        read_register(ID_ADDRESS, read_data);
+        read_register(ID, read_data);
         check(read_data == ID_VALUE && !read_error, "ID value");
 
-        write_register(CONFIG_ADDRESS, 32'hFFFF_A0FF, 1'b0, "CONFIG write with FIRST_BIN 160 refused");
-        read_register(CONFIG_ADDRESS, read_data);
+        write_register(CONFIG, 32'hFFFF_A0FF, 1'b0, "CONFIG write with FIRST_BIN 160 refused");
+        read_register(CONFIG, read_data);
         check(read_data == 32'h0000_A00F, "CONFIG other bits not read as 0");
-        write_register(CONFIG_ADDRESS, 32'h0000_A103, 1'b1, "CONFIG write with FIRST_BIN 161 accepted");
-        write_register(CONFIG_ADDRESS, 32'h0000_FF03, 1'b1, "CONFIG write with FIRST_BIN 255 accepted");
-        write_register(CONFIG_ADDRESS, 32'h0000_0000, 1'b0, "CONFIG write of 0 refused");
-        write_register(CONFIG_ADDRESS, 32'h0000_5A07, 1'b0, "CONFIG write refused");
+        write_register(CONFIG, 32'h0000_A103, 1'b1, "CONFIG write with FIRST_BIN 161 accepted");
+        write_register(CONFIG, 32'h0000_FF03, 1'b1, "CONFIG write with FIRST_BIN 255 accepted");
+        write_register(CONFIG, 32'h0000_0000, 1'b0, "CONFIG write of 0 refused");
+        write_register(CONFIG, 32'h0000_5A07, 1'b0, "CONFIG write refused");
 
-        write_register(CTRL_ADDRESS, 32'hFFFF_FFFF, 1'b0, "CTRL write refused");
-        read_register(CTRL_ADDRESS, read_data);
+        write_register(CTRL, 32'hFFFF_FFFF, 1'b0, "CTRL write refused");
+        read_register(CTRL, read_data);
         check(read_data == 32'h0000_0001, "CTRL other bits not read as 0");
-        write_register(CONFIG_ADDRESS, 32'h0000_1002, 1'b1, "CONFIG write while enabled accepted");
-        read_register(CONFIG_ADDRESS, read_data);
+        write_register(CONFIG, 32'h0000_1002, 1'b1, "CONFIG write while enabled accepted");
+        read_register(CONFIG, read_data);
         check(read_data == 32'h0000_5A07, "CONFIG changed by a refused write");
-        write_register(CTRL_ADDRESS, 32'hFFFF_FFFE, 1'b0, "CTRL clear refused");
+        write_register(CTRL, 32'hFFFF_FFFE, 1'b0, "CTRL clear refused");
         check(enable == 1'b0, "ENABLE not cleared");
 
-        write_register(STATUS_ADDRESS, 32'hFFFF_FFFF, 1'b1, "write to STATUS accepted");
-        write_register(ID_ADDRESS, 32'hFFFF_FFFF, 1'b1, "write to ID accepted");
+        write_register(STATUS, 32'hFFFF_FFFF, 1'b1, "write to STATUS accepted");
+        write_register(ID, 32'hFFFF_FFFF, 1'b1, "write to ID accepted");
         write_register(12'h010, 32'hFFFF_FFFF, 1'b1, "write to 0x010 accepted");
         write_register(12'hFFC, 32'hFFFF_FFFF, 1'b1, "write to 0xFFC accepted");
         write_register(12'h800, 32'h0000_0001, 1'b1, "write to 0x800 accepted");
-        read_register(CTRL_ADDRESS, read_data);
+        read_register(CTRL, read_data);
         check(read_data == 32'd0, "CTRL changed by an unmapped write");
-        read_register(CONFIG_ADDRESS, read_data);
+        read_register(CONFIG, read_data);
         check(read_data == 32'h0000_5A07, "CONFIG changed by an unmapped write");
 
         read_register(12'h010, read_data);
@@ -481,7 +472,7 @@ module sma_apb_regs_tb;
         check(read_data == ID_VALUE, "address bits [1:0] not ignored on read");
         write_register(12'h003, 32'h0000_0001, 1'b0, "CTRL write at 0x003 refused");
         check(enable == 1'b1, "address bits [1:0] not ignored on write");
-        write_register(CTRL_ADDRESS, 32'd0, 1'b0, "CTRL clear refused");
+        write_register(CTRL, 32'd0, 1'b0, "CTRL clear refused");
     endtask
 
     // Core reset in mid-traffic with the toggle at 1
@@ -509,7 +500,7 @@ module sma_apb_regs_tb;
             end
         join
         send_records(2);
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data[15:0] == 16'(records_sent), "RECORDS after the core reset");
         check(read_data[31:16] == 16'(records_sent - 1), "LAST_SEQUENCE after the core reset");
     endtask
@@ -543,7 +534,7 @@ module sma_apb_regs_tb;
             end
         join
         send_records(1);
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data[15:0] == 16'(records_sent - record_base), "RECORDS after the APB reset");
         check(read_data[31:16] == 16'(records_sent - 1), "LAST_SEQUENCE after the APB reset");
     endtask
@@ -569,10 +560,10 @@ module sma_apb_regs_tb;
         @(posedge presetn_sync);
         random_transfer(1);
         wait_pclk(10);
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data == 32'd0, "STATUS not 0 after both resets");
         send_records(1);
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data == 32'h0000_0001, "first record after both resets");
     endtask
 
@@ -586,13 +577,13 @@ module sma_apb_regs_tb;
         wait_pclk(6);
         fast_stream = 1'b1;
         send_records(65535);
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data == 32'hFFFE_FFFF, $sformatf("STATUS 0x%08h after 65535 records", read_data));
         send_records(1);
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data == 32'hFFFF_0000, $sformatf("STATUS 0x%08h after 65536 records", read_data));
         send_records(1);
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data == 32'h0000_0001, $sformatf("STATUS 0x%08h after 65537 records", read_data));
         fast_stream = 1'b0;
     endtask
@@ -611,7 +602,7 @@ module sma_apb_regs_tb;
         presetn = 1'b1;
         @(posedge presetn_sync);
         $display("transfer in the first cycle after the APB reset");
-        apb_checked(1'b0, ID_ADDRESS, 32'd0, 1, read_data, read_error);
+        apb_checked(1'b0, ID, 32'd0, 1, read_data, read_error);
         check(read_data == ID_VALUE, "ID after the APB reset");
         wait (core_reset_n);
         wait_pclk(2);
@@ -627,7 +618,7 @@ module sma_apb_regs_tb;
         end
         stream_on = 1'b0;
         wait_pclk(8);
-        read_register(STATUS_ADDRESS, read_data);
+        read_register(STATUS, read_data);
         check(read_data[15:0] == 16'(records_sent), "RECORDS after streaming");
         check(records_sent > 10, "too few records streamed");
         $display("  %0d records sent", records_sent);

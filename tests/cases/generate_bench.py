@@ -153,13 +153,17 @@ def edge_bins(rng):
 
 
 def core_reset(rng):
-    return [
+    intervals = [
         Interval(0, 50, [circular_wave(rng, 70, 8000, 20, 45, 400)], 0),
         Interval(0, 50, [sines(rng, [(55, 12000), (100, 4000)], 300)], 0),
         Interval(0, 50, [random_snapshot(rng)], 1),
         Interval(0, 50, [circular_wave(rng, 120.5, 5000, 80, 10, 150)], 0),
         Interval(0, 50, [sines(rng, [(66.5, 10000), (130, 5000)], 250)], 0),
     ]
+
+    # Draw the record cut in its wave parameters last, so that the other intervals keep their samples
+    intervals.insert(3, Interval(0, 50, [circular_wave(rng, 90, 6000, 55, 300, 200)], 0))
+    return intervals
 
 
 def apb_reset(rng):
