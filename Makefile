@@ -16,6 +16,7 @@ help:
 	@echo "final, views    routed layout, GDS and hand-off views"
 	@echo "handoff         GDS, LEF, Liberty, netlist, SPEF, SDC and power reports in build/handoff"
 	@echo "handoff-sdc, check-handoff-sdc   stand-alone SDC of each mode and its check against sign-off"
+	@echo "timing-record   worst paths, hold budget and clock trees of the final layout"
 	@echo "signoff         the whole sign-off, then the own checks (floorplan, scan shift, reset X, power)"
 	@echo "release         signoff, handoff, then the sign-off's release bars"
 	@echo "scan-shift, xcheck, power   the project's own checks"
@@ -24,6 +25,7 @@ help:
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/reports.mk
 include tools/checks.mk
 include tools/power.mk
 
