@@ -23,37 +23,92 @@ File                           View
 ``vicuna_sma.v``               Scan-inserted netlist of the final layout
 ``vicuna_sma_slow.spef``       Parasitics at the slow corner (maximum RC)
 ``vicuna_sma_fast.spef``       Parasitics at the fast corner (minimum RC)
-``vicuna_sma_func.sdc``        Functional constraints
-``vicuna_sma_shift.sdc``       Scan shift constraints
+``vicuna_sma_func.sdc``        Functional constraints, stand-alone
+``vicuna_sma_shift.sdc``       Scan shift constraints, stand-alone
+``power/summary.txt``          Power of each load case and the ratio table
+``power/CASE.rpt``             Power by group, instance and unit for each case
+``MANIFEST.txt``               Commit, layout checksum and the checksum of every file
 ============================== =========================================================
 
-The views are rebuilt from the repository. None is committed.
+The views are rebuilt from the repository. None is committed. The power
+reports cover the standard cells of the routed layout with parasitics
+extracted from it, under the bench's activity at idle, quarter rate and full
+load with 1 and 16 snapshots averaged. The power report (Standard-cell power)
+gives the method and what it leaves out.
 
 Outline and layers
 ------------------
 
-The die is 2,391.0 x 1,195.6 um. Signals use Metal1 to Metal5 inside the
-block, and its pins are on Metal2 to Metal5 at the die edge. The block's own
-grid uses Metal5 and TopMetal1. TopMetal2 is free for the chip over the whole
-block.
+The die is 2,391.04 x 1,195.58 um and is fixed since the RTL freeze. Signals
+use Metal1 to Metal5 inside the block, and its pins are on Metal2 to Metal5 at
+the die edge. The abstract obstructs every layer from Metal1 to TopMetal1 over
+the whole die, apart from the pins. TopMetal2 is free for the chip over the
+whole block.
+
+Metal fill
+----------
+
+The block draws no metal fill, and the kit's density rules were not run on
+it. The chip's fill and its density check must therefore cover the block's
+area on every layer, with the block's own shapes as keep-outs.
 
 Power
 -----
 
-The supply pins are the vertical TopMetal1 straps of VDD and VSS. Feed them
-from the chip's TopMetal2 straps where those cross them. The static drop
-limit of 3% of the supply is for the block alone, so the chip's share of its
-own drop budget must leave room for it, because the two drops add.
+The supply pins are the block's vertical TopMetal1 straps, 4.0 um wide, from
+y = 9.4 um to y = 1,186.2 um:
+
+====== ======= ========================================= ============
+Net    Straps  Centre lines (x, um)                      Pitch
+====== ======= ========================================= ============
+VSS    31      30.0, 105.6, ... 2,298.0                  75.6 um
+VDD    31      38.0, 113.6, ... 2,306.0                  75.6 um
+====== ======= ========================================= ============
+
+Each VDD strap lies 4.0 um east of its VSS strap. Feed them from the chip's
+horizontal TopMetal2 straps where those cross them, with TopVia2 on the
+crossing. Sign-off measured the static drop with the sparsest feed that the
+chip can give: one point on each strap at y = 12 um and one at y = 1,184 um,
+as two TopMetal2 straps along the south and north edges would give. The drop
+was 1.07 mV, or 0.089% of 1.2 V, on each rail (run 004). Any denser feed from
+the chip lowers it. The static drop limit of 3% of the supply is for the block
+alone, so the chip's share of its own drop budget must leave room for it,
+because the two drops add.
 
 Clocks and resets
 -----------------
 
 ``clk`` (120 MHz) and ``pclk`` (25 MHz) are asynchronous and enter on the
-south edge. The block's port budgets count from the mean arrival of its own
-clock tree at the port registers, so the chip balances its clock to the block
-against that arrival. ``rst_n`` and ``presetn`` are asynchronous, active low,
-and synchronized inside the block. Each may be asserted alone, and the
-interface specification says what each does.
+south edge, ``clk`` at the middle of it. The chip balances its clocks to the
+block against the block's mean insertion delay at its registers:
+
+====== ======= ============================ ======= ============================ =======
+Clock  Corner  Registers: min, mean, max    Skew    Macro clock pins: min, mean, Skew
+               (ns)                                 max (ns)
+====== ======= ============================ ======= ============================ =======
+clk    slow    1.821, 1.965, 2.133          0.312   1.487, 1.677, 1.737          0.250
+clk    fast    0.784, 0.838, 0.899          0.115   0.639, 0.717, 0.744          0.105
+pclk   slow    0.345, 0.351, 0.355          0.010   none
+pclk   fast    0.149, 0.152, 0.155          0.005   none
+====== ======= ============================ ======= ============================ =======
+
+These are insertion delays from the clock pin, with sign-off's extraction of
+the final layout (run 008). The registers at the ports lie within 0.097 ns
+of the mean (sign-off's worst port skew), so balance the chip's clock against the mean and
+allow that much skew at the block's ports. The parasitics of the hand-off come
+from the layout flow's own extraction, which gives means 0.040 ns (slow) and
+0.066 ns (fast) earlier for ``clk``. The header of each hand-off SDC gives the
+means that its port delays fold in.
+
+The port budgets count from the mean arrival at the registers, so clock the
+chip's registers that exchange data with the block one mean insertion delay
+after the block's clock pin. The macros are clocked earlier than the
+registers because their branch has fewer stages. They do not talk to ports,
+so the chip need not balance against them.
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized
+inside the block. Each may be asserted alone, and the interface specification
+says what each does.
 
 Port budgets
 ------------
@@ -70,10 +125,42 @@ Ports                          Direction  Budget
 Each budget is the delay outside the block, from the clock edge at the
 sending register to the port, or from the port to the receiving register.
 
+Hand-off constraints
+--------------------
+
+The two SDC files of the hand-off read on their own in any timing tool, with
+the netlist, the SPEF of a corner and the kit's Liberty. They hold the same
+clocks, exceptions, case analysis, drivers, loads and limits as the project's
+constraints, with the clocks propagated. Each port delay counts from the clock
+edge at the block's ``clk`` or ``pclk`` pin. The block's mean register
+insertion delay is added to every input delay and taken from every output
+delay, so the budgets above still count from the mean arrival of the block's
+own tree. The ``-max`` delays use the slow corner's mean and the ``-min``
+delays the fast corner's, and the header of each file gives both. Time setup
+at the slow corner and hold at the fast corner with these files, because at
+any other corner every port path moves by the difference between the two
+means.
+
+``make check-handoff-sdc`` reads each file alone and passes when its worst
+setup slack at the slow corner and hold slack at the fast corner are within
+2% of the ``clk`` period of sign-off's.
+
 Test
 ----
 
-Full scan has nine chains, eight on ``clk`` and one on ``pclk``. Hold
-``test_mode`` and ``scan_en`` at 1 in shift, at 20 MHz. In functional use both
-are 0. ``test_mode`` bypasses the reset synchronizers, so the reset pins drive
-the flops directly in test.
+Full scan has nine chains of ``sg13g2_sdfrbp_1`` flops, stitched by location:
+
+========== ============================== ======= =========
+Chain      Ports                          Clock   Flops
+========== ============================== ======= =========
+0 to 7     ``scan_in[0..7]``,             ``clk`` 534 or 535
+           ``scan_out[0..7]``
+8          ``scan_in[8]``, ``scan_out[8]`` ``pclk`` 88
+========== ============================== ======= =========
+
+To shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` at 1 and
+run both clocks at up to 20 MHz. Every clock gate passes the clock while
+``scan_en`` is 1. No chain crosses a clock domain, so the chains need no
+lockup latch, and each chain's data is taken on the rising edge of its clock.
+In functional use ``test_mode`` and ``scan_en`` are 0. ``test_mode`` bypasses
+the reset synchronizers, so the reset pins drive the flops directly in test.
