@@ -18,6 +18,8 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 005_power                       power analysis                                                     layouts of 003 and 004
 006_make_signoff                whole sign-off    +0.376   0       +0.040   73 (0 real)  0         layout of 004
 007_mutants                     function checks                                                    RTL of 172edae
+008_worst_paths                 timing record     +0.376   0       +0.040                          layout of 004 and 009
+009_freeze_limits               whole sign-off    +0.376   0       +0.040   73 (0 real)  0         46,684 cells, 58.9% of core
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
