@@ -67,7 +67,8 @@ VDD    31      38.0, 113.6, ... 2,306.0                  75.6 um
 
 Each VDD strap lies 4.0 um east of its VSS strap. Feed them from the chip's
 horizontal TopMetal2 straps where those cross them, with TopVia2 on the
-crossing. Sign-off measured the static drop with the sparsest feed that the
+crossing. The chip's TopMetal2 must cross every strap of both nets at least
+once near the south edge and once near the north edge. Sign-off measured the static drop with the sparsest feed that the
 chip can give: one point on each strap at y = 12 um and one at y = 1,184 um,
 as two TopMetal2 straps along the south and north edges would give. The drop
 was 1.07 mV, or 0.089% of 1.2 V, on each rail (run 004). Any denser feed from
