@@ -20,9 +20,14 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 007_mutants                     function checks                                                    RTL of 172edae
 008_worst_paths                 timing record     +0.376   0       +0.040                          layout of 004 and 009
 009_freeze_limits               whole sign-off    +0.376   0       +0.040   73 (0 real)  0         46,684 cells, 58.9% of core
+010_release_1_0                 release           +0.376   0       +0.040   73 (0 real)  0         46,684 cells, 58.9% of core
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
 07bf13d. Its sign-off lines are in ``006_make_signoff.txt``. Every layout
 stage of run 004 was up to date by content, so nothing was rebuilt, and the
 figures matched the recorded ones.
+
+Run 010 is release 1.0, built from a fresh clone of commit 6c4208a by
+``make signoff``, ``make handoff`` and the sign-off's release bars. Its
+sign-off lines are in ``010_make_signoff.txt`` and ``010_release.txt``.

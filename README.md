@@ -11,35 +11,38 @@ edge. The processor controls it over APB from the south edge.
 
 ![Routed layout](doc/images/layout.png)
 
-The whole sign-off passes on the routed layout at the limits of the RTL
-freeze: SIGNOFF PASS with 29 checks in both modes (`func`, `shift`) at the
-slow, typical and fast corners, with nothing open (run 009 on commit b12aab6,
-figures in `runs/signoff.csv`), and the project's own checks pass (floorplan
-and scan, scan shift, reset X check, cell checks, power). The RTL is frozen at
-commit 172edae and the outline since then. The table gives each target
-against what was measured, with the run that gave it.
+This is release 1.0 (tag `v1.0`). It was built from a fresh clone of commit
+6c4208a by `make signoff`, `make handoff` and the sign-off's release bars
+(run 010): SIGNOFF PASS with 30 checks in both modes (`func`, `shift`) at the
+slow, typical and fast corners, also with the release bars, nothing open in
+`signoff/pending`, and the project's own checks pass (floorplan and scan,
+scan shift, reset X check, power). The commits after 6c4208a change only
+documents and run records. The RTL is frozen at commit 172edae and the
+outline since then. `build/handoff` holds the views that the integration
+notes describe. The table gives each target against what was measured, with
+the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bit-exact records | every word against the reference model | all 91 words of every record in 11 bench runs, also on the synthesized and final netlists | sign-off bench and gatesim, run 009 |
-| Snapshot period, sustained | at most 11,500 cycles | 11,259 cycles (LANES = 1, butterfly depth 7) | bench `workload`, FIGURE snapshot_cycles, run 009 |
-| Record latency, fixed | at most 12,000 cycles | 11,005 cycles at N = 1, 4, 12 and 16 | bench, FIGURE record_latency_cycles, run 009 |
-| Core clock | 120 MHz at slow, 1.08 V, 125 C | setup slack +0.376 ns at slow, worst path an accumulator SRAM read | sign-off slack, run 009; paths in run 008 |
-| Hold | at slow and fast | +0.040 ns at fast (SRAM data input), +0.173 ns at slow | sign-off slack, run 009; paths in run 008 |
-| Clock tree | IHP fanout 8, skew | insertion 1.97 ns, register skew 0.31 ns at slow | sign-off clocks, run 009; tree in run 008 |
-| Standard cells | 32,000 planned, synthesis at most 48,000 | 39,409 at the freeze (39,896 at first synthesis, runs/001) | sign-off size, run 009 |
-| Starting utilization | 53% | 52.90% (58.9% routed, with scan, tree and repair) | `make floorplan`, `make check-floorplan`, run 009 |
-| Outline | 2,830,000 to 2,860,000 um2 at the freeze, 2:1 | die 2,391.04 x 1,195.58 um (2,858,680 um2), core 2,351.04 x 1,175.58 um, fixed in numbers | sign-off goals, `make check-floorplan`, run 009 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off routing, run 009 |
-| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes) | sign-off drc and lvs, run 009 |
-| Static IR drop | 3% per rail | 0.089% per rail, fed only at the strap ends | sign-off ir, run 009 |
-| Idle power | at most 15% of full load | 8.6% (N = 1), 12.9% (N = 16) | `make power`, run 009 |
-| Quarter-rate power | at most 40% of full load | 32.2% (N = 1), 34.3% (N = 16) | `make power`, run 009 |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | sign-off coverage, run 009 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 with the cell checks, 27 and 18 by the design's own bench | sign-off mutants, runs 007 and 009 |
-| Equivalence | netlist equal to the RTL | proved for the placed scan netlist and the final netlist | `make ci-flow`, sign-off equiv and rtl, run 009 |
-| Scan | full scan | 8 chains of 534 or 535 flops on clk, 1 of 88 on pclk, each shifted | `make scan-shift`, run 009 |
-| Reset | no unknown control output | none in 3,796 samples after reset | `make xcheck`, run 009 |
+| Bit-exact records | every word against the reference model | all 91 words of every record in 11 bench runs, also on the synthesized and final netlists | sign-off bench and gatesim, run 010 |
+| Snapshot period, sustained | at most 11,500 cycles | 11,259 cycles (LANES = 1, butterfly depth 7) | bench `workload`, FIGURE snapshot_cycles, run 010 |
+| Record latency, fixed | at most 12,000 cycles | 11,005 cycles at N = 1, 4, 12 and 16 | bench, FIGURE record_latency_cycles, run 010 |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C | setup slack +0.376 ns at slow, worst path an accumulator SRAM read | sign-off slack, run 010; paths in run 008 |
+| Hold | at slow and fast | +0.040 ns at fast (SRAM data input), +0.173 ns at slow | sign-off slack, run 010; paths in run 008 |
+| Clock tree | IHP fanout 8, skew | insertion 1.97 ns, register skew 0.31 ns at slow | sign-off clocks, run 010; tree in run 008 |
+| Standard cells | 32,000 planned, synthesis at most 48,000 | 39,409 at the freeze (39,896 at first synthesis, runs/001) | sign-off size, run 010 |
+| Starting utilization | 53% | 52.90% (58.9% routed, with scan, tree and repair) | `make floorplan`, `make check-floorplan`, run 010 |
+| Outline | 2,830,000 to 2,860,000 um2 at the freeze, 2:1 | die 2,391.04 x 1,195.58 um (2,858,680 um2), core 2,351.04 x 1,175.58 um, fixed in numbers | sign-off goals, `make check-floorplan`, run 010 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off routing, run 010 |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes) | sign-off drc and lvs, run 010 |
+| Static IR drop | 3% per rail | 0.089% per rail, fed only at the strap ends | sign-off ir, run 010 |
+| Idle power | at most 15% of full load | 8.6% (N = 1), 12.9% (N = 16) | `make power`, run 010 |
+| Quarter-rate power | at most 40% of full load | 32.2% (N = 1), 34.3% (N = 16) | `make power`, run 010 |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | sign-off coverage, run 010 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 and 18 by the design's own bench (release bars), 30 and 19 with the cell checks | sign-off mutants, run 010; runs 007 and 009 |
+| Equivalence | netlist equal to the RTL | placed scan netlist proved equal to the RTL, final netlist to the synthesized one; sign-off's RTL comparison rests 373 of 15,585 points on 20,000 random cycles | `make ci-flow`, sign-off equiv and rtl, run 010 |
+| Scan | full scan | 8 chains of 534 or 535 flops on clk, 1 of 88 on pclk, each shifted | `make scan-shift`, run 010 |
+| Reset | no unknown control output | none in 3,796 samples after reset | `make xcheck`, run 010 |
 
 Open and unchecked:
 
@@ -51,6 +54,8 @@ Open and unchecked:
 - Mutant 98 of the control draw survives every run. At a release only the
   design's own bench counts, and survivors 23, 27, 32 and 104, which the
   cell checks catch, count again (90% of each draw, above both bars).
+- The release's DRC leaves out the kit's extra rules for a block of this
+  size; the whole deck ran in `make signoff` before it, with 0 markers.
 - Flat timing across a hierarchy does not apply, since the block is flat.
 
 ## Contents
