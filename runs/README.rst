@@ -28,6 +28,10 @@ Run 006 is ``make signoff`` from the layout flow to the own checks on commit
 stage of run 004 was up to date by content, so nothing was rebuilt, and the
 figures matched the recorded ones.
 
+Run 009 is the whole sign-off with ``--record`` at the limits of the RTL
+freeze, on commit b12aab6, with ``signoff/pending`` empty. Its sign-off lines
+are in ``009_signoff.txt``.
+
 Run 010 is release 1.0, built from a fresh clone of commit 6c4208a by
 ``make signoff``, ``make handoff`` and the sign-off's release bars. Its
 sign-off lines are in ``010_make_signoff.txt`` and ``010_release.txt``.
