@@ -37,9 +37,12 @@ The own checks of ``make signoff``::
     quarter / full load, N = 16      34.3%   40.0%  pass
     POWER PASS
 
-The hand-off constraints read alone within 0.012 ns of sign-off's setup and
-hold slack in both modes (func setup +0.364 against +0.376 ns, hold +0.028
-against +0.040 ns). ``build/handoff`` then held:
+Each hand-off SDC was read once in a fresh timing session with the handed-off
+netlist, SPEF and the kit's Liberty. Both read without an error or warning.
+Their worst setup and hold slacks lie within 0.012 ns of sign-off's in both
+modes (func setup +0.364 against +0.376 ns, hold +0.028 against +0.040 ns),
+and the output paths within 0.107 ns, against the 2% of the period
+(0.167 ns in func, 1 ns in shift) that the check allows. ``build/handoff`` then held:
 
 ================================ ============ ==================================================
 File                             Bytes        Content

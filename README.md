@@ -85,7 +85,7 @@ make units            # unit testbenches
 make ci-flow          # synthesis to global placement, with the equivalence proof
 make final            # clock tree, routing, the final layout and its GDS
 make signoff          # the whole sign-off, then the own checks
-make handoff          # views, stand-alone SDCs and power reports in build/handoff
+make handoff          # after make signoff: views, stand-alone SDCs and power reports in build/handoff
 make release          # signoff, handoff and the sign-off's release bars
 .ci/run               # what continuous integration runs
 ```
