@@ -37,7 +37,7 @@ xcheck-bad:
 	echo "xcheck-bad: the check refused RTL with a register left unknown, as it must"
 
 cell-checks:
-	python3 tools/cell_checks.py --out $(CHECKS_BUILD)/cell_checks
+	python3 tools/run_bench.py --cell-checks --out $(CHECKS_BUILD)/cell_checks
 
 # The checks must refuse RTL that leaves the SVD gate open after a record, and RTL that reads memory 1 early
 CELL_BAD := $(CHECKS_BUILD)/cell_checks_bad
@@ -48,12 +48,12 @@ cell-checks-bad:
 		mkdir -p $(CELL_BAD)/$$case && cp -r rtl $(CELL_BAD)/$$case/ \
 		&& patch -s -p1 -d $(CELL_BAD)/$$case < tests/cases/cell_checks/$$case.patch || exit 1; \
 	done
-	@python3 tools/cell_checks.py test=workload --root $(CELL_BAD)/svd_gate_left_open --out $(CELL_BAD)/svd_gate_left_open \
+	@python3 tools/run_bench.py --cell-checks test=workload --root $(CELL_BAD)/svd_gate_left_open --out $(CELL_BAD)/svd_gate_left_open \
 		> $(CELL_BAD)/svd_gate_left_open/runner.log 2>&1; status=$$?; cat $(CELL_BAD)/svd_gate_left_open/runner.log; \
 	if [ $$status -eq 0 ]; then echo "cell-checks-bad: the checks passed an SVD gate left open"; exit 1; fi; \
 	if ! grep -q "BENCH FAIL: clock gate u_svd.u_clock_gate is open" $(CELL_BAD)/svd_gate_left_open/runner.log; then \
 		echo "cell-checks-bad: the run failed, but not on the SVD gate"; exit 1; fi
-	@python3 tools/cell_checks.py test=edge_bins,seed=7 --root $(CELL_BAD)/early_read --out $(CELL_BAD)/early_read \
+	@python3 tools/run_bench.py --cell-checks test=edge_bins,seed=7 --root $(CELL_BAD)/early_read --out $(CELL_BAD)/early_read \
 		> $(CELL_BAD)/early_read/runner.log 2>&1; status=$$?; cat $(CELL_BAD)/early_read/runner.log; \
 	if [ $$status -eq 0 ]; then echo "cell-checks-bad: the checks passed an early read of memory 1"; exit 1; fi; \
 	if ! grep -q "BENCH FAIL: 2 accumulator memories read in cycle" $(CELL_BAD)/early_read/runner.log; then \
