@@ -16,8 +16,9 @@ This is release 1.0 (tag `v1.0`). It was built from a fresh clone of commit
 (run 010): SIGNOFF PASS with 30 checks in both modes (`func`, `shift`) at the
 slow, typical and fast corners, also with the release bars, nothing open in
 `signoff/pending`, and the project's own checks pass (floorplan and scan,
-scan shift, reset X check, power). The commits after 6c4208a change only
-documents and run records. The RTL is frozen at commit 172edae and the
+scan shift, reset X check, power). The commits after 6c4208a change documents,
+run records and the project's own bench runner, and none of the design, the
+constraints, the flow or the sign-off configuration. The RTL is frozen at commit 172edae and the
 outline since then. `build/handoff` holds the views that the integration
 notes describe. The table gives each target against what was measured, with
 the run that gave it.
