@@ -69,7 +69,8 @@ Bits     Field
          modulo 2^16 (0 for the first record)
 [31:28]  AVERAGE of the interval (N - 1)
 [27:20]  FIRST_BIN of the interval
-[19:0]   0
+[19]     WINDOW of the interval (release 1.1; 0 in release 1.0)
+[18:0]   0
 ======== ==================================================================
 
 The header is followed by 300 matrix values and then 60 parameter values,
@@ -120,10 +121,10 @@ states and then completes normally.
 Offset   Name      Access Fields
 ======== ========= ====== ================================================================
 0x000    CTRL      RW     [0] ENABLE. Other bits read 0 and are ignored on write.
-0x004    CONFIG    RW     [3:0] AVERAGE (N - 1), [15:8] FIRST_BIN (0 to 160).
-                          Other bits read 0.
+0x004    CONFIG    RW     [3:0] AVERAGE (N - 1), [4] WINDOW (release 1.1),
+                          [15:8] FIRST_BIN (0 to 160). Other bits read 0.
 0x008    STATUS    RO     [15:0] RECORDS, [31:16] LAST_SEQUENCE
-0x00C    ID        RO     0x56534D01
+0x00C    ID        RO     0x56534D02 (release 1.1; 0x56534D01 in release 1.0)
 ======== ========= ====== ================================================================
 
 All registers reset to 0 on ``presetn``, except ID.
@@ -134,6 +135,11 @@ All registers reset to 0 on ``presetn``, except ID.
   with FIRST_BIN above 160, completes with ``apb_pslverr`` high and leaves
   CONFIG unchanged. The core takes CONFIG when it starts the first capture of
   an interval.
+- WINDOW selects the window of the capture: 0 is the Hann window, 1 the flat
+  window, in which every coefficient is 32768 (release 1.1). Every snapshot
+  of an interval uses the WINDOW that the interval took, and the record's
+  header carries it in bit 19. In release 1.0 bit 4 reads 0 and is ignored
+  on write.
 - RECORDS counts the records whose last word has been sent, modulo 2^16, since
   the later of the two resets. LAST_SEQUENCE is the SEQUENCE of the last record
   counted, or 0 if none.
@@ -157,24 +163,46 @@ ENABLE cleared during a capture            ``s_ready`` is low from the fifth ris
                                            ``s_ready`` register, plus one edge of phase). The partial snapshot and
                                            its interval are dropped and give no record, including words accepted
                                            before ``s_ready`` fell.
-ENABLE cleared after an interval's last    The record is sent whole, with the interval's own N and FIRST_BIN and
-sample was accepted                        at its normal time.
-Disable, new CONFIG and enable while a     The pending record uses the old CONFIG. The next interval, whose first
-record is being computed                   capture starts after the pending snapshot has been accumulated, uses the
-                                           new one.
+ENABLE cleared after an interval's last    The record is sent whole, with the interval's own N, FIRST_BIN and
+sample was accepted                        WINDOW and at its normal time.
+Disable, new CONFIG and enable while a     The pending record uses the old CONFIG, and its header bit 19 gives the
+record is being computed                   old WINDOW. The next interval, whose first capture starts after the
+                                           pending snapshot has been accumulated, uses the new one.
+CONFIG written with a new WINDOW while     PSLVERR, CONFIG unchanged, the interval keeps its window (release 1.1)
+ENABLE is 1
 ENABLE set again after a disable           A new interval starts at the next capture. Its first snapshot writes its
                                            products without adding the old sums.
 Core reset (``rst_n``) alone               Any record in progress is cut (``r_valid`` low from the cycle after
                                            ``rst_n`` falls), ``s_ready`` is low, SEQUENCE restarts at 0. RECORDS and
                                            LAST_SEQUENCE read 0 from at most three pclk cycles after ``rst_n``
-                                           falls until the next record. The APB registers keep their values, and
-                                           the core restarts from them when the reset ends. A record that
-                                           completes in the last three pclk cycles before a core reset may be
-                                           lost from RECORDS.
-APB reset (``presetn``) alone              CTRL and CONFIG return to 0, so the core stops as for a disable.
-                                           RECORDS and LAST_SEQUENCE read 0 until the next record completes. No
-                                           record is counted twice or counted without having been sent.
+                                           falls until the next record. The APB registers keep their values
+                                           (WINDOW too), and the core restarts from them when the reset ends. A
+                                           record that completes in the last three pclk cycles before a core
+                                           reset may be lost from RECORDS.
+APB reset (``presetn``) alone              CTRL and CONFIG return to 0 (WINDOW to Hann), so the core stops as for
+                                           a disable. RECORDS and LAST_SEQUENCE read 0 until the next record
+                                           completes. No record is counted twice or counted without having been
+                                           sent.
 Access in the first pclk cycle after a     After ``presetn``, the transfer waits as the APB registers section
 reset ends                                 says, then completes normally. After ``rst_n`` alone it has no wait
                                            state, and a STATUS read returns 0 for RECORDS.
 ========================================== ======================================================================
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the flat window for calibration signals. Software written
+for release 1.0 works unchanged on release 1.1 as long as it writes bit 4 of
+CONFIG as 0, since WINDOW resets to 0 (Hann). The differences are:
+
+======================== ============================ ============================
+Item                     Release 1.0                  Release 1.1
+======================== ============================ ============================
+CONFIG bit 4             Reads 0, ignored on write    WINDOW, read back
+Header bit 19            0                            WINDOW of the interval
+ID                       0x56534D01                   0x56534D02
+======================== ============================ ============================
+
+Software can tell the releases apart by reading ID, which needs no disable.
+A write of WINDOW to probe for it would need ENABLE at 0, and a disable drops
+a partial interval.

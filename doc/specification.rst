@@ -48,6 +48,50 @@ coefficient
 and y is written as the real part, with a zero imaginary part, to address
 ``bitrev8(n)`` of sample memory k. y always fits in 16 bits.
 
+Release 1.1 adds a flat window for calibration signals. With CONFIG.WINDOW
+at 1, every coefficient is 32768 in place of w[n], so
+
+.. code-block:: text
+
+   y = (x * 32768 + 2^15) >> 16 = (x + 1) >> 1
+
+The coefficient is selected ahead of the capture's coefficient register, so
+the multiplier, the rounding and the cycle of every write are those of the
+Hann window. The sequencer takes WINDOW with AVERAGE and FIRST_BIN when it
+starts the first capture of an interval (its interval copy), and copies it
+with them when it launches the record (its record copy), which the header
+gives in bit 19. Every snapshot of an interval therefore uses one window, and
+a record keeps its window when CONFIG changes under it.
+
+Ranges with the flat window (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The range bounds of release 1.0 follow from the 16-bit range of the
+captured values and of the transform outputs, and from the coefficients'
+sum, which fixes how close a bin can come to full scale. Both hold with
+WINDOW = 1.
+
+- 32768 is the mean of the Hann coefficients. Over a snapshot the flat
+  coefficients sum to 256 x 32768 = 8,388,608, and the Hann coefficients to
+  8,388,607, one less because w[128] is clamped to 65535.
+- With the flat window y lies in [-16,384, 16,384] (x = -32768 gives
+  -16,384 and x = 32767 gives 16,384), so y fits in 16 bits.
+- Each transform stage halves its sum with one rounding, so each part of a
+  bin is at most the mean of |y| over the snapshot plus less than one unit.
+  With the flat window that is at most 16,384 (a constant input of 32767
+  gives exactly 16,384 in bin 0), the same full scale as with Hann, whose
+  coefficients have the same sum.
+- The conjugate products and p28 are bounded from the 16-bit range of the
+  bins alone (p28 at most 2^26 in magnitude), so they do not depend on the
+  window.
+
+The accumulators therefore hold at most N x 2^26, the band sums at most
+N x 2^29 and the record values at most 2^14, as in release 1.0. The
+accumulator saturation and the binary16 overflow stay unreachable, and their
+coverage exclusions stand for both windows. The SVD engine's clamps depend
+only on the matrices being positive semidefinite, which holds for either
+window.
+
 Transform
 ~~~~~~~~~
 
@@ -274,7 +318,8 @@ Module                Function
 ``vicuna_sma``        Top level, wiring only
 ``sma_apb_regs``      APB3 slave, registers and the status receiver (pclk)
 ``sma_sequencer``     Snapshot and interval schedule, configuration copies, gate enables
-``sma_capture``       Input register, Hann ROM, five window multipliers
+``sma_capture``       Input register, Hann ROM, flat coefficient select (release 1.1), five
+                      window multipliers
 ``sma_fft``           Butterfly engine, address generator, twiddle ROM
 ``sma_lane``          Operand select from the bin register, conjugate product, rounding
 ``sma_accumulate``    Lane schedule, bin reads, read-modify-write with saturation
