@@ -28,6 +28,9 @@ include flow/handoff.mk
 include flow/reports.mk
 include tools/checks.mk
 include tools/power.mk
+-include flow/eco1.mk
+-include scripts/eco_checks.mk
+-include tools/mutant98.mk
 
 # Reference model and generated files
 check-model:
@@ -60,6 +63,80 @@ sim:
 
 sim-verilator:
 	python3 tools/run_bench.py --verilator
+
+# Release 1.1: the flat window, as an ECO on the release 1.0 layout
+# The patches apply to a copy, so that rtl/ and tb/ keep building release 1.0.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_SYNTH := $(ECO1_DIR)/synth
+ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tests.patch)
+ECO1_CONFIG := signoff/vicuna_sma_eco1.toml
+
+.PHONY: eco1-source eco1-synth
+
+$(ECO1_DIR)/source.hash: $(ECO1_PATCHES) $(shell find rtl tb -type f | sort) FORCE
+	$(hash_inputs)
+
+$(ECO1_SRC)/applied: $(ECO1_DIR)/source.hash
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+		echo "Applying $$patch"; \
+		patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco1-source: $(ECO1_SRC)/applied
+
+# Synthesis of the patched RTL, the reference for equivalence only
+$(ECO1_SYNTH)/rtl.f: $(ECO1_SRC)/applied
+	@mkdir -p $(@D)
+	@printf '$(ECO1_SRC)/%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SYNTH)/synth.hash: $(ECO1_SYNTH)/rtl.f $(ECO1_SRC)/applied tools/synth.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_SYNTH)/rtl.f $$(cat $(ECO1_SYNTH)/rtl.f) tools/synth.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SYNTH)/vicuna_sma.v: $(ECO1_SYNTH)/synth.hash
+	@echo "Synthesizing the patched RTL"
+	@rm -rf $(ECO1_SYNTH)/stages
+	@$(call synthesize,$(ECO1_SYNTH)/rtl.f,$(SDC_FUNC),$(ECO1_SYNTH))
+	@grep -E "FLOW-040|^worst slack" $(ECO1_SYNTH)/synth.log
+
+eco1-synth: $(ECO1_SYNTH)/vicuna_sma.v
+
+# Sign-off of release 1.1 and the own checks on its layout
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_DESIGN := eco/vicuna_sma_eco1.json
+ECO1_CHECKS := $(ECO1_DIR)/checks
+ECO1_POWER := $(ECO1_DIR)/power
+
+.PHONY: signoff-function-eco1 signoff-eco1 check-floorplan-eco1 scan-shift-eco1 xcheck-eco1 power-eco1
+
+signoff-function-eco1: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1-function
+
+check-floorplan-eco1: $(ECO1_FLOW)/final.def $(FLOW_BUILD)/1_floorplan.odb
+	FLOORPLAN_DEF=$(FLOW_BUILD)/1_floorplan.def PLACED_DEF=$(ECO1_FLOW)/final.def \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+
+scan-shift-eco1: $(ECO1_FLOW)/final.v
+	python3 tools/scan_shift.py $(ECO1_FLOW)/final.v --out $(ECO1_CHECKS)/scan_shift
+
+xcheck-eco1: eco1-source
+	python3 tools/xcheck.py --design $(ECO1_DESIGN) --out $(ECO1_CHECKS)/xcheck
+
+power-eco1: $(ECO1_FLOW)/final.odb eco1-source
+	@mkdir -p $(ECO1_POWER)
+	set -o pipefail; python3 tools/power.py --design-file $(ECO1_DESIGN) --design $(ECO1_FLOW)/final.odb \
+		--out $(ECO1_POWER) --jobs $(POWER_JOBS) --reuse --stage routed 2>&1 | tee $(ECO1_POWER)/routed.txt
+
+signoff-eco1: eco1-layout eco1-gds eco1-views eco1-synth
+	signoff run $(ECO1_CONFIG)
+	$(MAKE) check-eco check-floorplan-eco1 scan-shift-eco1 xcheck-eco1 power-eco1
 
 # Sign-off
 signoff-function:
@@ -98,6 +175,7 @@ handoff: final views power check-handoff-sdc
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) check-floorplan scan-shift xcheck power
+	$(MAKE) signoff-eco1
 
 # Release: the whole sign-off with the own checks, the hand-off views, then the release bars
 release: signoff handoff
