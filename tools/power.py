@@ -339,6 +339,8 @@ def main():
     parser.add_argument("--stage", choices=list(STAGES), default="routed")
     parser.add_argument("--design", help="database or DEF in place of the stage's own")
     parser.add_argument("--parasitics", help="placement, extract or a SPEF file, in place of the stage's own")
+    parser.add_argument("--design-file", default=os.path.join(ROOT, "design.json"),
+                        help="design file that names the bench, design.json by default")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "power"))
     parser.add_argument("--idle-limit", type=float, default=0.15, help="idle over full load")
     parser.add_argument("--quarter-limit", type=float, default=0.40, help="quarter rate over full load")
@@ -351,7 +353,7 @@ def main():
                         help="a part of the cases; the ratios then fail unmeasured")
     arguments = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(arguments.design_file) as handle:
         design = json.load(handle)
     clock_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk")
     # The bench waits half a period at a time with 1 ps resolution, so clk runs at 8.334 ns
