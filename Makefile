@@ -49,6 +49,7 @@ vectors:
 	python3 model/gen_unit_back.py
 	python3 model/gen_unit_svd.py
 	python3 tests/cases/generate_bench.py
+	python3 tests/cases/eco1/generate.py
 
 check-vectors: vectors
 	@git diff --exit-code --stat -- rtl tests/cases || { echo "generated files differ from their generators"; exit 1; }

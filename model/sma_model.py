@@ -10,6 +10,9 @@ BINS_PER_BAND = 8
 FIRST_BIN_MAX = 160
 RECORD_WORDS = 91
 HEADER_SYNC = 0xA55A
+HANN_WINDOW = 0
+FLAT_WINDOW = 1
+FLAT_COEFFICIENT = 32768
 
 # Accumulator words of a bin: (kind, first component, second component)
 WORDS = [
@@ -55,7 +58,12 @@ def twiddle_table():
 
 
 HANN = hann_table()
+FLAT = [FLAT_COEFFICIENT] * 256
 TWIDDLE = twiddle_table()
+
+
+def window_table(window):
+    return FLAT if window == FLAT_WINDOW else HANN
 
 
 # Capture and transform
@@ -64,13 +72,18 @@ def split_word(word):
     return [signed(word >> (16 * k), 16) for k in range(5)]
 
 
-def capture(words):
+def windowed_sample(sample, coefficient):
+    return (sample * coefficient + (1 << 15)) >> 16
+
+
+def capture(words, window=HANN_WINDOW):
     """Windowed samples of one snapshot, per component, at bit-reversed addresses."""
+    coefficients = window_table(window)
     memories = [[(0, 0)] * 256 for _ in range(5)]
     for n, word in enumerate(words):
         samples = split_word(word)
         for k in range(5):
-            windowed = (samples[k] * HANN[n] + (1 << 15)) >> 16
+            windowed = windowed_sample(samples[k], coefficients[n])
             memories[k][bitrev8(n)] = (windowed, 0)
     return memories
 
@@ -99,8 +112,8 @@ def transform(memory):
     return data
 
 
-def spectra(words):
-    return [transform(memory) for memory in capture(words)]
+def spectra(words, window=HANN_WINDOW):
+    return [transform(memory) for memory in capture(words, window)]
 
 
 # Products and accumulation
@@ -219,8 +232,9 @@ def parameter_values(accumulators):
 
 # Record
 
-def header(sequence, average, first_bin):
-    return (HEADER_SYNC << 48) | ((sequence & 0xFFFF) << 32) | (average << 28) | (first_bin << 20)
+def header(sequence, average, first_bin, window=HANN_WINDOW):
+    return ((HEADER_SYNC << 48) | ((sequence & 0xFFFF) << 32) | (average << 28) | (first_bin << 20)
+            | (window << 19))
 
 
 def pack(values):
@@ -229,15 +243,16 @@ def pack(values):
             for n in range(len(values) // 4)]
 
 
-def record(snapshots, average, first_bin, sequence, parameters=True):
+def record(snapshots, average, first_bin, sequence, parameters=True, window=HANN_WINDOW):
     """The 91 words of the record of one interval (a list of N snapshots of 256 words)."""
     assert len(snapshots) == average + 1
     assert 0 <= first_bin <= FIRST_BIN_MAX
+    assert window in (HANN_WINDOW, FLAT_WINDOW)
     accumulators = [[(0, 0)] * len(WORDS) for _ in range(BINS)]
     for index, words in enumerate(snapshots):
         assert len(words) == 256
-        accumulate(accumulators, spectra(words), first_bin, index == 0)
-    words = [header(sequence, average, first_bin)] + pack(matrix_values(accumulators, average))
+        accumulate(accumulators, spectra(words, window), first_bin, index == 0)
+    words = [header(sequence, average, first_bin, window)] + pack(matrix_values(accumulators, average))
     if parameters:
         words += pack(parameter_values(accumulators))
     return words
@@ -283,9 +298,51 @@ def schedule_check(lanes, pass_number, read_to_sum=3, gaps=True):
     return len(issue), largest
 
 
+# Window check
+
+def window_check():
+    """Flat coefficient against (x + 1) >> 1, and a flat record against the Hann record of the same samples."""
+    failures = 0
+    edges = {-32768: -16384, -1: 0, 0: 0, 1: 1, 32767: 16384}
+    for sample, wanted in edges.items():
+        value = windowed_sample(sample, FLAT_COEFFICIENT)
+        print(f"flat window: x = {sample}, y = {value}, (x + 1) >> 1 = {(sample + 1) >> 1}")
+        if value != wanted or value != (sample + 1) >> 1:
+            failures += 1
+    failures += sum(windowed_sample(x, FLAT_COEFFICIENT) != (x + 1) >> 1 for x in range(-32768, 32768))
+
+    # Capture one word of edge values in each window
+    word = sum((sample & 0xFFFF) << (16 * k) for k, sample in enumerate(edges))
+    words = [word] * 256
+    flat = capture(words, FLAT_WINDOW)
+    failures += any(flat[k][bitrev8(n)] != ((sample + 1) >> 1, 0)
+                    for k, sample in enumerate(edges) for n in range(256))
+    failures += capture(words) != capture(words, HANN_WINDOW) or flat == capture(words)
+
+    # Compare a record of each window
+    snapshot = []
+    for n in range(256):
+        samples = [round(9000 * math.cos(2 * math.pi * (37.5 + 10 * k) * n / 256 + k)) for k in range(5)]
+        snapshot.append(sum((sample & 0xFFFF) << (16 * k) for k, sample in enumerate(samples)))
+    hann = record([snapshot], 0, 24, 5, parameters=False)
+    flat = record([snapshot], 0, 24, 5, parameters=False, window=FLAT_WINDOW)
+    differing = sum(a != b for a, b in zip(hann[1:], flat[1:]))
+    print(f"flat window: header {flat[0]:016x} against Hann {hann[0]:016x}, "
+          f"{differing} of {len(hann) - 1} matrix words differ")
+    failures += flat[0] ^ hann[0] != 1 << 19 or differing == 0
+    failures += record([snapshot], 0, 24, 5, parameters=False) != hann
+    if failures:
+        print("window check FAILED")
+    else:
+        print("window check passed")
+    return failures == 0
+
+
 def main(arguments):
     if arguments[:1] in (["schedule"], ["schedule-without-gaps"]):
         gaps = arguments[0] == "schedule"
+        if gaps and not window_check():
+            return 1
         for lanes in (1, 2):
             for pass_number in (1, 2):
                 cycles, largest = schedule_check(lanes, pass_number, gaps=gaps)
