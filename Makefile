@@ -70,7 +70,7 @@ sim-verilator:
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_SYNTH := $(ECO1_DIR)/synth
-ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tests.patch)
+ECO1_PATCHES := eco/rtl.patch eco/tests.patch
 ECO1_CONFIG := signoff/vicuna_sma_eco1.toml
 
 .PHONY: eco1-source eco1-synth
