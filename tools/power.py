@@ -12,6 +12,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import run_bench  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIBS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELLS = os.path.join(LIBS, "sg13g2_stdcell", "verilog")
@@ -89,10 +92,10 @@ def digest(paths, words=()):
     return hasher.hexdigest()
 
 
-def run(command, log, timeout, env=None):
+def run(command, log, timeout, env=None, cwd=ROOT):
     try:
         with open(log, "w") as handle:
-            return subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+            return subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
                                   timeout=timeout, env=env).returncode
     except subprocess.TimeoutExpired:
         raise Failure(f"{command[0]} ran past {timeout} s, see {log}")
@@ -152,10 +155,21 @@ def sources(design, netlist, window):
     return files
 
 
+def include_folders(design):
+    return [os.path.join(ROOT, name) for name in design.get("inc", []) + design["bench"].get("inc", [])]
+
+
+def include_files(design):
+    return sorted(os.path.join(folder, name) for folder in include_folders(design)
+                  for name in os.listdir(folder) if name.endswith((".sv", ".svh")))
+
+
 def simulate(files, plusargs, log, design):
+    folders = include_folders(design)
     command = ["poppy", "sim", "--top", design["bench"]["top"], "--top", "power_window", "--seed", "1",
                "--threads", "1", "-nospecify", "+define+FUNCTIONAL"] + files + plusargs
-    code = run(command, log, SIMULATION_HOURS * 3600)
+    command += [f"+incdir+{folder}" for folder in folders]
+    code = run(command, log, SIMULATION_HOURS * 3600, cwd=run_bench.run_root(folders, os.path.dirname(log)))
     lines = lines_of(log)
     last = next((line.strip() for line in reversed(lines) if line.strip()), "")
     if code != 0 or last != "BENCH PASS":
@@ -282,7 +296,7 @@ def run_case(case, stage, design, clock_ns, cycle_ns, arguments, key_files):
     vectors = test if not average else f"{test}_n{average}"
     vector_files = [os.path.join(ROOT, "tests", "cases", "bench", f"{vectors}.{kind}.hex")
                     for kind in ("plan", "samples", "records")]
-    key = digest(key_files + files + [name for name in vector_files if os.path.isfile(name)], [stage.parasitics])
+    key = digest(key_files + files + include_files(design) + [name for name in vector_files if os.path.isfile(name)], [stage.parasitics])
     result_file = os.path.join(folder, "result.json")
     if arguments.reuse and os.path.isfile(result_file):
         with open(result_file) as handle:
