@@ -237,6 +237,15 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
  
    // Declare the ports
    logic clk = 1'b0;
+@@ -44,7 +51,7 @@
+   logic [8:0] scan_in = '0;
+   logic [8:0] scan_out;
+ 
+-  `include "tb/apb_tasks.svh"
++  `include "apb_tasks.svh"
+ 
+   vicuna_sma dut (
+     .clk         (clk),
 @@ -103,6 +110,7 @@
    // Hold the vectors
    string test = "workload";

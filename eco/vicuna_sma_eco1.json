@@ -54,7 +54,8 @@
       "build/eco1/src/tb/vicuna_sma_tb.sv"
     ],
     "inc": [
-      "build/eco1/src"
+      "build/eco1/src",
+      "build/eco1/src/tb"
     ],
     "data": [
       "tests/cases/bench",
