@@ -116,3 +116,18 @@ $(ECO1_HANDOFF_SDCS): $(ECO1_BUILD)/vicuna_sma_%_handoff.sdc: $(ECO1_BUILD)/hand
 	@$(call lay_out,flow/handoff_sdc.tcl,$(ECO1_HANDOFF_ENV) CORNER=fast,$(ECO1_BUILD)/handoff_sdc_$*_fast.log)
 	@$(call lay_out,flow/handoff_sdc.tcl,$(ECO1_HANDOFF_ENV) CORNER=slow,$(ECO1_BUILD)/handoff_sdc_$*_slow.log)
 	@grep -h -E "^(Mean insertion|Wrote)" $(ECO1_BUILD)/handoff_sdc_$*_fast.log $(ECO1_BUILD)/handoff_sdc_$*_slow.log
+
+# Pictures of the areas that the ECO changed, with the added cells in red
+ECO1_IMAGES := doc/images/eco1_east.png doc/images/eco1_west.png
+ECO1_AREAS := east,2080,0,311,460;west,0,270,140,440
+
+.PHONY: eco1-image
+eco1-image: $(ECO1_IMAGES)
+
+$(ECO1_BUILD)/image.hash: $(ECO1_BUILD)/final.def flow/eco1_image.py FORCE
+	$(hash_inputs)
+
+$(ECO1_IMAGES) &: $(ECO1_BUILD)/image.hash
+	@mkdir -p doc/images
+	@DEF_FILE=$(ECO1_BUILD)/final.def IMAGE_FILE=doc/images/eco1.png IMAGE_WIDTH=500 IMAGE_AREAS="$(ECO1_AREAS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(KLAYOUT) -zz -r flow/eco1_image.py 2>&1 | grep -v "No mapping for"
