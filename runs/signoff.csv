@@ -18,3 +18,22 @@ vicuna_sma,setup_slack_ns,0.376141
 vicuna_sma,synth_cells,39409
 vicuna_sma,timed_endpoints,20388
 vicuna_sma,wire_length_um,2.86477e+06
+vicuna_sma_eco1,bench_idle_from_ns,655
+vicuna_sma_eco1,bench_idle_to_ns,167335
+vicuna_sma_eco1,bench_quarter_from_ns,469818
+vicuna_sma_eco1,bench_quarter_to_ns,845148
+vicuna_sma_eco1,bench_record_latency_cycles,11005
+vicuna_sma_eco1,bench_snapshot_cycles,11259
+vicuna_sma_eco1,cell_area_um2,696321
+vicuna_sma_eco1,core_area_um2,2.76384e+06
+vicuna_sma_eco1,die_area_um2,2.85868e+06
+vicuna_sma_eco1,excepted_endpoints,142
+vicuna_sma_eco1,exceptions,16
+vicuna_sma_eco1,hold_slack_ns,0.040062
+vicuna_sma_eco1,max_delays_ns,8.333
+vicuna_sma_eco1,period_ns,8.333
+vicuna_sma_eco1,power_mw,15.5562
+vicuna_sma_eco1,setup_slack_ns,0.376141
+vicuna_sma_eco1,synth_cells,39806
+vicuna_sma_eco1,timed_endpoints,20403
+vicuna_sma_eco1,wire_length_um,2.8698e+06
