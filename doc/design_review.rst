@@ -5,7 +5,9 @@ The plan of Vicuna-SMA was checked against the requirements in an
 independent review, and later cases came from a second reading of the plan.
 Each finding below was shown with a failing case. The table gives the fix and
 the test or run that covers it, with its state. R1 to R7 come from the first
-review and C1 and C2 from the second.
+review and C1 and C2 from the second. E1 to E4 come from the review of the
+release 1.1 change (the flat window, made as an ECO on the release 1.0
+layout), which found no fault in the function itself.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +101,49 @@ review and C1 and C2 from the second.
        units, three sweeps of 17 iterations, within 640 cycles a band. Its
        budget and accuracy are in the specification.
      - SVD unit bench and the parameter words of every bench record (pass)
+   * - E1
+     - Every free site of the routed release 1.0 rows holds a filler cell,
+       so the new cells find no free site without moving a cell, and
+       removing filler would count as removing start cells and inflate the
+       cells added.
+     - Medium
+     - The ECO removes filler only around the new cells, places them with
+       every other cell locked and fills the rows again. Sign-off's frozen
+       placement leaves filler out, and the project's ECO check counts the
+       cells added without filler.
+     - Sign-off frozen check (placement, pins, pin order, outline, ports) and
+       ``make check-eco``: 34 cells added against 80, no 1.0 cell moved,
+       resized or removed, rows full (passes, run 011)
+   * - E2
+     - The interval copy of WINDOW, placed by location among the butterfly's
+       registers, sits behind a gate that is closed when the first capture
+       starts, so it never loads: every interval is captured with Hann while
+       CONFIG reads WINDOW = 1, and header bit 19 stays 0. Placed beside the
+       APB registers it would land on pclk.
+     - Medium
+     - Each new register takes the clock, reset and scan enable nets of its
+       1.0 counterpart (CONFIG[3:0], and the interval and record copies of
+       AVERAGE) and is placed beside it. The ECO prints both clock nets and
+       stops if they differ.
+     - Bench run ``window`` on the RTL and on the final netlist (sign-off
+       gatesim), and the clock-net lines of the ECO log (passes, run 011)
+   * - E3
+     - The select net runs about 1 mm from the sequencer to the capture. The
+       incremental route can move SRAM DIN or ADDR nets that have 40 ps of
+       hold, and the plan allowed buffers on new nets only.
+     - Medium
+     - Hold buffers are allowed on any 1.0 net that the ECO rerouted, and
+       count as rerouted. Hold at every SRAM input is compared with release
+       1.0's after extraction.
+     - Sign-off slack at the fast corner and the hold table of run 011 (no
+       hold buffer was needed, worst SRAM input unchanged; passes)
+   * - E4
+     - A driver that probes with ENABLE = 1 gets PSLVERR on both releases and
+       reads WINDOW as 0, so it takes a 1.1 part for 1.0. A safe probe needs a
+       disable, which drops the partial interval.
+     - Low
+     - ID becomes 0x56534D02.
+     - APB unit bench and the ID read of every top bench run (passes)
 
 Notes that are not faults:
 
@@ -110,3 +155,11 @@ Notes that are not faults:
   corner.
 - The SRAM supply straps must land on both the VDD! and the VDDARRAY! bands of
   every macro.
+- The flat window's coefficients sum to 8,388,608, one more than Hann's, and
+  both windows limit a bin to 16,384, so the range bounds and the saturation
+  and binary16 logic need no change (specification, Ranges with the flat
+  window).
+- The coefficient select adds no cycle, so the snapshot period, the record
+  latency and the power ratios do not change.
+- The one-period bound on the CONFIG crossing must also cover the WINDOW
+  registers. It is set between the two clocks, so it does.

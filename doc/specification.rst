@@ -894,3 +894,38 @@ take 931,640 um2, and 53% starting utilization gives a core of
 2,351.04 x 1,175.58 um (52.90%) in a die of 2,391.04 x 1,195.58 um. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and the run record that gives it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the flat window (`Capture and Hann window`_). It is made as
+an ECO on the routed layout of release 1.0, whose RTL, constraints and flow
+stay as they are, so that the repository still builds release 1.0 exactly.
+The RTL change stands as a patch in ``eco/``, which the build applies to a
+copy, and the copy is synthesized only as the reference for equivalence.
+
+============= ==========================================================
+Unit          Added
+============= ==========================================================
+APB registers CONFIG[4] WINDOW, its read-back and write rule, ID 0x56534D02
+Sequencer     Interval copy and record copy of WINDOW
+Capture       Select of the coefficient 0x8000 ahead of the coefficient
+              register
+Formatter     Header bit 19 from the record copy
+============= ==========================================================
+
+Each new register is a scan flop on the clock, reset and scan enable nets of
+its counterpart in release 1.0 (CONFIG[3:0], and the interval and record
+copies of AVERAGE), placed beside it and stitched into that counterpart's
+chain right after it. A register placed by location alone could land on a
+gated branch that is closed when it must load. The copies load under the
+same enables as their counterparts, so the CONFIG crossing keeps its scheme
+and its bound of one core period.
+
+The ECO removes filler cells only around the new cells, places the new cells
+with every other cell locked, fills the rows again and routes the touched
+nets incrementally. Timing misses may be fixed by sizing and buffering the
+new nets, and by hold buffers on any release 1.0 net that the ECO rerouted.
+The ECO's own targets are at most 80 cells added, not counting filler, and no
+release 1.0 cell moved, resized or removed apart from filler. Chain 6 grows
+to 536 flops and chain 8 to 89 (Scan).
