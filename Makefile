@@ -14,12 +14,15 @@ help:
 	@echo "synth, floorplan, place, check-floorplan, image, ci-flow   layout flow"
 	@echo "early           early sign-off on the globally placed DEF"
 	@echo "final, views    routed layout, GDS and hand-off views"
-	@echo "handoff         GDS, LEF, Liberty, netlist, SPEF, SDC and power reports in build/handoff"
+	@echo "handoff         GDS, LEF, Liberty, netlist, SPEF, SDC and power reports of each release in build/handoff"
 	@echo "handoff-sdc, check-handoff-sdc   stand-alone SDC of each mode and its check against sign-off"
 	@echo "timing-record   worst paths, hold budget and clock trees of the final layout"
-	@echo "signoff         the whole sign-off, then the own checks (floorplan, scan shift, reset X, power)"
-	@echo "release         signoff, handoff, then the sign-off's release bars"
+	@echo "signoff         the whole sign-off of release 1.0 and its own checks, then signoff-eco1"
+	@echo "release         signoff, handoff, then the release bars of release 1.1"
 	@echo "scan-shift, xcheck, power   the project's own checks"
+	@echo "eco1-source, eco1-synth   the patched copy of release 1.1 and its synthesis"
+	@echo "eco1-layout, eco1-gds, eco1-views, eco1-image   the ECO of release 1.1 on the release 1.0 layout"
+	@echo "signoff-eco1    the sign-off of release 1.1, then its own checks (ECO, floorplan, scan shift, reset X, power)"
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk
@@ -115,7 +118,13 @@ ECO1_DESIGN := eco/vicuna_sma_eco1.json
 ECO1_CHECKS := $(ECO1_DIR)/checks
 ECO1_POWER := $(ECO1_DIR)/power
 
-.PHONY: signoff-function-eco1 signoff-eco1 check-floorplan-eco1 scan-shift-eco1 xcheck-eco1 power-eco1
+.PHONY: units-eco1 sim-eco1 signoff-function-eco1 signoff-eco1 check-floorplan-eco1 scan-shift-eco1 xcheck-eco1 power-eco1
+
+units-eco1: eco1-source
+	python3 tools/run_units.py --design $(ECO1_DESIGN) --out $(ECO1_CHECKS)/units
+
+sim-eco1: eco1-source
+	python3 tools/run_bench.py --design $(ECO1_DESIGN) --out $(ECO1_CHECKS)/sim
 
 signoff-function-eco1: eco1-source
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1-function
@@ -146,31 +155,55 @@ signoff-function:
 early: $(FLOW_BUILD)/3_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def
 
-# Hand-off views in one folder
+# Hand-off views, one folder for each release
 HANDOFF := build/handoff
 POWER_CASES := full_n1 quarter_n1 idle_n1 full_n16 quarter_n16 idle_n16
 
-handoff: final views power check-handoff-sdc
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/power
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/vicuna_sma.gds
-	cp $(FLOW_BUILD)/vicuna_sma.lef $(HANDOFF)/vicuna_sma.lef
-	cp $(FLOW_BUILD)/vicuna_sma_slow.lib $(HANDOFF)/vicuna_sma_slow.lib
-	cp $(FLOW_BUILD)/vicuna_sma_fast.lib $(HANDOFF)/vicuna_sma_fast.lib
-	cp $(FLOW_BUILD)/final.v $(HANDOFF)/vicuna_sma.v
-	cp $(FLOW_BUILD)/final_slow.spef $(HANDOFF)/vicuna_sma_slow.spef
-	cp $(FLOW_BUILD)/final_fast.spef $(HANDOFF)/vicuna_sma_fast.spef
-	cp $(FLOW_BUILD)/vicuna_sma_func_handoff.sdc $(HANDOFF)/vicuna_sma_func.sdc
-	cp $(FLOW_BUILD)/vicuna_sma_shift_handoff.sdc $(HANDOFF)/vicuna_sma_shift.sdc
-	cp $(POWER_BUILD)/routed.txt $(HANDOFF)/power/summary.txt
-	for case in $(POWER_CASES); do cp $(POWER_BUILD)/routed/$$case/power.rpt $(HANDOFF)/power/$$case.rpt; done
-	@{ echo "vicuna_sma hand-off views"; \
-		echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
-		echo "layout $(FLOW_BUILD)/final.def, sha256 $$(sha256sum $(FLOW_BUILD)/final.def | cut -d' ' -f1)"; \
-		echo "power reports from the routed layout above, with parasitics extracted from it"; \
-		echo; cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum; } > $(HANDOFF)/MANIFEST.txt
-	@cat $(HANDOFF)/MANIFEST.txt
+# Collect the views of the layout in $(1), with the power results in $(2), into $(3)
+define collect_views
+@rm -rf $(3)
+@mkdir -p $(3)/power
+cp $(1)/final.gds $(3)/vicuna_sma.gds
+cp $(1)/vicuna_sma.lef $(3)/vicuna_sma.lef
+cp $(1)/vicuna_sma_slow.lib $(3)/vicuna_sma_slow.lib
+cp $(1)/vicuna_sma_fast.lib $(3)/vicuna_sma_fast.lib
+cp $(1)/final.v $(3)/vicuna_sma.v
+cp $(1)/final_slow.spef $(3)/vicuna_sma_slow.spef
+cp $(1)/final_fast.spef $(3)/vicuna_sma_fast.spef
+cp $(1)/vicuna_sma_func_handoff.sdc $(3)/vicuna_sma_func.sdc
+cp $(1)/vicuna_sma_shift_handoff.sdc $(3)/vicuna_sma_shift.sdc
+cp $(2)/routed.txt $(3)/power/summary.txt
+for case in $(POWER_CASES); do cp $(2)/routed/$$case/power.rpt $(3)/power/$$case.rpt; done
+@{ echo "vicuna_sma hand-off views"; \
+	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
+	echo "layout $(1)/final.def, sha256 $$(sha256sum $(1)/final.def | cut -d' ' -f1)"; \
+	echo "power reports from the routed layout above, with parasitics extracted from it"; \
+	echo; cd $(3) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum; } > $(3)/MANIFEST.txt
+@cat $(3)/MANIFEST.txt
+endef
+
+.PHONY: handoff-1.0 handoff-1.1 check-handoff-sdc-eco1
+
+handoff: handoff-1.0 handoff-1.1
 	@ls -lR $(HANDOFF)
+
+handoff-1.0: final views power check-handoff-sdc
+	$(call collect_views,$(FLOW_BUILD),$(POWER_BUILD),$(HANDOFF)/1.0)
+
+# Release 1.1 beside 1.0, with the abstracts compared
+handoff-1.1: eco1-layout eco1-gds eco1-views power-eco1 check-handoff-sdc-eco1 handoff-1.0
+	$(call collect_views,$(ECO1_FLOW),$(ECO1_POWER),$(HANDOFF)/1.1)
+	@if cmp -s $(HANDOFF)/1.0/vicuna_sma.lef $(HANDOFF)/1.1/vicuna_sma.lef; then \
+		echo "The abstracts of release 1.0 and 1.1 are identical"; \
+	else echo "The abstracts of release 1.0 and 1.1 differ:"; diff $(HANDOFF)/1.0/vicuna_sma.lef $(HANDOFF)/1.1/vicuna_sma.lef | head -40; fi
+
+# The hand-off constraints of release 1.1 against its own sign-off
+check-handoff-sdc-eco1: HANDOFF_LAYOUT := $(ECO1_FLOW)
+check-handoff-sdc-eco1: SIGNOFF_REPORT := build/signoff/vicuna_sma_eco1/report.json
+check-handoff-sdc-eco1: eco1-handoff-sdc eco1-layout
+	@status=0; for mode in $(HANDOFF_MODES); do \
+		$(call check_handoff_sdc,$$mode,$(ECO1_FLOW)/vicuna_sma_$${mode}_handoff.sdc) || status=1; \
+	done; exit $$status
 
 # The whole sign-off rebuilds the layout first, then runs the project's own checks
 signoff: final views
@@ -178,8 +211,10 @@ signoff: final views
 	$(MAKE) check-floorplan scan-shift xcheck power
 	$(MAKE) signoff-eco1
 
-# Release: the whole sign-off with the own checks, the hand-off views, then the release bars
+# Release 1.1: the whole sign-off of both releases with the own checks, the
+# hand-off views, then the release bars of the ECO's configuration
 release: signoff handoff
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
+	signoff run $(ECO1_CONFIG) --release --out build/signoff/release-1.1
 
-ci: check-model check-vectors units signoff-function ci-flow early check-floorplan scan-shift xcheck check-floorplan-bad
+ci: check-model check-vectors units signoff-function ci-flow early check-floorplan scan-shift xcheck check-floorplan-bad \
+	units-eco1 signoff-function-eco1 xcheck-eco1
