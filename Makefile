@@ -31,8 +31,8 @@ include flow/handoff.mk
 include flow/reports.mk
 include tools/checks.mk
 include tools/power.mk
--include flow/eco1.mk
--include scripts/eco_checks.mk
+include flow/eco1.mk
+include scripts/eco_checks.mk
 -include tools/mutant98.mk
 
 # Reference model and generated files
