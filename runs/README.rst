@@ -21,6 +21,7 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 008_worst_paths                 timing record     +0.376   0       +0.040                          layout of 004 and 009
 009_freeze_limits               whole sign-off    +0.376   0       +0.040   73 (0 real)  0         46,684 cells, 58.9% of core
 010_release_1_0                 release           +0.376   0       +0.040   73 (0 real)  0         46,684 cells, 58.9% of core
+011_eco_flat_window             whole sign-off    +0.376   0       +0.040                0         46,726 cells, 34 added by ECO
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -35,3 +36,15 @@ are in ``009_signoff.txt``.
 Run 010 is release 1.0, built from a fresh clone of commit 6c4208a by
 ``make signoff``, ``make handoff`` and the sign-off's release bars. Its
 sign-off lines are in ``010_make_signoff.txt`` and ``010_release.txt``.
+
+Run 011 is the ECO of release 1.1 on the release 1.0 layout and its whole
+sign-off with ``--record``. It has no global route of its own, so its
+overflow column is empty. Its sign-off lines are in ``011_signoff.txt``.
+
+Each release is named by the commit that its build started from:
+
+======= ======== ===================================================
+Release Commit   Run
+======= ======== ===================================================
+1.0     6c4208a  010: ``make signoff``, ``make handoff``, release bars
+======= ======== ===================================================
