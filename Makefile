@@ -33,6 +33,7 @@ include tools/checks.mk
 include tools/power.mk
 include flow/eco1.mk
 include scripts/eco_checks.mk
+include tools/eco1_checks.mk
 -include tools/mutant98.mk
 
 # Reference model and generated files
@@ -146,7 +147,7 @@ power-eco1: $(ECO1_FLOW)/final.odb eco1-source
 
 signoff-eco1: eco1-layout eco1-gds eco1-views eco1-synth
 	signoff run $(ECO1_CONFIG)
-	$(MAKE) check-eco check-floorplan-eco1 scan-shift-eco1 xcheck-eco1 power-eco1
+	$(MAKE) check-eco check-floorplan-eco1 scan-shift-eco1 xcheck-eco1 cell-checks-eco1 power-eco1
 
 # Sign-off
 signoff-function:

@@ -10,6 +10,193 @@ diff -ruN a/tb/apb_tasks.svh b/tb/apb_tasks.svh
  
    // Present a setup phase
    task automatic apb_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
+diff -ruN a/tb/cell_checks.svh b/tb/cell_checks.svh
+--- a/tb/cell_checks.svh
++++ b/tb/cell_checks.svh
+@@ -4,6 +4,7 @@
+ 
+   localparam int GATES = 23;
+   localparam int MEMORIES = 3;
++  localparam int SAMPLE_MEMORIES = 5;
+ 
+   // Named clock gates, by instance path below the top level
+   localparam string GATE_NAMES [GATES] = '{
+@@ -38,14 +39,32 @@
+     "u_accum_ram[2].u_ram.u_macro"
+   };
+ 
++  localparam string SAMPLE_MEMORY_NAMES [SAMPLE_MEMORIES] = '{
++    "u_sample_ram[0].u_ram.u_macro",
++    "u_sample_ram[1].u_ram.u_macro",
++    "u_sample_ram[2].u_ram.u_macro",
++    "u_sample_ram[3].u_ram.u_macro",
++    "u_sample_ram[4].u_ram.u_macro"
++  };
++
+   typedef struct packed {
+     int memory;
+     int address;
+   } read_t;
+ 
++  // Enable pins of one macro port
++  typedef struct packed {
++    logic men;
++    logic wen;
++    logic ren;
++  } enables_t;
++
+   logic open [GATES];
+   int gates_found [GATES];
+   int memories_found [MEMORIES];
++  int sample_memories_found [SAMPLE_MEMORIES];
++  enables_t memory_enables [MEMORIES];
++  enables_t sample_enables [SAMPLE_MEMORIES][2];
+   read_t reads [$];
+ 
+   function automatic bit contains(input string text, input string part);
+@@ -81,7 +100,7 @@
+ 
+ endmodule
+ 
+-// Queue every read that an accumulator memory takes at its clock edge
++// Queue every read that an accumulator memory takes at its clock edge, and copy its enables into the package
+ module accum_ram_probe (
+   input logic A_CLK,
+   input logic A_MEN,
+@@ -98,8 +117,13 @@
+     foreach (cell_checks::MEMORY_NAMES[i])
+       if (cell_checks::contains(path, {".", cell_checks::MEMORY_NAMES[i], "."}))
+         index = i;
+-    if (index >= 0)
++    if (index >= 0) begin
+       cell_checks::memories_found[index]++;
++      forever begin
++        cell_checks::memory_enables[index] = '{A_MEN, A_WEN, A_REN};
++        @(A_MEN or A_WEN or A_REN);
++      end
++    end
+   end
+ 
+   always @(posedge A_CLK)
+@@ -108,11 +132,43 @@
+ 
+ endmodule
+ 
++// Copy the enables of both ports of a sample memory into the package
++module sample_ram_probe (
++  input logic A_MEN,
++  input logic A_WEN,
++  input logic A_REN,
++  input logic B_MEN,
++  input logic B_WEN,
++  input logic B_REN
++);
++
++  string path;
++  int index = -1;
++
++  initial begin
++    path = $sformatf("%m");
++    foreach (cell_checks::SAMPLE_MEMORY_NAMES[i])
++      if (cell_checks::contains(path, {".", cell_checks::SAMPLE_MEMORY_NAMES[i], "."}))
++        index = i;
++    if (index >= 0) begin
++      cell_checks::sample_memories_found[index]++;
++      forever begin
++        cell_checks::sample_enables[index][0] = '{A_MEN, A_WEN, A_REN};
++        cell_checks::sample_enables[index][1] = '{B_MEN, B_WEN, B_REN};
++        @(A_MEN or A_WEN or A_REN or B_MEN or B_WEN or B_REN);
++      end
++    end
++  end
++
++endmodule
++
+ // Gate cells and macros keep their instance names in the RTL and in every netlist, so the probes are bound
+ // to them rather than to the units.
+ bind sg13g2_slgcp_1 clock_gate_probe u_clock_gate_probe (.GATE(GATE));
+ bind RM_IHPSG13_1P_512x64_c2_bm_bist accum_ram_probe u_accum_ram_probe (.A_CLK(A_CLK), .A_MEN(A_MEN),
+   .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR));
++bind RM_IHPSG13_2P_256x32_c2_bm_bist sample_ram_probe u_sample_ram_probe (.A_MEN(A_MEN), .A_WEN(A_WEN),
++  .A_REN(A_REN), .B_MEN(B_MEN), .B_WEN(B_WEN), .B_REN(B_REN));
+ 
+ // Judge the gates and the accumulator reads in the middle of each clk cycle
+ module cell_check (
+@@ -156,6 +212,7 @@
+   int gate_checks = 0;
+   int pass_reads = 0;
+   int other_reads = 0;
++  int enable_checks = 0;
+   int words = 0;
+   int last_word = NONE;
+   logic [3:0] taken = '0;
+@@ -190,6 +247,10 @@
+     return value == NONE ? "none" : $sformatf("%0d", value);
+   endfunction
+ 
++  function automatic string level(input logic value);
++    return value === 1'b1 ? "high" : value === 1'b0 ? "low" : "unknown";
++  endfunction
++
+   function automatic string events();
+     return {"last 256th word at ", at(last_word), ", header at ", at(header), ", word 75 at ", at(matrix_end),
+             ", word 90 at ", at(record_end)};
+@@ -211,8 +272,33 @@
+         words = 0;
+       end
+     end
++    if (rst_n)
++      judge_all_enables();
+   end
+ 
++  // A macro port must not see its write or read enable without its memory enable. The wrappers load all three
++  // on one gated edge and clear them together in a reset, so such a state means a lost reset.
++  task automatic judge_enables(input string memory, input string port, input enables_t pins);
++    enable_checks++;
++    if (pins.men === 1'b1)
++      return;
++    if (pins.wen !== 1'b0)
++      fail($sformatf("memory %s has %s_WEN %s while %s_MEN is %s at clk edge %0d", memory, port, level(pins.wen),
++                     port, level(pins.men), cycle));
++    if (pins.ren !== 1'b0)
++      fail($sformatf("memory %s has %s_REN %s while %s_MEN is %s at clk edge %0d", memory, port, level(pins.ren),
++                     port, level(pins.men), cycle));
++  endtask
++
++  task automatic judge_all_enables();
++    foreach (memory_enables[m])
++      judge_enables(MEMORY_NAMES[m], "A", memory_enables[m]);
++    foreach (sample_enables[s]) begin
++      judge_enables(SAMPLE_MEMORY_NAMES[s], "A", sample_enables[s][0]);
++      judge_enables(SAMPLE_MEMORY_NAMES[s], "B", sample_enables[s][1]);
++    end
++  endtask
++
+   // Follow the record words
+   task automatic follow_records();
+     if (!rst_n) begin
+@@ -343,6 +429,10 @@
+       foreach (memories_found[m])
+         if (memories_found[m] != 1)
+           fail($sformatf("memory %s found %0d times in the design", MEMORY_NAMES[m], memories_found[m]));
++      foreach (sample_memories_found[s])
++        if (sample_memories_found[s] != 1)
++          fail($sformatf("memory %s found %0d times in the design", SAMPLE_MEMORY_NAMES[s],
++                         sample_memories_found[s]));
+     end
+     if (cycle > 0) begin
+       follow_records();
+@@ -352,8 +442,8 @@
+   end
+ 
+   task automatic report();
+-    $display("%12.1f ns  cell checks: %0d gate checks, %0d pass reads, %0d other reads", $realtime, gate_checks,
+-             pass_reads, other_reads);
++    $display("%12.1f ns  cell checks: %0d gate checks, %0d pass reads, %0d other reads, %0d enable checks",
++             $realtime, gate_checks, pass_reads, other_reads, enable_checks);
+   endtask
+ 
+ endmodule
 diff -ruN a/tb/unit/sma_apb_regs_tb.sv b/tb/unit/sma_apb_regs_tb.sv
 --- a/tb/unit/sma_apb_regs_tb.sv
 +++ b/tb/unit/sma_apb_regs_tb.sv
@@ -213,6 +400,15 @@ diff -ruN a/tb/unit/sma_capture_tb.sv b/tb/unit/sma_capture_tb.sv
 diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
 --- a/tb/vicuna_sma_tb.sv
 +++ b/tb/vicuna_sma_tb.sv
+@@ -4,7 +4,7 @@
+ // The cell checks bind to cells inside the design, which sign-off allows only in an extra bench, so they
+ // are compiled in with CELL_CHECKS alone.
+ `ifdef CELL_CHECKS
+-`include "tb/cell_checks.svh"
++`include "cell_checks.svh"
+ `endif
+ 
+ module vicuna_sma_tb;
 @@ -12,14 +12,21 @@
    localparam int POINTS = 256;
    localparam int RECORD_WORDS = 91;
