@@ -34,7 +34,7 @@ include tools/power.mk
 include flow/eco1.mk
 include scripts/eco_checks.mk
 include tools/eco1_checks.mk
--include tools/mutant98.mk
+include tools/mutant98.mk
 
 # Reference model and generated files
 check-model:
