@@ -10,8 +10,9 @@ specification.
 Views
 -----
 
-``make handoff`` rebuilds the layout where its inputs changed and collects
-the views in ``build/handoff/``:
+``make handoff`` rebuilds the layouts where their inputs changed and collects
+the views of each release in ``build/handoff/1.0/`` and ``build/handoff/1.1/``
+(see `Release 1.1`_ for what differs):
 
 ============================== =========================================================
 File                           View
@@ -165,3 +166,48 @@ run both clocks at up to 20 MHz. Every clock gate passes the clock while
 lockup latch, and each chain's data is taken on the rising edge of its clock.
 In functional use ``test_mode`` and ``scan_en`` are 0. ``test_mode`` bypasses
 the reset synchronizers, so the reset pins drive the flops directly in test.
+
+Release 1.1
+-----------
+
+Release 1.1 adds CONFIG.WINDOW, the flat window (interface specification,
+Changes in release 1.1). It was made as an ECO on the release 1.0 layout, so
+the outline, the pins, the abstract's shapes, the supply straps and the
+placement of every release 1.0 cell are unchanged. The ECO added 34 cells
+and routed 50 nets of release 1.0 again (run 011). Software tells the two
+releases apart by ID: 0x56534D01 for release 1.0 and 0x56534D02 for 1.1.
+
+======================== ==================================================
+View                     Difference from release 1.0
+======================== ==================================================
+``vicuna_sma.lef``       Only antenna figures: the ``apb_pwdata[4]`` pin now
+                         drives an input buffer, so it gains its gate and
+                         metal areas. Pin shapes, obstructions and straps are
+                         the same.
+``vicuna_sma.gds``       34 cells added in filled gaps, their wires, and the
+                         50 rerouted nets. Nothing changes on TopMetal1.
+``vicuna_sma.v``         The added cells and their nets
+``*.spef``, ``*.lib``    Timing of the changed nets, a few ps on each clock
+``vicuna_sma_*.sdc``     Mean insertion: ``clk`` 1.9238 ns slow and 0.7717 ns
+                         fast (release 1.0: 1.9245 and 0.7719), ``pclk``
+                         0.3505 and 0.1464 ns (0.3454 and 0.1442)
+``power/``               Ratios within 0.1 point of release 1.0's
+======================== ==================================================
+
+``make handoff`` compares the two abstracts and prints their difference. The
+clock figures for the chip change within 15 ps:
+
+====== ======= ============================ ======= ============================ =======
+Clock  Corner  Registers: min, mean, max    Skew    Macro clock pins: min, mean, Skew
+               (ns)                                 max (ns)
+====== ======= ============================ ======= ============================ =======
+clk    slow    1.814, 1.964, 2.141          0.327   1.478, 1.681, 1.744          0.267
+clk    fast    0.780, 0.837, 0.895          0.115   0.635, 0.720, 0.748          0.113
+pclk   slow    0.346, 0.357, 0.367          0.021   none
+pclk   fast    0.149, 0.155, 0.160          0.011   none
+====== ======= ============================ ======= ============================ =======
+
+These come from sign-off's extraction of the release 1.1 layout (run 011).
+Sign-off's worst port skew is 0.099 ns. The scan chains keep their ports;
+chain 6 now holds 536 flops and chain 8 holds 89, so shift chain 6 for 536
+cycles and chain 8 for 89.
