@@ -182,6 +182,26 @@ quarter ratio is close to 25% plus three quarters of the idle ratio. The
 measured quarter-rate figures agree with this within 3.5%. The 40% limit
 therefore holds only while idle stays at or below about 20% of full load.
 
+Release 1.1
+-----------
+
+The ECO of release 1.1 adds 34 cells, and its bench programs the Hann window
+in every power case. ``make power-eco1`` runs the same cases on the release
+1.1 layout with its patched bench (run 011):
+
+============================ =========== ===========
+Ratio                        Release 1.0 Release 1.1
+============================ =========== ===========
+Idle / full load, N = 1      8.6%        8.7%
+Quarter / full load, N = 1   32.2%       32.2%
+Idle / full load, N = 16     12.9%       12.9%
+Quarter / full load, N = 16  34.3%       34.3%
+============================ =========== ===========
+
+Full load at N = 1 is 15.817 mW and idle 1.369 mW in release 1.1, against
+15.807 mW and 1.364 mW in release 1.0. The flat window changes only the
+coefficient, so it was not measured as a case of its own.
+
 What is estimated
 -----------------
 
