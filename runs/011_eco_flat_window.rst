@@ -45,10 +45,12 @@ sg13g2_buf_16      1     copy of the pclk leaf buffer at (2184, 63)
 ================== ===== ==========================================================
 
 34 cells were added, none of release 1.0 moved, resized or removed, and the
-rows are full again (``make check-eco``): 121 filler cells were removed in
-windows around the new cells and 111 put back. 54 of the removed filler cells
-touched no new cell, since the window is cleared before the cells are
-legalized. 50 nets of release 1.0 were routed again: 40 whose pins changed
+rows are full again (``make check-eco``). The ECO cleared 1,129 filler cells
+in windows of seven rows by 80 um around the new cells and put 1,119 back before
+routing. Compared with release 1.0, 121 filler cells are gone and 111 are
+new; the rest came back with their old names and places. 54 of the 121
+touched no new cell, since a window is cleared before the cells are
+legalized in it. 50 nets of release 1.0 were routed again: 40 whose pins changed
 (three clock leaves, the reset and scan enable nets of the counterparts, the
 scan links, the gates' old drivers) and 10 that the router moved as
 neighbours (``_01348_``, ``_27416_``, ``_31525_``, ``clknet_leaf_5__00574_``,
