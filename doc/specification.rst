@@ -918,7 +918,10 @@ Each new register is a scan flop on the clock, reset and scan enable nets of
 its counterpart in release 1.0 (CONFIG[3:0], and the interval and record
 copies of AVERAGE), placed beside it and stitched into that counterpart's
 chain right after it. A register placed by location alone could land on a
-gated branch that is closed when it must load. The copies load under the
+gated branch that is closed when it must load. Where the counterpart's clock
+leaf or reset net already drives eight loads, the kit's fanout limit, a copy
+of its buffer on the same parent net takes the counterpart and the new
+register together (CONFIG's pclk leaf and reset net). The copies load under the
 same enables as their counterparts, so the CONFIG crossing keeps its scheme
 and its bound of one core period.
 
