@@ -97,10 +97,11 @@ if {$stopped} {
     finish
 }
 set layout_sum [lindex [exec sha256sum $layout_dir/final.def] 0]
+# Take the layout's own entry, since an ECO's report also lists its start
 set signed {}
 if {[dict exists $report inputs]} {
     dict for {name sum} [dict get $report inputs] {
-        if {[file tail $name] eq "final.def"} {
+        if {[file normalize $name] eq [file normalize $layout_dir/final.def]} {
             set signed $sum
         }
     }
