@@ -22,6 +22,7 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 009_freeze_limits               whole sign-off    +0.376   0       +0.040   73 (0 real)  0         46,684 cells, 58.9% of core
 010_release_1_0                 release           +0.376   0       +0.040   73 (0 real)  0         46,684 cells, 58.9% of core
 011_eco_flat_window             whole sign-off    +0.376   0       +0.040                0         46,726 cells, 34 added by ECO
+012_release_1_1                 release           +0.376   0       +0.040                0         layouts of 010 and 011
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -41,10 +42,16 @@ Run 011 is the ECO of release 1.1 on the release 1.0 layout and its whole
 sign-off with ``--record``. It has no global route of its own, so its
 overflow column is empty. Its sign-off lines are in ``011_signoff.txt``.
 
+Run 012 is release 1.1, built from a fresh clone of commit ad6d693 by
+``make signoff`` (both releases), ``make handoff`` and the release bars of
+release 1.1. Its sign-off lines are in ``012_make_signoff.txt`` and
+``012_release.txt``.
+
 Each release is named by the commit that its build started from:
 
 ======= ======== ===================================================
 Release Commit   Run
 ======= ======== ===================================================
 1.0     6c4208a  010: ``make signoff``, ``make handoff``, release bars
+1.1     ad6d693  012: ``make signoff``, ``make handoff``, release bars
 ======= ======== ===================================================
