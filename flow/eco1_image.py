@@ -49,43 +49,34 @@ layout = layout_view.cellview(0).layout()
 top = layout.top_cell()
 
 # Mark each added cell with a box on a layer of its own
+# The DEF reader keeps no instance names, so take the places from the DEF.
 marker = layout.layer(1000, 0)
 marked = 0
-for instance in top.each_inst():
-    name = instance.property("NAME") or ""
-    if not name:
-        continue
-    if re.search(added, name):
-        top.shapes(marker).insert(instance.bbox())
+pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+units = 1000.0
+in_components = False
+with open(def_file) as handle:
+    for line in handle:
+        match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = float(match.group(1))
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if not in_components:
+            continue
+        match = pattern.match(line)
+        if not match or not re.search(added, match.group(1).replace("\\", "")):
+            continue
+        cell = layout.cell(match.group(2))
+        if cell is None:
+            raise SystemExit(f"no abstract for {match.group(2)}")
+        x = int(match.group(3)) / units / layout.dbu
+        y = int(match.group(4)) / units / layout.dbu
+        top.shapes(marker).insert(cell.bbox().moved(int(x), int(y)))
         marked += 1
-if marked == 0:
-    # Instance names are not kept by the reader: take them from the DEF
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-    units = 1000.0
-    in_components = False
-    with open(def_file) as handle:
-        for line in handle:
-            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = float(match.group(1))
-            if line.startswith("COMPONENTS"):
-                in_components = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if not in_components:
-                continue
-            match = pattern.match(line)
-            if not match or not re.search(added, match.group(1).replace("\\", "")):
-                continue
-            cell = layout.cell(match.group(2))
-            if cell is None:
-                raise SystemExit(f"no abstract for {match.group(2)}")
-            x = int(match.group(3)) / units / layout.dbu
-            y = int(match.group(4)) / units / layout.dbu
-            box = cell.bbox().moved(int(x), int(y))
-            top.shapes(marker).insert(box)
-            marked += 1
 print(f"Marked {marked} added cells")
 if marked == 0:
     raise SystemExit("no added cell found")
