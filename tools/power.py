@@ -155,17 +155,13 @@ def sources(design, netlist, window):
     return files
 
 
-def include_folders(design):
-    return [os.path.join(ROOT, name) for name in design.get("inc", []) + design["bench"].get("inc", [])]
-
-
 def include_files(design):
-    return sorted(os.path.join(folder, name) for folder in include_folders(design)
+    return sorted(os.path.join(folder, name) for folder in run_bench.design_lists(design)[2]
                   for name in os.listdir(folder) if name.endswith((".sv", ".svh")))
 
 
 def simulate(files, plusargs, log, design):
-    folders = include_folders(design)
+    folders = run_bench.design_lists(design)[2]
     command = ["poppy", "sim", "--top", design["bench"]["top"], "--top", "power_window", "--seed", "1",
                "--threads", "1", "-nospecify", "+define+FUNCTIONAL"] + files + plusargs
     command += [f"+incdir+{folder}" for folder in folders]

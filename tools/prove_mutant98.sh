@@ -108,6 +108,19 @@ seconds() {
     echo $((SECONDS - start))
 }
 
+# Compare release 1.0 with the sequencer that patch $2 makes, inside top $3, and require NOT-EQUIVALENT
+refuse() {
+    local name=$1 patch=$2 top=$3 status=0 candidate
+    start=$SECONDS
+    candidate=$(patched_copy "$name" "$patch")
+    compare "$name" "$top" "$candidate" || status=$?
+    if [ "$status" -ne 1 ]; then
+        echo "MUTANT 98 BAD FAIL: eqcheck ended with $status, not 1 (not equivalent)"
+        exit 1
+    fi
+    echo "  done in $(seconds) s"
+}
+
 case $kind in
 prove)
     start=$SECONDS
@@ -141,27 +154,11 @@ prove)
     ;;
 
 bad)
-    start=$SECONDS
     echo "Comparing release 1.0 with a sequencer that drains on record_done alone, under the record-end rule"
-    status=0
-    candidate=$(patched_copy drain_on_done drain_on_done)
-    compare drain_on_done sequencer_env "$candidate" || status=$?
-    if [ "$status" -ne 1 ]; then
-        echo "MUTANT 98 BAD FAIL: eqcheck ended with $status, not 1 (not equivalent)"
-        exit 1
-    fi
-    echo "  done in $(seconds) s"
+    refuse drain_on_done drain_on_done sequencer_env
 
-    start=$SECONDS
     echo "Comparing release 1.0 with mutant 98 on the sequencer alone, without the rule"
-    status=0
-    candidate=$(patched_copy alone record_sent_kept)
-    compare alone sma_sequencer "$candidate" || status=$?
-    if [ "$status" -ne 1 ]; then
-        echo "MUTANT 98 BAD FAIL: eqcheck ended with $status, not 1 (not equivalent)"
-        exit 1
-    fi
-    echo "  done in $(seconds) s"
+    refuse alone record_sent_kept sma_sequencer
 
     start=$SECONDS
     echo "Proving the record-end rule on a formatter that ends a record one word early"
