@@ -27,7 +27,10 @@ and the record), in both modes (`func`, `shift`) at the slow, typical and
 fast corners, also with the release bars, nothing open in `signoff/pending`,
 and the project's own checks pass on both layouts (ECO check, floorplan and
 scan, scan shift, reset X check, cell checks, power). The commits after
-ad6d693 change documents and run records only. `build/handoff/1.0` and
+ad6d693 change documents and run records, and tidy the ECO's picture script,
+the power runner and the mutant 98 script with the same results (pictures
+byte-identical, the same power and proof verdicts); none changes the design,
+constraints, flow or sign-off configuration. `build/handoff/1.0` and
 `build/handoff/1.1` hold the views that the integration notes describe.
 
 | Release | Commit | Run | What changed |
