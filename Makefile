@@ -35,6 +35,7 @@ include flow/eco1.mk
 include scripts/eco_checks.mk
 include tools/eco1_checks.mk
 include tools/mutant98.mk
+include grade/grade.mk
 
 # Reference model and generated files
 check-model:

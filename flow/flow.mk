@@ -12,9 +12,13 @@ include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 NETLIST := $(SYNTH_BUILD)/vicuna_sma.v
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC)
-FLOW_ENV := FLOW_DIR=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) THREADS=$(FLOW_THREADS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/views.tcl $(SDC_FUNC)
+FLOW_ENV := FLOW_DIR=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) THREADS=$(FLOW_THREADS) \
+	FLOW_SETTINGS=$(FLOW_SETTINGS) PIN_REFERENCE=$(PIN_REFERENCE)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+# A grade's settings over flow/settings.tcl, and the layout whose pins it copies
+FLOW_SETTINGS ?=
+PIN_REFERENCE ?=
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KLAYOUT ?= klayout
 
@@ -41,7 +45,7 @@ $(SYNTH_BUILD)/rtl.f: FORCE
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_BUILD)/synth.hash: $(SYNTH_BUILD)/rtl.f $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC) FORCE
+$(SYNTH_BUILD)/synth.hash: $(SYNTH_BUILD)/rtl.f $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/views.tcl $(SDC_FUNC) FORCE
 	$(hash_inputs)
 
 $(NETLIST): $(SYNTH_BUILD)/synth.hash
@@ -51,7 +55,7 @@ $(NETLIST): $(SYNTH_BUILD)/synth.hash
 	@grep -E "FLOW-040|^worst slack" $(SYNTH_BUILD)/synth.log
 
 # Floorplan: outline, macros, pins and power grid
-$(FLOW_BUILD)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_from_def.tcl flow/power_grid.tcl $(PIN_REFERENCE) $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.hash
@@ -69,7 +73,7 @@ $(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/scan.hash
 	@grep -E "^Swapped" $(FLOW_BUILD)/2_scan.log
 
 # Global placement and scan chains
-$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/2_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/2_scan.odb flow/global_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/pins_from_def.tcl $(PIN_REFERENCE) $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 
 $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/3_global_place.def $(FLOW_BUILD)/3_global_place.v &: $(FLOW_BUILD)/global_place.hash

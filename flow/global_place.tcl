@@ -5,6 +5,11 @@ read_stage 2_scan
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 
+# Hold the read registers at their macro pins, where the settings ask for it
+if {$read_registers_at_pins} {
+    source flow/read_registers.tcl
+}
+
 # Place roughly, then stitch the chains by location
 global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl

@@ -18,6 +18,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# A grade that takes another layout's place copies its pins, by name, layer and shape
+if {$pin_reference ne ""} {
+    source flow/pins_from_def.tcl
+    return
+}
+
 # Put clk in the middle of the south edge, on a track
 set pitch [units $track_pitch_x]
 set clock_x [microns [snap_up [expr {([$core xMin] + [$core xMax]) / 2}] $pitch [$core xMin]]]

@@ -88,3 +88,17 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set router_iterations 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Read registers at the macro pins: off for release 1.0, on for a faster grade
+# Each macro's read data registers then stand in the rows in front of its
+# DOUT pins, held there, and no buffer may go on a DOUT net.
+set read_registers_at_pins 0
+set read_register_rows 4
+
+# Pins of another layout, in DEF, for a grade that must take its place: empty for release 1.0
+set pin_reference ""
+
+# A grade's own settings, read last, so that they override the above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
