@@ -7,7 +7,9 @@ Each finding below was shown with a failing case. The table gives the fix and
 the test or run that covers it, with its state. R1 to R7 come from the first
 review and C1 and C2 from the second. E1 to E4 come from the review of the
 release 1.1 change (the flat window, made as an ECO on the release 1.0
-layout), which found no fault in the function itself.
+layout), which found no fault in the function itself. G1 to G5 come from the
+review of the 133 MHz grade (release 1.2), in which G2 was checked and needed
+no change.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +146,69 @@ layout), which found no fault in the function itself.
      - Low
      - ID becomes 0x56534D02.
      - APB unit bench and the ID read of every top bench run (passes)
+   * - G1
+     - The plan allowed one more butterfly stage (L from 7 to 8). The
+       transform then takes 40 cycles more, so the snapshot work that the
+       cell checks hold to 11,003 cycles after the last sample ends at
+       11,043, the period becomes 11,299 and the latency 11,045. The locked
+       bench's ``window`` run holds both figures to 11,259 and 11,005 and
+       fails, and one ID would stand for two latencies.
+     - High
+     - The grade keeps release 1.1's cycle behaviour at every port and in
+       every gate window, and no cycle is added. Paths close by synthesis,
+       placement, sizing, macro clock lead, and logic moved across existing
+       registers.
+     - The locked bench in the grade's sign-off: run ``window`` and the cell
+       checks, runs 014 and 015 (open until those runs)
+   * - G2
+     - The locked list of open items has the single row ``*``, and keys of
+       the form NAME:CHECK are documented, so ``*`` might match no item of
+       the project.
+     - None
+     - None needed. With the locked row ``*``, ``signoff lock`` accepts the
+       project's row ``vicuna_sma_133:goals:bench_snapshot_cycles``, and it
+       refuses that row when the locked list is empty. Sign-off reads one
+       list, so the open items moved from ``signoff/pending`` to
+       ``tb/pending``.
+     - ``signoff lock`` on the locked lists, LOCK PASS (checked, no change)
+   * - G3
+     - Grade parameters in ``rtl/sma_capture.sv`` and ``rtl/vicuna_sma.sv``
+       change the context lines of release 1.1's RTL patch. Its hunk beside
+       the coefficient register then fails to apply, and release 1.1 no
+       longer builds. Where it applies, release 1.0's mutant draw takes
+       branches that only the grade uses and that its bench cannot reach,
+       and two more survivors give 83% against the bar of 85%.
+     - High
+     - ``rtl/`` is not edited. The grade's RTL is release 1.1's, and logic
+       moved across registers is a patch of its own, applied to the same
+       copy after release 1.1's patch.
+     - ``make signoff`` rebuilding releases 1.0 and 1.1 byte for byte beside
+       the grade, DEF and both SPEFs against the checksums of run 012,
+       run 015 (open until that run)
+   * - G4
+     - The core of 2,763,836 um2 holds 931,640 um2 of macros and release
+       1.0's 530,416 um2 of cells, 52.90%. The floorplan check allows half a
+       point, so the cells may grow by at most about 16,600 um2. The plan's 3
+       to 8% more cell area gives 53.47 to 54.43%, and 5% already fails.
+     - High
+     - The grade's budget is 16,000 um2 (3%) of synthesized cell area over
+       release 1.0, measured at the first synthesis at 7.5 ns. Most of the
+       timing gain comes from placement and sizing after the floorplan.
+     - The floorplan check on the grade and the record of its first
+       synthesis, run 013 (open until that run)
+   * - G5
+     - A1 ``din_q[6]`` to ``A_DIN[6]``, the worst hold path, launches at
+       0.834 ns and the macro captures at 0.739 ns at fast (+0.040 ns). An
+       earlier macro clock raises this slack rather than costing it. The
+       risk is a new tree that loses the 0.095 ns of lead, which turns
+       +0.040 into about -0.055 ns.
+     - Low
+     - Every macro keeps at least release 1.0's clock lead at both corners.
+       More lead is the lever for the read path, limited by setup on the
+       paths from the interface registers into the macro.
+     - The grade's hold at the fast corner in sign-off, and a table of macro
+       lead and SRAM hold in its run record, runs 014 and 015 (open until
+       those runs)
 
 Notes that are not faults:
 
@@ -163,3 +228,14 @@ Notes that are not faults:
   latency and the power ratios do not change.
 - The one-period bound on the CONFIG crossing must also cover the WINDOW
   registers. It is set between the two clocks, so it does.
+- At 7.5 ns an accumulator read leaves 0.11 to 0.15 ns for the DOUT wire at
+  equal clock arrival, and the macro's clock lead adds to it (specification,
+  SRAM read at 7.5 ns).
+- The port budgets are external delays, so the port paths of run 008 keep
+  +1.354 ns (``s_valid``) and +2.282 ns (``r_data``) at 7.5 ns without any
+  change.
+- The record schedule is counted in cycles and does not change. The power
+  ratios compare load cases at the same clock. The static drop grows with
+  the clock rate from 0.090% per rail, far below 3%. The ceiling of 48,000
+  synthesized cells holds, and the bench takes the grade's clock from
+  ``+period_ns``.

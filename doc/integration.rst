@@ -152,13 +152,13 @@ Test
 
 Full scan has nine chains of ``sg13g2_sdfrbp_1`` flops, stitched by location:
 
-========== ============================== ======= =========
-Chain      Ports                          Clock   Flops
-========== ============================== ======= =========
-0 to 7     ``scan_in[0..7]``,             ``clk`` 534 or 535
+========== =============================== ======== ==========
+Chain      Ports                           Clock    Flops
+========== =============================== ======== ==========
+0 to 7     ``scan_in[0..7]``,              ``clk``  534 or 535
            ``scan_out[0..7]``
 8          ``scan_in[8]``, ``scan_out[8]`` ``pclk`` 88
-========== ============================== ======= =========
+========== =============================== ======== ==========
 
 To shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` at 1 and
 run both clocks at up to 20 MHz. Every clock gate passes the clock while
@@ -211,3 +211,68 @@ These come from sign-off's extraction of the release 1.1 layout (run 011).
 Sign-off's worst port skew is 0.099 ns. The scan chains keep their ports;
 chain 6 now holds 536 flops and chain 8 holds 89, so shift chain 6 for 536
 cycles and chain 8 for 89.
+
+Release 1.2: 133 MHz grade
+--------------------------
+
+Release 1.2 is release 1.1 laid out anew for ``clk`` at 133 MHz (7.5 ns),
+for the chip's faster variant (specification, Release 1.2: 133 MHz grade).
+It takes release 1.1's place without any change around it. These are the
+same as in release 1.1:
+
+============================== ===============================================
+Item                           Release 1.2
+============================== ===============================================
+Outline                        2,391.04 x 1,195.58 um (`Outline and layers`_)
+Pins and pin order             Release 1.0's, on the same edges and layers
+Supply pins and straps         Release 1.0's TopMetal1 straps (`Power`_)
+ID                             0x56534D02
+Register map and record format Release 1.1's
+Record latency                 11,005 cycles
+Snapshot period                11,259 cycles, sustained
+Scan                           Nine chains on the same ports and clocks,
+                               shifted as `Test`_ says
+============================== ===============================================
+
+Both grades read ID as 0x56534D02, because they behave alike in every cycle.
+Software needs no change and cannot tell the two grades apart. The grade's
+views have the names of the `Views`_ table, and each is made from the grade's
+own layout:
+
+======================== ==========================================================
+View                     Difference from release 1.1
+======================== ==========================================================
+``vicuna_sma.lef``       Pin shapes, obstructions and straps are the same. Antenna
+                         figures of the pins can differ, since the cells behind
+                         them are new.
+``vicuna_sma.gds``       New cells, clock tree and routing under the same pins
+                         and straps
+``vicuna_sma_*.lib``     Timing of the new layout at the slow and fast corners
+``vicuna_sma_*.spef``    Parasitics of the new layout
+``vicuna_sma.v``         New scan-inserted netlist with the same ports
+``vicuna_sma_*.sdc``     ``clk`` at 7.5 ns, scan port budgets of 1.5 ns on the
+                         ``clk`` chains, crossings and resets bounded by 7.5 ns,
+                         and the grade's own mean insertion delays
+``power/``               Power of the new layout with the bench clock at 7.5 ns
+======================== ==========================================================
+
+The grade has a clock tree of its own, so the insertion delays and skews of
+`Clocks and resets`_ do not apply to it. Balance the chip's ``clk`` and
+``pclk`` against the grade's mean register insertion at each corner, from
+sign-off's extraction of the grade's final layout. The header of each of the
+grade's hand-off SDC files gives the means that its port delays fold in.
+Allow at the block's ports the grade's own worst port skew from sign-off.
+
+The port budgets of `Port budgets`_ are unchanged and still count from the
+mean arrival at the block's registers. Only the functional budget of the
+``clk`` chains' scan ports changes, to 1.5 ns, a fifth of the new period. In
+shift mode every port keeps 10 ns.
+
+The chains are stitched by location in the grade's own placement, so their
+lengths are the grade's own. Shift each chain for as many cycles as it holds
+flops in the grade's netlist.
+
+Power is reported as for release 1.0, on the grade's routed parasitics and
+under the bench's activity with its clock at 7.5 ns, and the ratios are held
+to the same limits. Sign-off measures the grade's static drop with the same
+sparsest feed as in `Power`_.

@@ -77,7 +77,7 @@ WINDOW = 1.
 - With the flat window y lies in [-16,384, 16,384] (x = -32768 gives
   -16,384 and x = 32767 gives 16,384), so y fits in 16 bits.
 - Each transform stage halves its sum with one rounding, so each part of a
-  bin is at most the mean of |y| over the snapshot plus less than one unit.
+  bin is at most the mean of ``|y|`` over the snapshot plus less than one unit.
   With the flat window that is at most 16,384 (a constant input of 32767
   gives exactly 16,384 in bin 0), the same full scale as with Hann, whose
   coefficients have the same sum.
@@ -932,3 +932,145 @@ new nets, and by hold buffers on any release 1.0 net that the ECO rerouted.
 The ECO's own targets are at most 80 cells added, not counting filler, and no
 release 1.0 cell moved, resized or removed apart from filler. Chain 6 grows
 to 536 flops and chain 8 to 89 (Scan).
+
+Release 1.2: 133 MHz grade
+--------------------------
+
+Release 1.2 is a speed grade of release 1.1 with ``clk`` at 133 MHz, a period
+of 7.5 ns at the slow corner (1.08 V, 125 C). It takes the place of release
+1.1 in the chip's faster variant, so its outline, pins and supply straps are
+those of release 1.0 and its function is that of release 1.1, cycle for
+cycle. It is a new implementation from synthesis to sign-off, not an ECO, and
+it is signed off as a level of its own, ``vicuna_sma_133``, in the modes
+``func`` and ``shift``. The repository still builds releases 1.0 and 1.1
+exactly as run 012 built them.
+
+================================== ==================================================
+Item                               Release 1.2
+================================== ==================================================
+Outline, pins and pin order        Release 1.0's (die 2,391.04 x 1,195.58 um)
+TopMetal1 supply straps            Release 1.0's
+Register map and record format     Release 1.1's, with CONFIG.WINDOW
+ID                                 0x56534D02, as in release 1.1
+Cycle behaviour                    Release 1.1's at every port and clock gate
+RTL and testbench                  Release 1.1's, ``rtl/`` and ``tb/`` not edited
+``clk``                            7.5 ns, setup at slow, hold at slow and fast
+``pclk`` and the shift clocks      40 ns and 50 ns, as before
+Uncertainty and OCV                250 ps setup, 50 ps hold, 5% derates, as before
+Power ratios and static IR drop    The same limits, measured on the new layout
+Synthesis                          New, at 7.5 ns, within `Cell area`_
+Macro placement                    New, within the same macro columns
+Cell placement and clock tree      New
+Routing                            New
+================================== ==================================================
+
+Cycle behaviour and RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade behaves as release 1.1 in every cycle at every port and in the
+window of every clock gate. The snapshot period stays 11,259 cycles and the
+record latency 11,005 cycles, and every record word offset and gate window is
+the one that Schedule and `Clock gating`_ give. The chip's software and its
+record time tags therefore need no change between the two grades.
+
+No pipeline stage is added. One more butterfly stage (L = 8) would lengthen
+the transform of a snapshot by 40 cycles, so that its work would end 11,043
+cycles after the last sample in place of 11,003. Both the period (11,299) and
+the latency (11,045) would then move, and one ID would stand for two
+latencies.
+
+The RTL is release 1.1's, the files of ``rtl/`` with release 1.1's RTL patch
+applied to a copy. ``rtl/`` itself is not edited, because a change there would
+stop that patch from applying and would change what releases 1.0 and 1.1
+build. Where synthesis, placement, sizing and the macro clock lead cannot
+close a path, logic may be moved across existing registers within the same
+latency. Such a move is a patch of its own, applied after release 1.1's patch
+to the same copy, and it must keep every gate window. The grade's netlist is
+proved equal to the patched RTL by the equivalence tool, and the testbench of
+release 1.1, locked before the grade's work began, judges the result against
+the reference model with its clock at 7.5 ns.
+
+SRAM read at 7.5 ns
+~~~~~~~~~~~~~~~~~~~
+
+The read of an accumulator memory is the limiting path (run 008). Its access
+time is the A_CLK to A_DOUT arc in the slow Liberty view of each macro of
+Memories (512x64 for the accumulators, 256x32 for the samples). The table
+gives the budget of a read register beside its DOUT pin, with the macro and
+the register clocked at the same time. The access is read at the A_CLK slews
+(0.07 to 0.17 ns) and DOUT loads (5 to 6 fF) of run 008's read paths. The
+setup time of ``sg13g2_sdfrbp_1`` is read at 0.07 ns of slew on both D and
+CLK, as at a register beside the pin.
+
+========================================== ================= =================
+Term (ns)                                  512x64            256x32
+========================================== ================= =================
+Clock period                               7.50              7.50
+Setup uncertainty                          -0.25             -0.25
+Setup time of ``sg13g2_sdfrbp_1``          -0.33             -0.33
+Access with the 5% late derate             -6.77 to -6.81    -5.56 to -5.59
+(access at slow without derate)            (6.45 to 6.48)    (5.30 to 5.33)
+Left for the DOUT wire                     0.11 to 0.15      1.33 to 1.36
+========================================== ================= =================
+
+The rising output is the limiting edge. The falling arc is about 0.11 ns
+faster, and the setup for a falling D is at most 0.03 ns larger. Over D slews
+of 0.05 to 0.09 ns and CLK slews of 0.05 to 0.20 ns the setup time lies
+between 0.30 and 0.34 ns. The access also grows with load and clock slew. On
+the 512x64 a DOUT load of 34 fF in place of 5 fF costs 0.07 ns with the
+derate, half of what is left.
+
+The clock lead of a macro over its read register adds to what is left. It is
+counted from the clock arrivals that sign-off reports at the two clock pins.
+On the worst read paths of release 1.0 the accumulator memories lead their
+read registers by 0.13 ns (A2) to 0.44 ns (A0) at slow (run 008). More lead
+also raises the hold slack at the macro's ADDR and DIN pins, and costs setup
+only on the paths from the interface registers into the macro, which are one
+register and a wire long. Every macro of the grade keeps these rules:
+
+- Each read register is placed beside its DOUT pin in the macro's pin channel.
+- The DOUT net carries no buffer, and no repair may add one. The register's
+  output drives the readers and may be buffered.
+- The clock pin of each macro leads its read registers by at least the lead
+  that release 1.0 has at the same macro, at the slow and the fast corner.
+
+Ports, crossings and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are delays outside the block, so they do not change with the
+period, and they still count from the mean arrival of the block's own clock
+at its registers. The scan ports of the ``clk`` chains keep a fifth of the
+``clk`` period, as in release 1.0's constraints. The reset inputs and the
+crossings between ``clk`` and ``pclk`` are bounded by one core period in both
+modes. The shift mode is otherwise unchanged.
+
+=============================================== ============== ==============
+Ports or paths                                  Release 1.1    Release 1.2
+=============================================== ============== ==============
+``s_valid``, ``s_data`` in, ``s_ready`` out     3.3 ns         3.3 ns
+``r_valid``, ``r_data`` out                     4.2 ns         4.2 ns
+``apb_*`` in and out                            18 ns          18 ns
+``scan_in[0..7]``, ``scan_out[0..7]`` (func)    1.667 ns       1.5 ns
+``scan_in[8]``, ``scan_out[8]`` (func)          8 ns           8 ns
+``rst_n``, ``presetn`` and the crossings        8.333 ns       7.5 ns
+=============================================== ============== ==============
+
+Cell area
+~~~~~~~~~
+
+The outline is fixed, so the grade's synthesis must pass the floorplan check
+of Floorplan, which holds the starting utilization to 53% within half a
+point. Release 1.0 already starts at 52.90%:
+
+.. code-block:: text
+
+   core           2,351.04 x 1,175.58 um                        2,763,836 um2
+   release 1.0    931,640 (macros) + 530,416 (cells)            1,462,056 um2, 52.90%
+   at 53.5%       0.535 x 2,763,836                             1,478,652 um2
+   room left      1,478,652 - 1,462,056                            16,596 um2
+
+The grade's budget is therefore 16,000 um2 of synthesized standard-cell area
+over release 1.0's 530,416 um2, or 3%. It is measured at the first synthesis
+at 7.5 ns, which may give at most 546,416 um2 (53.48% at the floorplan). Most
+of the timing gain must then come from placement and sizing. The limit of
+48,000 synthesized cells stays.
