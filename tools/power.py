@@ -23,7 +23,6 @@ BEHAVIOURAL = {
     "RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 }
-SDC = os.path.join("constraints", "vicuna_sma_func.sdc")
 STAGES = {
     "placed": (os.path.join("build", "flow", "4_detail_place.odb"), "placement"),
     "routed": (os.path.join("build", "flow", "final.odb"), "extract"),
@@ -109,8 +108,9 @@ def lines_of(log):
 class Stage:
     """The layout, its parasitics and the netlist written from it"""
 
-    def __init__(self, name, design, parasitics, out):
+    def __init__(self, name, design, parasitics, out, sdc):
         self.name = name
+        self.sdc = sdc
         self.out = out
         self.source = os.path.abspath(design)
         self.design = self.copy(design)
@@ -263,7 +263,7 @@ def report_power(stage, vcd, folder, threads):
     report = os.path.join(folder, "power.rpt")
     log = os.path.join(folder, "power.log")
     env = dict(os.environ, POWER_DESIGN=stage.design, POWER_PARASITICS=stage.parasitics, POWER_VCD=vcd,
-               POWER_SCOPE=SCOPE, POWER_REPORT=report, SDC_FILE=SDC, THREADS=str(threads))
+               POWER_SCOPE=SCOPE, POWER_REPORT=report, SDC_FILE=stage.sdc, THREADS=str(threads))
     code = run(["laypnr", "-exit", os.path.join("scripts", "power.tcl")], log, 3 * 3600, env)
     values = {}
     for line in lines_of(log):
@@ -374,11 +374,12 @@ def main():
     faults = []
     try:
         design_file, parasitics = STAGES[arguments.stage]
+        # The functional constraints of the design file set the clocks of the power analysis
         stage = Stage(arguments.stage, arguments.design or os.path.join(ROOT, design_file),
-                      arguments.parasitics or parasitics, out)
+                      arguments.parasitics or parasitics, out, os.path.join(ROOT, design["flow"]["sdc"][0]))
         stage.write_netlist()
         key_files = [os.path.abspath(__file__), os.path.join(ROOT, "scripts", "power.tcl"),
-                     os.path.join(ROOT, SDC), stage.design, stage.netlist]
+                     stage.sdc, stage.design, stage.netlist]
         say(f"power of the {stage.name} layout, "
             f"parasitics: {stage.parasitics}, clk at {cycle_ns:.3f} ns in the simulator")
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
