@@ -40,8 +40,64 @@ g133-source: $(G133_SRC)/applied
 # The flow's targets, run for the grade: make g133-synth, g133-place, g133-final and so on
 G133_TARGETS := synth floorplan place check-floorplan check-floorplan-bad image ci-flow early \
 	cts global-route route routed-timing eco final gds views layout-image handoff-sdc check-handoff-sdc \
-	timing-record
+	timing-record timing-placed
 .PHONY: $(G133_TARGETS:%=g133-%)
 
 $(G133_TARGETS:%=g133-%): g133-%: g133-source $(G133_PIN_REFERENCE)
 	$(MAKE) --no-print-directory $(G133_VARS) $*
+
+# Function of the grade: unit benches, sign-off's function group and the reset X check
+G133_CHECKS := $(G133_DIR)/checks
+G133_POWER := $(G133_DIR)/power
+
+.PHONY: units-g133 signoff-function-g133 xcheck-g133 cell-checks-g133 layout-g133 check-floorplan-g133 \
+	scan-shift-g133 power-g133 check-abstract-g133 check-abstract-g133-bad signoff-g133
+
+units-g133: g133-source
+	python3 tools/run_units.py --design $(G133_DESIGN) --out $(G133_CHECKS)/units
+
+signoff-function-g133: g133-source
+	signoff run $(G133_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/g133-function
+
+xcheck-g133: g133-source
+	python3 tools/xcheck.py --design $(G133_DESIGN) --out $(G133_CHECKS)/xcheck
+
+cell-checks-g133: g133-source
+	python3 tools/run_bench.py --design $(G133_DESIGN) --cell-checks --out $(G133_CHECKS)/cell_checks
+
+# The layout to GDS, views and hand-off constraints, in one make so that no two stages run at once
+layout-g133: g133-source $(G133_PIN_REFERENCE)
+	$(MAKE) --no-print-directory $(G133_VARS) synth final gds views layout-image
+
+# Own checks on the grade's layout
+check-floorplan-g133: layout-g133
+	FLOORPLAN_DEF=$(G133_FLOW)/1_floorplan.def PLACED_DEF=$(G133_FLOW)/final.def \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+
+scan-shift-g133: layout-g133
+	python3 tools/scan_shift.py $(G133_FLOW)/final.v --out $(G133_CHECKS)/scan_shift
+
+power-g133: layout-g133
+	@mkdir -p $(G133_POWER)
+	set -o pipefail; python3 tools/power.py --design-file $(G133_DESIGN) --design $(G133_FLOW)/final.odb \
+		--out $(G133_POWER) --jobs $(POWER_JOBS) --reuse --stage routed 2>&1 | tee $(G133_POWER)/routed.txt
+
+# The grade's abstract must have release 1.0's size, signal pins and supply pins
+check-abstract-g133: layout-g133 views
+	python3 scripts/compare_abstracts.py $(FLOW_BUILD)/vicuna_sma.lef $(G133_FLOW)/vicuna_sma.lef
+
+# The check must refuse an abstract with one pin moved by a micron
+check-abstract-g133-bad: views
+	@mkdir -p $(G133_CHECKS)
+	python3 tests/cases/abstract/move_pin.py $(FLOW_BUILD)/vicuna_sma.lef $(G133_CHECKS)/bad.lef r_valid
+	@if python3 scripts/compare_abstracts.py $(FLOW_BUILD)/vicuna_sma.lef $(G133_CHECKS)/bad.lef > $(G133_CHECKS)/bad_abstract.log; then \
+		cat $(G133_CHECKS)/bad_abstract.log; echo "check-abstract-g133-bad: the check passed a moved pin"; exit 1; fi; \
+	cat $(G133_CHECKS)/bad_abstract.log; \
+	if ! grep -q "FAIL pin r_valid has other shapes" $(G133_CHECKS)/bad_abstract.log; then \
+		echo "check-abstract-g133-bad: the check failed, but not on r_valid"; exit 1; fi; \
+	echo "check-abstract-g133-bad: the check refused the moved pin, as it must"
+
+# The grade's whole sign-off, then its own checks
+signoff-g133: layout-g133
+	signoff run $(G133_CONFIG)
+	$(MAKE) check-floorplan-g133 scan-shift-g133 xcheck-g133 cell-checks-g133 power-g133 check-abstract-g133 check-abstract-g133-bad

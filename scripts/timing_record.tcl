@@ -12,12 +12,14 @@ set record_dir [setting RECORD_DIR build/paths]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
 set signoff_report [setting SIGNOFF_REPORT build/signoff/vicuna_sma/report.json]
+set sdc_stem [setting SDC_STEM constraints/vicuna_sma]
+set stage [setting STAGE final]
 set_thread_count [setting THREADS 4]
-if {$mode ni {func shift} || $corner ni {slow fast}} {
-    error "MODE must be func or shift and CORNER slow or fast, not $mode and $corner"
+if {$mode ni {func shift} || $corner ni {slow fast} || $stage ni {final placed}} {
+    error "MODE must be func or shift, CORNER slow or fast and STAGE final or placed, not $mode, $corner and $stage"
 }
 file mkdir $record_dir
-set stem $record_dir/${mode}_$corner
+set stem $record_dir/[expr {$stage eq "placed" ? "placed_" : ""}]${mode}_$corner
 set out [open $stem.rpt w]
 set path_file [open ${stem}_paths.rpt w]
 
@@ -34,7 +36,8 @@ proc progress {text} {
 # Read the layout and one corner
 # Only one corner is loaded, because with both in one session the clock
 # latencies and the port budgets mix the two corners' delays.
-progress "reading $layout_dir/final.def"
+set layout $layout_dir/[expr {$stage eq "placed" ? "4_detail_place.def" : "final.def"}]
+progress "reading $layout"
 foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
     read_lef $lef
 }
@@ -51,37 +54,52 @@ if {$corner eq "slow"} {
 foreach library $libraries {
     read_liberty $library
 }
-read_def $layout_dir/final.def
+read_def $layout
 set block [ord::get_db_block]
-set spef [setting SPEF $layout_dir/final_$corner.spef]
-read_spef $spef
+if {$stage eq "final"} {
+    set spef [setting SPEF $layout_dir/final_$corner.spef]
+    read_spef $spef
+}
 
 # Read the constraints behind the tree, as sign-off does
 # The SPEF is read before the constraints, because the port budgets count
 # from the mean register arrival on the routed wires, and again after them,
 # because the timer keeps each net's reduced model from that first arrival on.
-progress "reading constraints/vicuna_sma_$mode.sdc"
-set ::clock_tree_built 1
-read_sdc constraints/vicuna_sma_$mode.sdc
-foreach clock [all_clocks] {
-    set_propagated_clock $clock
+# Before the tree the clocks are ideal and the wires are estimated from the placement.
+progress "reading ${sdc_stem}_$mode.sdc"
+set ::clock_tree_built [expr {$stage eq "final"}]
+read_sdc ${sdc_stem}_$mode.sdc
+if {$stage eq "final"} {
+    foreach clock [all_clocks] {
+        set_propagated_clock $clock
+    }
 }
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-read_spef $spef
+if {$stage eq "final"} {
+    read_spef $spef
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+}
 set_cmd_units -time ns -capacitance fF
 
 # Name the layout
-note "Timing record of $layout_dir/final.def, mode $mode, corner $corner_name"
-note "  layout sha256 [lindex [exec sha256sum $layout_dir/final.def] 0]"
-note "  parasitics $spef ([lindex [regexp -inline {\*C_UNIT [^\n]*} [exec head -20 $spef]] 0])"
-note "  constraints constraints/vicuna_sma_$mode.sdc with propagated clocks"
+note "Timing record of $layout, mode $mode, corner $corner_name"
+note "  layout sha256 [lindex [exec sha256sum $layout] 0]"
+if {$stage eq "final"} {
+    note "  parasitics $spef ([lindex [regexp -inline {\*C_UNIT [^\n]*} [exec head -20 $spef]] 0])"
+    note "  constraints ${sdc_stem}_$mode.sdc with propagated clocks"
+} else {
+    note "  parasitics estimated from the placement"
+    note "  constraints ${sdc_stem}_$mode.sdc with ideal clocks, before the tree"
+}
 note ""
 
 # Read sign-off's figures where there are some
 set signoff {}
-if {[file exists $signoff_report]} {
+if {[file exists $signoff_report] && $stage eq "final"} {
     package require json
     set channel [open $signoff_report]
     set signoff [dict get [json::json2dict [read $channel]] figures]
@@ -367,7 +385,7 @@ proc spread_row {label values} {
 set spread_head [format "  %-34s %6s %8s %8s %8s %8s" "" Sinks Min Mean Max Spread]
 
 # Measure each clock tree from its port to its sinks
-if {$mode eq "func"} {
+if {$mode eq "func" && $stage eq "final"} {
     progress "measuring the clock trees"
     set microns [$block getDbUnitsPerMicron]
     foreach clock [all_clocks] {
@@ -530,7 +548,7 @@ if {$mode eq "func"} {
 # Take the hold budget apart at the fast corner
 # Each step keeps the one before, so the differences add up. The capacitance
 # spread goes first, then the derates, then the hold uncertainty.
-if {$corner eq "fast"} {
+if {$corner eq "fast" && $stage eq "final"} {
     progress "taking the hold budget apart"
     proc worst_hold {label} {
         set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
