@@ -119,6 +119,11 @@ foreach inst $macros {
 }
 detailed_placement
 
+# Delay the read registers of a macro whose clock lead falls short
+if {[llength $read_register_lead]} {
+    source flow/read_register_lead.tcl
+}
+
 # Time the ports against the tree, then repair at both corners
 set ::clock_tree_built 1
 read_constraints

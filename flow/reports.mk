@@ -38,3 +38,17 @@ timing-placed: $(TIMING_PLACED)
 
 $(TIMING_PLACED): scripts/timing_record.tcl flow/settings.tcl flow/views.tcl $(SDC_STEM)_func.sdc $(TIMING_LAYOUT)/4_detail_place.def
 	$(call timing_session,$@,placed,func_slow)
+
+# Clock lead of each macro over its read registers, and its read setup and input hold, one session a corner
+LEAD_TABLES := $(TIMING_RECORD)/lead_slow.txt $(TIMING_RECORD)/lead_fast.txt
+
+.PHONY: macro-lead
+macro-lead: $(LEAD_TABLES)
+
+$(LEAD_TABLES): $(TIMING_RECORD)/lead_%.txt: scripts/macro_lead.tcl flow/settings.tcl flow/views.tcl $(SDC_STEM)_func.sdc \
+		$(TIMING_LAYOUT)/final.def $(TIMING_LAYOUT)/final_%.spef
+	@mkdir -p $(@D)
+	@LAYOUT_DIR=$(TIMING_LAYOUT) CORNER=$* SDC_FILE=$(SDC_STEM)_func.sdc LEAD_TABLE=$@ THREADS=$(FLOW_THREADS) \
+		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/macro_lead.tcl > $(@:.txt=.log) 2>&1 \
+		|| { tail -20 $(@:.txt=.log); exit 1; }
+	@cat $@

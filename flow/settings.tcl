@@ -95,6 +95,14 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set read_registers_at_pins 0
 set read_register_rows 4
 
+# Least clock lead of each macro over its read registers, slow and fast (ns), by label (A0, S0 and so on)
+# Empty for release 1.0. Where a macro falls short by more than the margin, the
+# clock tree stage puts buffers in front of its read registers.
+set read_register_lead {}
+set read_register_lead_margin {0.03 0.015}
+set read_register_lead_cell sg13g2_buf_2
+set read_register_lead_rounds 3
+
 # Pins of another layout, in DEF, for a grade that must take its place: empty for release 1.0
 set pin_reference ""
 

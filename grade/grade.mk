@@ -40,7 +40,7 @@ g133-source: $(G133_SRC)/applied
 # The flow's targets, run for the grade: make g133-synth, g133-place, g133-final and so on
 G133_TARGETS := synth floorplan place check-floorplan check-floorplan-bad image ci-flow early \
 	cts global-route route routed-timing eco final gds views layout-image handoff-sdc check-handoff-sdc \
-	timing-record timing-placed
+	timing-record timing-placed macro-lead
 .PHONY: $(G133_TARGETS:%=g133-%)
 
 $(G133_TARGETS:%=g133-%): g133-%: g133-source $(G133_PIN_REFERENCE)
@@ -51,7 +51,7 @@ G133_CHECKS := $(G133_DIR)/checks
 G133_POWER := $(G133_DIR)/power
 
 .PHONY: units-g133 signoff-function-g133 xcheck-g133 cell-checks-g133 layout-g133 check-floorplan-g133 \
-	scan-shift-g133 power-g133 check-abstract-g133 check-abstract-g133-bad signoff-g133
+	scan-shift-g133 power-g133 check-abstract-g133 check-abstract-g133-bad check-macro-lead-g133 check-macro-lead-g133-bad signoff-g133
 
 units-g133: g133-source
 	python3 tools/run_units.py --design $(G133_DESIGN) --out $(G133_CHECKS)/units
@@ -97,7 +97,26 @@ check-abstract-g133-bad: views
 		echo "check-abstract-g133-bad: the check failed, but not on r_valid"; exit 1; fi; \
 	echo "check-abstract-g133-bad: the check refused the moved pin, as it must"
 
+# Every macro of the grade must lead its read registers by at least release 1.0's lead, at both corners
+G133_LEADS := $(G133_DIR)/paths/lead_slow.txt $(G133_DIR)/paths/lead_fast.txt
+
+check-macro-lead-g133: macro-lead g133-macro-lead
+	python3 scripts/compare_leads.py --reference $(LEAD_TABLES) --candidate $(G133_LEADS)
+
+# The check must refuse a table with A2's lead lowered by 0.1 ns
+check-macro-lead-g133-bad: macro-lead g133-macro-lead
+	@mkdir -p $(G133_CHECKS)
+	python3 tests/cases/macro_lead/lower_lead.py $(G133_DIR)/paths/lead_fast.txt $(G133_CHECKS)/bad_lead_fast.txt A2 0.1
+	@if python3 scripts/compare_leads.py --reference $(LEAD_TABLES) --candidate $(G133_DIR)/paths/lead_slow.txt \
+		$(G133_CHECKS)/bad_lead_fast.txt > $(G133_CHECKS)/bad_lead.log; then \
+		cat $(G133_CHECKS)/bad_lead.log; echo "check-macro-lead-g133-bad: the check passed a lowered lead"; exit 1; fi; \
+	cat $(G133_CHECKS)/bad_lead.log; \
+	if ! grep -q "^A2 .* fast .*FAIL$$" $(G133_CHECKS)/bad_lead.log; then \
+		echo "check-macro-lead-g133-bad: the check failed, but not on A2 at fast"; exit 1; fi; \
+	echo "check-macro-lead-g133-bad: the check refused the lowered lead, as it must"
+
 # The grade's whole sign-off, then its own checks
 signoff-g133: layout-g133
 	signoff run $(G133_CONFIG)
-	$(MAKE) check-floorplan-g133 scan-shift-g133 xcheck-g133 cell-checks-g133 power-g133 check-abstract-g133 check-abstract-g133-bad
+	$(MAKE) check-floorplan-g133 scan-shift-g133 xcheck-g133 cell-checks-g133 power-g133 check-abstract-g133 check-abstract-g133-bad \
+		check-macro-lead-g133 check-macro-lead-g133-bad
