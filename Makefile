@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/vicuna_sma.toml
 
-.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release ci
+.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release release-1.1 ci
 
 help:
 	@echo "check-model     accumulation schedule check of the reference model"
@@ -17,12 +17,16 @@ help:
 	@echo "handoff         GDS, LEF, Liberty, netlist, SPEF, SDC and power reports of each release in build/handoff"
 	@echo "handoff-sdc, check-handoff-sdc   stand-alone SDC of each mode and its check against sign-off"
 	@echo "timing-record   worst paths, hold budget and clock trees of the final layout"
-	@echo "signoff         the whole sign-off of release 1.0 and its own checks, then signoff-eco1"
-	@echo "release         signoff, handoff, then the release bars of release 1.1"
+	@echo "signoff         the whole sign-off of release 1.0 and its own checks, then signoff-eco1 and signoff-g133"
+	@echo "release         signoff, handoff, then the release bars of release 1.2"
 	@echo "scan-shift, xcheck, power   the project's own checks"
 	@echo "eco1-source, eco1-synth   the patched copy of release 1.1 and its synthesis"
 	@echo "eco1-layout, eco1-gds, eco1-views, eco1-image   the ECO of release 1.1 on the release 1.0 layout"
 	@echo "signoff-eco1    the sign-off of release 1.1, then its own checks (ECO, floorplan, scan shift, reset X, power)"
+	@echo "g133-source, g133-synth, g133-place, g133-final and the flow's other targets   the 133 MHz grade's layout"
+	@echo "layout-g133     the grade's layout to GDS, views and picture"
+	@echo "signoff-g133    the sign-off of the grade, then its own checks (floorplan and scan, scan shift, reset X,"
+	@echo "                cell checks, power, abstract and macro lead against release 1.0)"
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk
@@ -184,9 +188,9 @@ for case in $(POWER_CASES); do cp $(2)/routed/$$case/power.rpt $(3)/power/$$case
 @cat $(3)/MANIFEST.txt
 endef
 
-.PHONY: handoff-1.0 handoff-1.1 check-handoff-sdc-eco1
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 check-handoff-sdc-eco1
 
-handoff: handoff-1.0 handoff-1.1
+handoff: handoff-1.0 handoff-1.1 handoff-1.2
 	@ls -lR $(HANDOFF)
 
 handoff-1.0: final views power check-handoff-sdc
@@ -199,6 +203,10 @@ handoff-1.1: eco1-layout eco1-gds eco1-views power-eco1 check-handoff-sdc-eco1 h
 		echo "The abstracts of release 1.0 and 1.1 are identical"; \
 	else echo "The abstracts of release 1.0 and 1.1 differ:"; diff $(HANDOFF)/1.0/vicuna_sma.lef $(HANDOFF)/1.1/vicuna_sma.lef | head -40; fi
 
+# Release 1.2, the 133 MHz grade, with its abstract compared with release 1.0's
+handoff-1.2: layout-g133 power-g133 g133-check-handoff-sdc check-abstract-g133 handoff-1.0
+	$(call collect_views,$(G133_FLOW),$(G133_POWER),$(HANDOFF)/1.2)
+
 # The hand-off constraints of release 1.1 against its own sign-off
 check-handoff-sdc-eco1: HANDOFF_LAYOUT := $(ECO1_FLOW)
 check-handoff-sdc-eco1: SIGNOFF_REPORT := build/signoff/vicuna_sma_eco1/report.json
@@ -208,15 +216,21 @@ check-handoff-sdc-eco1: eco1-handoff-sdc eco1-layout
 	done; exit $$status
 
 # The whole sign-off rebuilds the layout first, then runs the project's own checks
+# Releases 1.0 and 1.1 and the 133 MHz grade are signed off one after the other.
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) check-floorplan scan-shift xcheck power
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-g133
 
-# Release 1.1: the whole sign-off of both releases with the own checks, the
-# hand-off views, then the release bars of the ECO's configuration
+# Release 1.2: the whole sign-off of every release with the own checks, the
+# hand-off views, then the release bars of the grade's configuration
 release: signoff handoff
+	signoff run $(G133_CONFIG) --release --out build/signoff/release-1.2
+
+# The release bars of release 1.1, as run 012 ran them
+release-1.1:
 	signoff run $(ECO1_CONFIG) --release --out build/signoff/release-1.1
 
 ci: check-model check-vectors units signoff-function ci-flow early check-floorplan scan-shift xcheck check-floorplan-bad \
-	units-eco1 signoff-function-eco1 xcheck-eco1
+	units-eco1 signoff-function-eco1 xcheck-eco1 units-g133 signoff-function-g133 g133-ci-flow g133-early xcheck-g133

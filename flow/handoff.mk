@@ -6,7 +6,8 @@ SIGNOFF_PROCS ?= /opt/signoff/sdc.tcl
 HANDOFF_MODES := func shift
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(FLOW_BUILD)/vicuna_sma_%_handoff.sdc)
 HANDOFF_HASHES := $(HANDOFF_MODES:%=$(FLOW_BUILD)/handoff_sdc_%.hash)
-HANDOFF_ENV = LAYOUT_DIR=$(HANDOFF_LAYOUT) OUT_DIR=$(FLOW_BUILD) THREADS=$(FLOW_THREADS) MODE=$* SDC_FILE=constraints/vicuna_sma_$*.sdc
+SDC_STEM ?= constraints/vicuna_sma
+HANDOFF_ENV = LAYOUT_DIR=$(HANDOFF_LAYOUT) OUT_DIR=$(FLOW_BUILD) THREADS=$(FLOW_THREADS) MODE=$* SDC_FILE=$(SDC_STEM)_$*.sdc
 
 # Check the hand-off constraints $(2) of the mode $(1) against sign-off's figures
 check_handoff_sdc = MODE=$(1) HANDOFF_SDC=$(2) LAYOUT_DIR=$(HANDOFF_LAYOUT) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
@@ -18,7 +19,7 @@ handoff-sdc: $(HANDOFF_SDCS)
 
 # Constraints of each mode with plain port delays, one session a corner
 $(HANDOFF_HASHES): $(FLOW_BUILD)/handoff_sdc_%.hash: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final_slow.spef $(HANDOFF_LAYOUT)/final_fast.spef \
-		constraints/vicuna_sma_%.sdc $(SIGNOFF_PROCS) flow/handoff_sdc.tcl flow/settings.tcl flow/views.tcl FORCE
+		$(SDC_STEM)_%.sdc $(SIGNOFF_PROCS) flow/handoff_sdc.tcl flow/settings.tcl flow/views.tcl FORCE
 	$(hash_inputs)
 
 $(HANDOFF_SDCS): $(FLOW_BUILD)/vicuna_sma_%_handoff.sdc: $(FLOW_BUILD)/handoff_sdc_%.hash

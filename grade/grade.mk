@@ -51,7 +51,8 @@ G133_CHECKS := $(G133_DIR)/checks
 G133_POWER := $(G133_DIR)/power
 
 .PHONY: units-g133 signoff-function-g133 xcheck-g133 cell-checks-g133 layout-g133 check-floorplan-g133 \
-	scan-shift-g133 power-g133 check-abstract-g133 check-abstract-g133-bad check-macro-lead-g133 check-macro-lead-g133-bad signoff-g133
+	scan-shift-g133 power-g133 check-abstract-g133 check-abstract-g133-bad check-macro-lead-g133 check-macro-lead-g133-bad \
+	check-read-registers-g133 check-read-registers-g133-bad signoff-g133
 
 units-g133: g133-source
 	python3 tools/run_units.py --design $(G133_DESIGN) --out $(G133_CHECKS)/units
@@ -115,8 +116,23 @@ check-macro-lead-g133-bad: macro-lead g133-macro-lead
 		echo "check-macro-lead-g133-bad: the check failed, but not on A2 at fast"; exit 1; fi; \
 	echo "check-macro-lead-g133-bad: the check refused the lowered lead, as it must"
 
+# Every read DOUT pin of the grade drives one register alone, with no buffer, within 40 um
+check-read-registers-g133: layout-g133
+	LAYOUT_DEF=$(G133_FLOW)/final.def openroad -no_init -no_splash -exit scripts/check_read_registers.tcl
+
+# The check must refuse release 1.0's layout, whose DOUT nets carry repair buffers to distant registers
+check-read-registers-g133-bad: final
+	@mkdir -p $(G133_CHECKS)
+	@if LAYOUT_DEF=$(FLOW_BUILD)/final.def openroad -no_init -no_splash -exit scripts/check_read_registers.tcl \
+		> $(G133_CHECKS)/bad_read_registers.log 2>&1; then \
+		tail -3 $(G133_CHECKS)/bad_read_registers.log; echo "check-read-registers-g133-bad: the check passed release 1.0"; exit 1; fi; \
+	grep -E "READ REGISTER|rebuffer" $(G133_CHECKS)/bad_read_registers.log | head -3; \
+	if ! grep -q "drives 1 pins, the first on sg13g2_.* rebuffer" $(G133_CHECKS)/bad_read_registers.log; then \
+		echo "check-read-registers-g133-bad: the check failed, but not on a repair buffer"; exit 1; fi; \
+	echo "check-read-registers-g133-bad: the check refused release 1.0's read registers, as it must"
+
 # The grade's whole sign-off, then its own checks
 signoff-g133: layout-g133
 	signoff run $(G133_CONFIG)
 	$(MAKE) check-floorplan-g133 scan-shift-g133 xcheck-g133 cell-checks-g133 power-g133 check-abstract-g133 check-abstract-g133-bad \
-		check-macro-lead-g133 check-macro-lead-g133-bad
+		check-macro-lead-g133 check-macro-lead-g133-bad check-read-registers-g133 check-read-registers-g133-bad
