@@ -158,8 +158,9 @@ signoff-eco1: eco1-layout eco1-gds eco1-views eco1-synth
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# In a folder of its own, since a run empties its folder first
 early: $(FLOW_BUILD)/3_global_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def --out build/signoff/early-$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # Hand-off views, one folder for each release
 HANDOFF := build/handoff

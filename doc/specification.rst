@@ -1073,4 +1073,6 @@ The grade's budget is therefore 16,000 um2 of synthesized standard-cell area
 over release 1.0's 530,416 um2, or 3%. It is measured at the first synthesis
 at 7.5 ns, which may give at most 546,416 um2 (53.48% at the floorplan). Most
 of the timing gain must then come from placement and sizing. The limit of
-48,000 synthesized cells stays.
+48,000 synthesized cells stays. The first synthesis at 7.5 ns gave 535,696 um2
+(+5,280 um2, 1.0%) and 53.09% starting utilization, with 40,487 cells (run
+013).

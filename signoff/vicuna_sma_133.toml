@@ -107,7 +107,7 @@ stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.5"
 # The chip's TopMetal2 grid is not known yet, so each TopMetal1 strap is fed
 # only where a TopMetal2 strap along the south and north edges would cross it,
 # the sparsest feed that the chip can give.
