@@ -18,6 +18,25 @@ vicuna_sma,setup_slack_ns,0.376141
 vicuna_sma,synth_cells,39409
 vicuna_sma,timed_endpoints,20388
 vicuna_sma,wire_length_um,2.86477e+06
+vicuna_sma_133,bench_idle_from_ns,655
+vicuna_sma_133,bench_idle_to_ns,150650
+vicuna_sma_133,bench_quarter_from_ns,422862
+vicuna_sma_133,bench_quarter_to_ns,760632
+vicuna_sma_133,bench_record_latency_cycles,11005
+vicuna_sma_133,bench_snapshot_cycles,11259
+vicuna_sma_133,cell_area_um2,702215
+vicuna_sma_133,core_area_um2,2.76384e+06
+vicuna_sma_133,die_area_um2,2.85868e+06
+vicuna_sma_133,excepted_endpoints,142
+vicuna_sma_133,exceptions,16
+vicuna_sma_133,hold_slack_ns,0.066048
+vicuna_sma_133,max_delays_ns,7.5
+vicuna_sma_133,period_ns,7.5
+vicuna_sma_133,power_mw,17.5552
+vicuna_sma_133,setup_slack_ns,0.430949
+vicuna_sma_133,synth_cells,40479
+vicuna_sma_133,timed_endpoints,20403
+vicuna_sma_133,wire_length_um,2.87677e+06
 vicuna_sma_eco1,bench_idle_from_ns,655
 vicuna_sma_eco1,bench_idle_to_ns,167335
 vicuna_sma_eco1,bench_quarter_from_ns,469818
