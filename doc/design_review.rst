@@ -159,7 +159,8 @@ no change.
        placement, sizing, macro clock lead, and logic moved across existing
        registers.
      - The locked bench in the grade's sign-off: run ``window`` and the cell
-       checks, runs 014 and 015 (open until those runs)
+       checks, with clk at 7.5 ns (passes, run 014: snapshot period 11,259,
+       record latency 11,005 cycles, no logic moved)
    * - G2
      - The locked list of open items has the single row ``*``, and keys of
        the form NAME:CHECK are documented, so ``*`` might match no item of
@@ -195,7 +196,7 @@ no change.
        release 1.0, measured at the first synthesis at 7.5 ns. Most of the
        timing gain comes from placement and sizing after the floorplan.
      - The floorplan check on the grade and the record of its first
-       synthesis, run 013 (open until that run)
+       synthesis (passes, run 013: +5,280 um2, 53.09%)
    * - G5
      - A1 ``din_q[6]`` to ``A_DIN[6]``, the worst hold path, launches at
        0.834 ns and the macro captures at 0.739 ns at fast (+0.040 ns). An
@@ -206,9 +207,10 @@ no change.
      - Every macro keeps at least release 1.0's clock lead at both corners.
        More lead is the lever for the read path, limited by setup on the
        paths from the interface registers into the macro.
-     - The grade's hold at the fast corner in sign-off, and a table of macro
-       lead and SRAM hold in its run record, runs 014 and 015 (open until
-       those runs)
+     - The grade's hold at the fast corner in sign-off, a table of macro
+       lead and SRAM hold in its run record, and ``make
+       check-macro-lead-g133`` (passes, run 014: hold +0.066 ns at fast, every
+       macro's lead at least release 1.0's)
 
 Notes that are not faults:
 

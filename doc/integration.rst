@@ -258,10 +258,26 @@ View                     Difference from release 1.1
 
 The grade has a clock tree of its own, so the insertion delays and skews of
 `Clocks and resets`_ do not apply to it. Balance the chip's ``clk`` and
-``pclk`` against the grade's mean register insertion at each corner, from
-sign-off's extraction of the grade's final layout. The header of each of the
-grade's hand-off SDC files gives the means that its port delays fold in.
-Allow at the block's ports the grade's own worst port skew from sign-off.
+``pclk`` against the grade's mean register insertion, which sign-off gives
+from its extraction of the grade's final layout (run 014):
+
+====== ====== ================== ===============
+Clock  Corner Mean register      Register skew
+              insertion (ns)     (ns)
+====== ====== ================== ===============
+clk    slow   1.886              0.446
+clk    fast   0.827
+pclk   slow   0.410
+pclk   fast   0.180
+====== ====== ================== ===============
+
+The read registers beside each macro are clocked up to 0.25 ns late on
+purpose, so that every macro leads them by at least release 1.0's lead. This
+raises the register skew above release 1.1's 0.327 ns, and sign-off's worst
+port skew is 0.270 ns, so allow that much at the block's ports. The header
+of each of the grade's hand-off SDC files gives the means that its port
+delays fold in, taken from the flow's extraction (1.832 and 0.758 ns for
+``clk``).
 
 The port budgets of `Port budgets`_ are unchanged and still count from the
 mean arrival at the block's registers. Only the functional budget of the
@@ -269,10 +285,13 @@ mean arrival at the block's registers. Only the functional budget of the
 shift mode every port keeps 10 ns.
 
 The chains are stitched by location in the grade's own placement, so their
-lengths are the grade's own. Shift each chain for as many cycles as it holds
-flops in the grade's netlist.
+lengths are the grade's own: chains 0 to 7 hold 534 or 535 flops (chains 1,
+3, 5 and 7 hold 535) and chain 8 holds 89. Shift each chain for as many
+cycles as it holds flops.
 
 Power is reported as for release 1.0, on the grade's routed parasitics and
 under the bench's activity with its clock at 7.5 ns, and the ratios are held
-to the same limits. Sign-off measures the grade's static drop with the same
-sparsest feed as in `Power`_.
+to the same limits (run 014): idle 9.5% and quarter rate 32.8% of full load
+at N = 1, 13.9% and 35.1% at N = 16, with 17.9 mW in standard cells at full
+load and N = 1. Sign-off measures the grade's static drop with the same
+sparsest feed as in `Power`_: 0.122% per rail.

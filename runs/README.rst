@@ -23,6 +23,8 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 010_release_1_0                 release           +0.376   0       +0.040   73 (0 real)  0         46,684 cells, 58.9% of core
 011_eco_flat_window             whole sign-off    +0.376   0       +0.040                0         46,726 cells, 34 added by ECO
 012_release_1_1                 release           +0.376   0       +0.040                0         layouts of 010 and 011
+013_grade_trial                 placement         +0.149   0                                       40,487 cells, 53.09% at floorplan
+014_grade_closure               whole sign-off    +0.431   0       +0.066   15 (0 real)  0         47,586 cells, 59.1% of core
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -46,6 +48,11 @@ Run 012 is release 1.1, built from a fresh clone of commit ad6d693 by
 ``make signoff`` (both releases), ``make handoff`` and the release bars of
 release 1.1. Its sign-off lines are in ``012_make_signoff.txt`` and
 ``012_release.txt``.
+
+Runs 013 and 014 are the 133 MHz grade (7.5 ns): its first synthesis and
+placed timing, then its clock tree, routing and whole sign-off with
+``--record``. The slack of run 013 is the flow's, at placement with ideal
+clocks. Run 014's sign-off lines are in ``014_signoff.txt``.
 
 Each release is named by the commit that its build started from:
 

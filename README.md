@@ -9,37 +9,68 @@ bins, and sends a 91-word record of binary16 matrix terms and wave parameters
 (wave normal, ellipticity, planarity) to the telemetry buffer on its east
 edge. The processor controls it over APB from the south edge.
 
-![Routed layout](doc/images/layout.png)
+| Release 1.0 and 1.1, 120 MHz | Release 1.2, 133 MHz grade |
+|---|---|
+| ![Routed layout of releases 1.0 and 1.1](doc/images/layout.png) | ![Routed layout of the 133 MHz grade](doc/images/g133_layout.png) |
 
-This is release 1.1. It adds CONFIG.WINDOW, a flat window for calibration
-signals (interface specification, Changes in release 1.1), made as an ECO on
-the routed layout of release 1.0: `eco/` holds the RTL and bench patches,
-which make applies to a copy, and `flow/eco1_*.tcl` adds 34 cells to the
-release 1.0 database without moving, resizing or removing any of its cells.
-The RTL, constraints and flow of release 1.0 are unchanged, and `make` still
-builds the release 1.0 layout byte for byte.
+This is release 1.2, a 133 MHz grade (7.5 ns at the slow corner) of release
+1.1 for the chip's faster variant. It has release 1.1's function cycle for
+cycle, and release 1.0's outline, pins, pin order and supply straps, so it
+takes release 1.1's place without any change around it (specification,
+Release 1.2: 133 MHz grade). It is a new layout from synthesis on:
+`grade/` holds its design file and make rules, `make` copies `rtl/` and
+`tb/` with release 1.1's patches to `build/g133/src`, and the flow's own
+stages run there with `constraints/vicuna_sma_133_*.sdc` and
+`flow/settings_133.tcl`. Each macro's read registers stand at its DOUT pins
+with no buffer between, and every macro leads them by at least release
+1.0's clock lead. No RTL change and no extra cycle was needed. Releases 1.0
+and 1.1 still build byte for byte as run 012 built them.
 
-Release 1.1 was built from a fresh clone of commit ad6d693 by `make signoff`,
-`make handoff` and the sign-off's release bars on its own configuration
-(run 012). `make signoff` gave SIGNOFF PASS for release 1.0 (30 checks) and
-for release 1.1 (31 checks, with the frozen comparison against release 1.0
-and the record), in both modes (`func`, `shift`) at the slow, typical and
-fast corners, also with the release bars, nothing open in `signoff/pending`,
-and the project's own checks pass on both layouts (ECO check, floorplan and
-scan, scan shift, reset X check, cell checks, power). The commits after
-ad6d693 change documents and run records, and tidy the ECO's picture script,
-the power runner and the mutant 98 script with the same results (pictures
-byte-identical, the same power and proof verdicts); none changes the design,
-constraints, flow or sign-off configuration. `build/handoff/1.0` and
-`build/handoff/1.1` hold the views that the integration notes describe.
+Release 1.1 added CONFIG.WINDOW, a flat window for calibration signals
+(interface specification, Changes in release 1.1), made as an ECO on the
+routed layout of release 1.0: `eco/` holds the RTL and bench patches, and
+`flow/eco1_*.tcl` adds 34 cells to the release 1.0 database without moving,
+resizing or removing any of its cells.
+
+The grade was signed off in run 014: SIGNOFF PASS for `vicuna_sma_133` in 30
+checks, in both modes (`func`, `shift`) at the slow, typical and fast
+corners, with the frozen ports, pins, pin order and outline of release 1.0,
+and every own check of the grade passes. Release 1.1 was built from a fresh
+clone of commit ad6d693 (run 012). `build/handoff/1.0`, `1.1` and `1.2`
+hold the views that the integration notes describe. Open items would stand
+in `tb/pending`, which holds only its locked row.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | 6c4208a | 010 | first release |
 | 1.1 | ad6d693 | 012 (ECO in run 011) | CONFIG.WINDOW, header bit 19, ID 0x56534D02, as an ECO on release 1.0 |
+| 1.2 | | 015 (trial in run 013, closure in run 014) | 133 MHz grade of release 1.1, laid out anew in the same outline |
 
-The table gives each target against what was measured on release 1.1, with
-the run that gave it. Release 1.0's figures are in run 010.
+The first table gives each target of the 133 MHz grade against what was
+measured on it, with the run that gave it.
+
+| Target | Specification | Measured on release 1.2 | Run |
+|---|---|---|---|
+| Function and cycles | release 1.1's at every port and clock gate window | every record word of the 12 bench runs against the model with clk at 7.5 ns; snapshot period 11,259 and record latency 11,005 cycles; cell checks in 12 runs | sign-off bench, gatesim and extra bench, `make cell-checks-g133`, run 014 |
+| Core clock | 133 MHz (7.5 ns) at slow, 1.08 V, 125 C | setup slack +0.431 ns at slow, in both modes | sign-off slack, run 014 |
+| Hold | at slow and fast | +0.066 ns at fast, +0.197 ns at slow | sign-off slack, run 014 |
+| SRAM read | register at each DOUT pin, no buffer, at least release 1.0's macro clock lead at both corners | 352 read registers at most 28.7 um from their pins, no buffer; lead 0.017 to 0.225 ns above release 1.0's at every macro and corner | `make check-read-registers-g133`, `make check-macro-lead-g133`, run 014 |
+| Clock tree | IHP fanout 8, skew | insertion 1.886 ns, register skew 0.446 ns at slow, port skew 0.270 ns | sign-off clocks, run 014 |
+| Cell area | at most 16,000 um2 over release 1.0 at the first synthesis | +5,280 um2 (535,696 um2), 40,487 cells | run 013 |
+| Starting utilization | 53% within half a point | 53.09% (59.1% routed) | `make check-floorplan-g133`, runs 013 and 014 |
+| Outline, pins, supply pins | release 1.0's | ports, pins, pin order and outline frozen against release 1.0's DEF; abstract equal in size, 252 signal and 2 supply pins | sign-off frozen, `make check-abstract-g133`, run 014 |
+| Port budgets | 3.3 ns west, 4.2 ns east, 18 ns APB, external | +0.873 ns at `s_valid`, +1.880 ns at `r_data` on the flow's extraction | sign-off slack, `make g133-timing-record`, run 014 |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes) | sign-off drc and lvs, run 014 |
+| Static IR drop | 3% per rail | 0.122% per rail | sign-off ir, run 014 |
+| Idle power | at most 15% of full load, clk at 7.5 ns | 9.5% (N = 1), 13.9% (N = 16) | `make power-g133`, run 014 |
+| Quarter-rate power | at most 40% of full load | 32.8% (N = 1), 35.1% (N = 16) | `make power-g133`, run 014 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.9% of lines, 99.6% of branches; 90% and 85% by the design's own bench (release bars), only 98 surviving with the cell checks | sign-off coverage and mutants, run 014 |
+| Equivalence | netlist equal to the RTL | placed netlist proved equal to release 1.1's RTL | `make g133-ci-flow`, sign-off equiv and rtl, run 014 |
+| Scan and reset | full scan, no unknown control output | 8 chains of 534 or 535 flops on clk, 1 of 89 on pclk, each shifted; none unknown in 3,796 checks | `make scan-shift-g133`, `make xcheck-g133`, run 014 |
+
+The second table gives each target of the 120 MHz block against what was
+measured on release 1.1, with the run that gave it. Release 1.0's figures are
+in run 010.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
