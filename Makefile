@@ -27,6 +27,7 @@ help:
 	@echo "layout-g133     the grade's layout to GDS, views and picture"
 	@echo "signoff-g133    the sign-off of the grade, then its own checks (floorplan and scan, scan shift, reset X,"
 	@echo "                cell checks, power, abstract and macro lead against release 1.0)"
+	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums of their DEF and SPEFs"
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk
@@ -222,7 +223,28 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) check-floorplan scan-shift xcheck power
 	$(MAKE) signoff-eco1
+	$(MAKE) check-rebuild check-rebuild-bad
 	$(MAKE) signoff-g133
+
+# Releases 1.0 and 1.1 must come out byte for byte as run 012 built them: final DEF and both SPEFs of each
+REBUILD_SUMS := tests/cases/rebuild/run012.sha256
+REBUILD_FILES := $(foreach layout,$(FLOW_BUILD) $(ECO1_FLOW),$(layout)/final.def $(layout)/final_slow.spef $(layout)/final_fast.spef)
+
+.PHONY: check-rebuild check-rebuild-bad
+
+check-rebuild: $(REBUILD_FILES)
+	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts"
+
+# The check must refuse a checksum list in which one figure of the release 1.1 DEF's sum differs
+check-rebuild-bad: $(REBUILD_FILES)
+	@mkdir -p build/checks
+	@awk 'NR == 4 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' OFS='  ' $(REBUILD_SUMS) > build/checks/bad_rebuild.sha256
+	@if sha256sum --strict -c build/checks/bad_rebuild.sha256 > build/checks/bad_rebuild.log 2>&1; then \
+		cat build/checks/bad_rebuild.log; echo "check-rebuild-bad: the check passed a wrong checksum"; exit 1; fi
+	@cat build/checks/bad_rebuild.log
+	@grep -q "^$(ECO1_FLOW)/final.def: FAILED$$" build/checks/bad_rebuild.log \
+		|| { echo "check-rebuild-bad: the check failed, but not on the release 1.1 DEF"; exit 1; }
+	@echo "check-rebuild-bad: the check refused the wrong checksum, as it must"
 
 # Release 1.2: the whole sign-off of every release with the own checks, the
 # hand-off views, then the release bars of the grade's configuration

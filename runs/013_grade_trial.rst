@@ -58,6 +58,15 @@ A2       566.4 um, 85                        28.7 um, 0
 S0 to S4 620.8 to 895.4 um, 16 to 24 each    27.8 to 28.7 um, 0
 ======== =================================== ===================================
 
+The readers of the accumulator data went to the ends of the accumulator
+channels without a region. On the final layout (run 014) the band
+averager's named cells have their median at x = 1,205 um and y = 796 um, at
+the west end of the A1 and A2 channel (the column spans x = 1,313 to
+2,098 um, the channel y = 504 to 615 um), the SVD engine's at x = 2,121 um in
+the east strip, and the accumulation's at x = 1,092 um, west of the column
+between y = 67 and 626 um. Synthesis renames most logic cells, so these
+figures count registers and the cells that kept their unit's name.
+
 Placed timing
 -------------
 
