@@ -103,13 +103,13 @@ Open and unchecked:
   full load at N = 16 is composed from two measured windows (Standard-cell
   power, Method).
 - Mutant 98 of the control draw (`record_sent` never cleared) survives
-  every run of both releases. `make prove-mutant98` proves that it changes
+  every run of every release. `make prove-mutant98` proves that it changes
   nothing reachable from reset, in two tool steps joined by an argument that
   no tool checks (`tools/README.rst`, Mutant 98).
-- At a release only the design's own bench counts for mutants. In release
-  1.1's draw, 23, 27 and 32 of the whole draw and 95, 98 and 105 of the
-  control draw then survive (90% and 85%, above both bars). The cell checks
-  catch all of them but 98.
+- At a release only the design's own bench counts for mutants. In the draw
+  of release 1.1 and the grade, whose RTL is the same, 23, 27 and 32 of the
+  whole draw and 95, 98 and 105 of the control draw then survive (90% and
+  85%, above both bars). The cell checks catch all of them but 98.
 - A capture that took WINDOW from the APB register instead of the interval
   copy would pass every bench run, since CONFIG changes only while the core
   is disabled. Only the crossing check and the equivalence proof against the
@@ -117,6 +117,19 @@ Open and unchecked:
 - The release's DRC leaves out the kit's extra rules for a block of this
   size; the whole deck ran in `make signoff` before it, with 0 markers.
 - Flat timing across a hierarchy does not apply, since the block is flat.
+- KLayout's stricter antenna deck was not run on release 1.1 or on the
+  grade.
+- The grade keeps release 1.0's macro clock lead by delaying the read
+  registers (up to 0.25 ns), not by clocking the macros earlier. The lead
+  helps the read path, but the hold at ADDR and DIN gains nothing from it;
+  it is +0.057 ns or more at every macro on the flow's extraction, against
+  +0.028 ns in release 1.0. The delay raises the grade's register skew to
+  0.446 ns and its port skew to 0.270 ns (integration notes, Release 1.2).
+- The grade's pins are copied from release 1.0's placed layout, which make
+  builds from the release 1.0 scripts first, because release 1.0's pin
+  placement follows its cell placement. No DEF is committed.
+- The flow's own extraction reads the grade's setup 0.119 ns below
+  sign-off's (run 014), so the flow's reports are pessimistic by that much.
 
 ## Contents
 
@@ -126,12 +139,13 @@ Open and unchecked:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and vector generators |
 | `tb/` | top-level testbench and unit testbenches |
-| `tests/cases/` | generated test vectors with their generators |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, run 012's layout checksums |
+| `constraints/` | SDC of the modes `func` and `shift`, at 120 MHz and for the 133 MHz grade |
 | `flow/` | layout stages |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration of each release, limits and open items |
+| `signoff/` | sign-off configuration and limits of each release |
 | `eco/` | the RTL and bench patches of release 1.1 and its design file |
+| `grade/` | the design file and make rules of the 133 MHz grade |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -145,10 +159,13 @@ make sim              # bench runs in the simulator
 make units            # unit testbenches
 make ci-flow          # synthesis to global placement, with the equivalence proof
 make final            # clock tree, routing, the final layout and its GDS
-make signoff          # the whole sign-off of both releases, each with its own checks
+make signoff          # the whole sign-off of releases 1.0, 1.1 and 1.2, each with its own checks
 make signoff-eco1     # release 1.1 alone: the ECO on the release 1.0 layout, its sign-off and own checks
-make handoff          # after make signoff: views, stand-alone SDCs and power reports in build/handoff/1.0 and 1.1
-make release          # signoff, handoff and the release bars of release 1.1
+make signoff-g133     # release 1.2 alone: the grade's layout, its sign-off and own checks
+make g133-place       # the grade's flow to detailed placement; g133-final, g133-timing-placed and so on
+make check-rebuild    # releases 1.0 and 1.1 against run 012's layout checksums
+make handoff          # after make signoff: views, stand-alone SDCs and power reports in build/handoff/1.0, 1.1 and 1.2
+make release          # signoff, handoff and the release bars of release 1.2
 make prove-mutant98   # the proof that mutant 98 changes nothing reachable
 .ci/run               # what continuous integration runs
 ```
