@@ -150,6 +150,11 @@ Formatter to port ``r_data``        +1.880     +3.115
 The port budgets are external and stay as they were, so the port paths lose
 the whole 0.833 ns of the shorter period and keep +0.873 ns and more.
 
+``make g133-layout-image`` and ``make g133-image`` drew the routed and placed
+layouts into ``doc/images/g133_layout.png`` and ``g133_placement.png``. The
+macros stand where release 1.0 has them, and the rows in front of each
+macro's pins hold its read registers.
+
 Own checks
 ----------
 
