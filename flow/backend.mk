@@ -20,7 +20,7 @@ layout-image: $(LAYOUT_IMAGE)
 backend: final views layout-image
 
 # Clock trees, macro clocks and repair at both corners
-$(FLOW_BUILD)/clock_tree.hash: $(FLOW_BUILD)/4_detail_place.odb flow/clock_tree.tcl scripts/clock_report.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_BUILD)/clock_tree.hash: $(FLOW_BUILD)/4_detail_place.odb flow/clock_tree.tcl flow/read_register_lead.tcl scripts/clock_report.tcl $(BACKEND_COMMON) FORCE
 	$(hash_inputs)
 
 $(FLOW_BUILD)/5_clock_tree.odb: $(FLOW_BUILD)/clock_tree.hash

@@ -1,10 +1,6 @@
 # Pins copied from another layout's DEF
-#
-# A grade that takes another layout's place in the chip keeps every signal
-# pin where that layout has it: the same edge, layer and shape. The reference
-# is read from the DEF named by pin_reference, which its own flow wrote; its
-# supply pins come from the power grid, built from the same settings.
 
+# Read the reference's pins
 set def_units [$block getDefUnits]
 set channel [open $pin_reference]
 set text [read $channel]
@@ -27,6 +23,8 @@ proc turn_point {x y orient} {
     }
 }
 
+# Copy each signal pin by name, layer and shape
+# The supply pins are left to the power grid, which the same settings build.
 set tech [[ord::get_db] getTech]
 set copied 0
 foreach entry [regexp -all -inline {\n    - [^;]*;} $section] {

@@ -1,11 +1,4 @@
 # Macro clock lead over the read registers
-#
-# A read register beside its DOUT pin sits low in the tree, so it can be
-# clocked earlier than in release 1.0 and the macro then leads it by less.
-# Where a macro's least lead falls short of its target at either corner, a
-# buffer goes in front of the read registers' clock pins, one for each leaf
-# net, and the lead is measured again. The read data has ns of hold to spare
-# behind the macro's access, so only the readers' setup pays for the delay.
 
 set ::clock_tree_built 1
 read_constraints
@@ -48,6 +41,10 @@ proc least_lead {inst registers corner} {
 
 proc get_name_of {inst} { string map {\\ {}} [$inst getName] }
 
+# Delay the read registers of each macro until it leads them by its target at both corners
+# A read register beside its pin sits low in the tree, so the macro leads it by
+# less than in release 1.0. The read data has ns of hold behind the access, so
+# only the readers' setup pays for the delay.
 set added 0
 foreach {label targets} $read_register_lead {
     lassign [macro_ports $label] inst registers

@@ -1,10 +1,4 @@
 # Read registers at the macro pins
-#
-# The read data register of each DOUT pin stands in the rows in front of the
-# pin, outside the macro's halo, as near to the pin's x as the rows allow.
-# Registers are held (FIRM), spaced for their widest scan flop, and their
-# DOUT nets are marked so that no repair puts a buffer on them. The scan
-# chains are stitched afterwards, by these places.
 
 set core [$block getCoreArea]
 set core_lx [$core xMin]
@@ -68,6 +62,9 @@ foreach inst [$block getInsts] {
         set step 1
     }
 
+    # Hold each register in the nearest free row in front of its pin, as near to the pin's x as the row allows
+    # The slots fit the widest scan flop, so that sizing cannot make an overlap, and the
+    # DOUT net is marked so that no repair puts a buffer on it.
     foreach pin [lsort -integer -index 0 $pins] {
         lassign $pin pin_x pin_y load net
         set flop [$load getInst]
