@@ -1,9 +1,7 @@
-# Vicuna-SMA 133 MHz grade: settings over those of release 1.0
-#
-# Read after flow/settings.tcl. The outline, rows, macro columns and power
-# grid are release 1.0's; the pins are copied from release 1.0's layout.
+# Vicuna-SMA 133 MHz grade settings
 
 # Pins of release 1.0, whose place the grade takes
+# Everything not set here is release 1.0's: outline, rows, macro columns and power grid.
 set pin_reference $::env(PIN_REFERENCE)
 
 # Read registers in the pin channels
