@@ -202,6 +202,30 @@ Full load at N = 1 is 15.817 mW and idle 1.369 mW in release 1.1, against
 15.807 mW and 1.364 mW in release 1.0. The flat window changes only the
 coefficient, so it was not measured as a case of its own.
 
+Release 1.2
+-----------
+
+The 133 MHz grade runs the same cases on its own routed layout with the bench
+clock at 7.5 ns and its constraints (``make power-g133``, run 014). Each case
+covers the same number of cycles, so every figure is a power over a shorter
+time:
+
+============================ =========== ===========
+Ratio                        Release 1.1 Release 1.2
+============================ =========== ===========
+Idle / full load, N = 1      8.7%        9.5%
+Quarter / full load, N = 1   32.2%       32.8%
+Idle / full load, N = 16     12.9%       13.9%
+Quarter / full load, N = 16  34.3%       35.1%
+============================ =========== ===========
+
+Full load at N = 1 is 17.892 mW and idle 1.696 mW in the grade. The idle
+ratios grew by about one point, and idle at N = 16 keeps 1.1 points of
+margin. The idle power comes from the clock tree up to the closed gates and
+the registers behind no gate. The grade's tree has 948 buffers against 887 in
+release 1.0, 62 of them in front of read registers, which is the likely
+cause; the cases were not taken apart further.
+
 What is estimated
 -----------------
 
