@@ -221,10 +221,11 @@ Quarter / full load, N = 16  34.3%       35.1%
 
 Full load at N = 1 is 17.892 mW and idle 1.696 mW in the grade. The idle
 ratios grew by about one point, and idle at N = 16 keeps 1.1 points of
-margin. The idle power comes from the clock tree up to the closed gates and
-the registers behind no gate. The grade's tree has 948 buffers against 887 in
-release 1.0, 62 of them in front of read registers, which is the likely
-cause; the cases were not taken apart further.
+margin. Against release 1.1 the idle power rose by 24% and full load by 13%,
+where the shorter period alone gives 11%. The 62 buffers in front of the read
+registers sit behind the memories' clock gates, which are closed when idle, so
+they do not explain it. The reports' sums by unit were not compared, so the
+cause is not known.
 
 What is estimated
 -----------------
