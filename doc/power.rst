@@ -222,10 +222,12 @@ Quarter / full load, N = 16  34.3%       35.1%
 Full load at N = 1 is 17.892 mW and idle 1.696 mW in the grade. The idle
 ratios grew by about one point, and idle at N = 16 keeps 1.1 points of
 margin. Against release 1.1 the idle power rose by 24% and full load by 13%,
-where the shorter period alone gives 11%. The 62 buffers in front of the read
-registers sit behind the memories' clock gates, which are closed when idle, so
-they do not explain it. The reports' sums by unit were not compared, so the
-cause is not known.
+where the shorter period alone gives 11%. The reports' sums by unit put
+nearly all of the idle rise in the clock tree, 1.351 against 1.049 mW, and
+most of that in the internal power of its cells (0.796 against 0.571 mW),
+so the grade's tree above the gates has stronger or more heavily loaded
+buffers. The 62 buffers in front of the read registers sit behind the
+memories' clock gates, which are closed when idle, so they are not the cause.
 
 What is estimated
 -----------------
