@@ -1,0 +1,47 @@
+# Stricter antenna check of each release's GDS
+
+# The kit's antenna deck lets any diode on a net lift its ratio limit, even one
+# that only a higher metal joins. The SRAMs' abstracts carry no antenna figures,
+# so the router cannot see the nets into them. This copy of the deck grants a
+# net no diode, so that such a net shows.
+ANTENNA_DIR := build/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna antenna-1.0 antenna-1.1 antenna-1.2 antenna-bad
+
+antenna: antenna-1.0 antenna-1.1 antenna-1.2
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna.mk
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@if cmp -s $< $@; then echo "The antenna deck did not change: its diode rule is not where it was"; rm $@; exit 1; fi
+
+# Run the deck on the GDS $(1) into the folder $(2)
+run_antenna = mkdir -p $(2) && echo "Antenna deck without diode credit on $(1)" && \
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=vicuna_sma -rd report=$(abspath $(2))/antenna.lyrdb \
+		-rd threads=$(ANTENNA_THREADS) -rd log=$(abspath $(2))/antenna.log > $(2)/run.log 2>&1 && \
+	python3 scripts/count_markers.py $(2)/antenna.lyrdb
+
+antenna-1.0: $(ANTENNA_DIR)/strict.drc
+	@rm -rf $(ANTENNA_DIR)/1.0
+	@$(call run_antenna,$(FLOW_BUILD)/final.gds,$(ANTENNA_DIR)/1.0)
+
+antenna-1.1: $(ANTENNA_DIR)/strict.drc
+	@rm -rf $(ANTENNA_DIR)/1.1
+	@$(call run_antenna,$(ECO1_FLOW)/final.gds,$(ANTENNA_DIR)/1.1)
+
+antenna-1.2: $(ANTENNA_DIR)/strict.drc
+	@rm -rf $(ANTENNA_DIR)/1.2
+	@$(call run_antenna,$(G133_FLOW)/final.gds,$(ANTENNA_DIR)/1.2)
+
+# The check must refuse one gate on a long Metal1 wire
+antenna-bad: $(ANTENNA_DIR)/strict.drc
+	@rm -rf $(ANTENNA_DIR)/bad
+	@mkdir -p $(ANTENNA_DIR)/bad
+	@GDS_FILE=$(ANTENNA_DIR)/bad/long_wire.gds $(KLAYOUT) -zz -r tests/cases/antenna/long_wire.py
+	@$(call run_antenna,$(ANTENNA_DIR)/bad/long_wire.gds,$(ANTENNA_DIR)/bad); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "antenna-bad: the check passed a gate on a long wire"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "antenna-bad: the check could not run"; exit 1; fi; \
+	echo "antenna-bad: the check refused the gate on a long wire, as it must"
