@@ -1,9 +1,8 @@
 # Stricter antenna check of each release's GDS
 
 # The kit's antenna deck lets any diode on a net lift its ratio limit, even one
-# that only a higher metal joins. The SRAMs' abstracts carry no antenna figures,
-# so the router cannot see the nets into them. This copy of the deck grants a
-# net no diode, so that such a net shows.
+# that only a higher metal joins and so is not there while the lower metal is
+# etched. This copy of the deck grants no diode credit.
 ANTENNA_DIR := build/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
