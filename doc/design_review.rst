@@ -185,7 +185,7 @@ no change.
        copy after release 1.1's patch.
      - ``make signoff`` rebuilding releases 1.0 and 1.1 byte for byte beside
        the grade, DEF and both SPEFs against the checksums of run 012,
-       run 015 (open until that run)
+       run 015 (passes)
    * - G4
      - The core of 2,763,836 um2 holds 931,640 um2 of macros and release
        1.0's 530,416 um2 of cells, 52.90%. The floorplan check allows half a

@@ -295,3 +295,7 @@ to the same limits (run 014): idle 9.5% and quarter rate 32.8% of full load
 at N = 1, 13.9% and 35.1% at N = 16, with 17.9 mW in standard cells at full
 load and N = 1. Sign-off measures the grade's static drop with the same
 sparsest feed as in `Power`_: 0.122% per rail.
+
+The release build of run 015 made the same layout as run 014, byte for byte
+in the DEF and both SPEFs, so these figures hold for the views that it
+handed off.

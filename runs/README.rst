@@ -25,6 +25,7 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 012_release_1_1                 release           +0.376   0       +0.040                0         layouts of 010 and 011
 013_grade_trial                 placement         +0.149   0                                       40,487 cells, 53.09% at floorplan
 014_grade_closure               whole sign-off    +0.431   0       +0.066   15 (0 real)  0         47,586 cells, 59.1% of core
+015_release_1_2                 release           +0.431   0       +0.066                0         layouts of 012 and 014
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -54,6 +55,11 @@ placed timing, then its clock tree, routing and whole sign-off with
 ``--record``. The slack of run 013 is the flow's, at placement with ideal
 clocks. Run 014's sign-off lines are in ``014_signoff.txt``.
 
+Run 015 is release 1.2, built from a fresh clone of commit bbe4a56 by
+``make signoff`` (all three releases), ``make handoff`` and the release bars
+of the grade. Its sign-off lines are in ``015_make_signoff.txt`` and
+``015_release.txt``.
+
 Each release is named by the commit that its build started from:
 
 ======= ======== ===================================================
@@ -61,4 +67,5 @@ Release Commit   Run
 ======= ======== ===================================================
 1.0     6c4208a  010: ``make signoff``, ``make handoff``, release bars
 1.1     ad6d693  012: ``make signoff``, ``make handoff``, release bars
+1.2     bbe4a56  015: ``make signoff``, ``make handoff``, release bars
 ======= ======== ===================================================
