@@ -28,7 +28,8 @@ help:
 	@echo "signoff-g133    the sign-off of the grade, then its own checks (floorplan and scan, scan shift, reset X,"
 	@echo "                cell checks, power, abstract and macro lead against release 1.0)"
 	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums of their DEF and SPEFs"
-	@echo "antenna         the kit's antenna deck without diode credit on the GDS of each release (antenna-bad: its bad case)"
+	@echo "antenna         the kit's antenna deck, crediting a diode only at the layers that join it, on each release's GDS"
+	@echo "                (antenna-bad: its bad case)"
 	@echo "ci              what continuous integration runs"
 
 include flow/flow.mk

@@ -115,9 +115,10 @@ size, signal pins and supply pins, shape for shape.
 Stricter antenna deck
 ---------------------
 
-The kit's antenna deck credits a net with any diode on it, even one that
-only a higher metal joins. ``make antenna`` (commit ed83503, added while this
-build ran) runs the deck without that credit. It was run from the working
+The kit's antenna deck credits a net with any diode on it at every metal
+layer, even where only a higher metal joins the diode. ``make antenna``
+(commit ed83503, added while this build ran) runs the deck with the credit
+given only at the layers that join the diode. It was run from the working
 checkout on the three GDS of this build, 4 threads each, one after another
 beside ``make signoff``:
 
@@ -131,6 +132,8 @@ Release  Time         Markers
 
 ``make antenna-bad`` draws one 0.13 um2 gate on a 200 um2 Metal1 wire, and
 the check refuses it with 7 markers (Ant.b on Metal1 up to TopMetal2).
+The case has no diode, so the kit's own deck would refuse it too: it shows
+that the check can fail, not that the changed diode credit works.
 
 Failed and unchecked
 --------------------

@@ -1,4 +1,4 @@
-# Markers of a DRC report
+# Markers of the antenna report
 
 import sys
 import xml.etree.ElementTree as ElementTree

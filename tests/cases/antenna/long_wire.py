@@ -6,13 +6,11 @@ import pya
 
 layout = pya.Layout()
 layout.dbu = 0.001
-top = layout.create_cell(os.environ.get("TOP_CELL", "vicuna_sma"))
+top = layout.create_cell("vicuna_sma")
 
 
 def draw(layer, datatype, left, bottom, right, top_edge):
-    index = layout.layer(layer, datatype)
-    box = pya.DBox(left, bottom, right, top_edge)
-    top.shapes(index).insert(pya.Box.from_dbox(box.transformed(pya.DCplxTrans(1 / layout.dbu))))
+    top.shapes(layout.layer(layer, datatype)).insert(pya.DBox(left, bottom, right, top_edge))
 
 
 # Draw one transistor gate of 0.13 x 1.0 um

@@ -65,7 +65,7 @@ measured on it, with the run that gave it.
 | Starting utilization | 53% within half a point | 53.09% (59.1% routed) | `make check-floorplan-g133`, runs 013 and 014 |
 | Outline, pins, supply pins | release 1.0's | ports, pins, pin order and outline frozen against release 1.0's DEF; abstract equal in size, 252 signal and 2 supply pins | sign-off frozen, `make check-abstract-g133`, run 014 |
 | Port budgets | 3.3 ns west, 4.2 ns east, 18 ns APB, external | +0.873 ns at `s_valid`, +1.880 ns at `r_data` on the flow's extraction | sign-off slack, `make g133-timing-record`, run 014 |
-| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes); 0 markers from the antenna deck without diode credit | sign-off drc and lvs, run 014; `make antenna`, run 015 |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes); 0 markers from the stricter antenna deck | sign-off drc and lvs, run 014; `make antenna`, run 015 |
 | Static IR drop | 3% per rail | 0.122% per rail | sign-off ir, run 014 |
 | Idle power | at most 15% of full load, clk at 7.5 ns | 9.5% (N = 1), 13.9% (N = 16) | `make power-g133`, run 014 |
 | Quarter-rate power | at most 40% of full load | 32.8% (N = 1), 35.1% (N = 16) | `make power-g133`, run 014 |
@@ -122,10 +122,13 @@ Open and unchecked:
 - The release's DRC leaves out the kit's extra rules for a block of this
   size; the whole deck ran in `make signoff` before it, with 0 markers.
 - Flat timing across a hierarchy does not apply, since the block is flat.
-- The kit's antenna deck credits a net with a diode that only a higher
-  metal joins. Without that credit (`make antenna`) it found 0 markers on
-  the GDS of releases 1.0, 1.1 and 1.2 built in run 015. It takes about 21
-  minutes a layout, so it is neither in `make signoff` nor in CI.
+- The kit's antenna deck credits a net with a diode even at the metal
+  layers below the one that joins it. Crediting a diode only at the layers
+  that join it (`make antenna`), the deck found 0 markers on the GDS of
+  releases 1.0, 1.1 and 1.2 built in run 015. Its bad case has no diode, so
+  it shows that the check can fail, not that the diode credit changed. It
+  takes about 21 minutes a layout, so it is neither in `make signoff` nor in
+  CI.
 - The grade keeps release 1.0's macro clock lead by delaying the read
   registers (up to 0.25 ns), not by clocking the macros earlier. The lead
   helps the read path, but the hold at ADDR and DIN gains nothing from it;
@@ -173,7 +176,7 @@ make g133-place       # the grade's flow to detailed placement; g133-final, g133
 make check-rebuild    # releases 1.0 and 1.1 against run 012's layout checksums
 make handoff          # after make signoff: views, stand-alone SDCs and power reports in build/handoff/1.0, 1.1 and 1.2
 make release          # signoff, handoff and the release bars of release 1.2
-make antenna          # after make signoff: the kit's antenna deck without diode credit on each release's GDS
+make antenna          # after make signoff: the stricter antenna deck on each release's GDS
 make prove-mutant98   # the proof that mutant 98 changes nothing reachable
 .ci/run               # what continuous integration runs
 ```
