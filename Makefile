@@ -43,6 +43,7 @@ include scripts/eco_checks.mk
 include tools/eco1_checks.mk
 include tools/mutant98.mk
 include grade/grade.mk
+include grade/spare.mk
 include scripts/antenna.mk
 
 # Reference model and generated files

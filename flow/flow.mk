@@ -7,6 +7,7 @@ FLOW_THREADS ?= 4
 SDC_FUNC ?= constraints/vicuna_sma_func.sdc
 PLACEMENT_IMAGE ?= doc/images/placement.png
 IMAGE_WIDTH ?= 600
+IMAGE_MARK ?=
 
 include tools/tools.mk
 
@@ -23,7 +24,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KLAYOUT ?= klayout
 
 # Draw the DEF $(1) into the picture $(2)
-draw_layout = DEF_FILE=$(1) IMAGE_FILE=$(2) IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+draw_layout = DEF_FILE=$(1) IMAGE_FILE=$(2) IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_MARK=$(IMAGE_MARK) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	$(KLAYOUT) -zz -r flow/image.py 2>&1 | grep -v "No mapping for"
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad check-equivalence-bad image ci-flow FORCE
@@ -73,6 +74,9 @@ $(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/scan.hash
 	@grep -E "^Swapped" $(FLOW_BUILD)/2_scan.log
 
 # Global placement and scan chains
+# A level with spare cells (SPARE_BASE, the folder of the layout without them) takes that
+# layout's global placement and adds the spares in a stage of its own.
+ifeq ($(SPARE_BASE),)
 $(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/2_scan.odb flow/global_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/pins_from_def.tcl $(PIN_REFERENCE) $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 
@@ -80,6 +84,15 @@ $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/3_global_place.def $(FLOW_BUILD)/
 	@echo "Global placement"
 	@$(call lay_out,flow/global_place.tcl,$(FLOW_ENV),$(FLOW_BUILD)/3_global_place.log)
 	@grep -E "^Chain " $(FLOW_BUILD)/3_global_place.log
+else
+$(FLOW_BUILD)/spares.hash: $(SPARE_BASE)/3_global_place.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+
+$(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/3_global_place.def $(FLOW_BUILD)/3_global_place.v &: $(FLOW_BUILD)/spares.hash
+	@echo "Spare cells"
+	@$(call lay_out,flow/spares.tcl,$(FLOW_ENV) SPARE_BASE=$(SPARE_BASE),$(FLOW_BUILD)/3_spares.log)
+	@grep -E "^(Spares|Grid|Cluster|Channel group|  sg13g2)" $(FLOW_BUILD)/3_spares.log
+endif
 
 # Detailed placement and placed timing
 $(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/3_global_place.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE

@@ -54,6 +54,46 @@ for source, colour, pattern in layers:
     properties.dither_pattern = pattern
     layout_view.insert_layer(layout_view.end_layers(), properties)
 
+# Frame the groups of cells whose names start with IMAGE_MARK (the spare clusters)
+# The DEF reader keeps no instance names, so the groups are read from the DEF itself.
+mark = os.environ.get("IMAGE_MARK", "")
+if mark:
+    layout = layout_view.cellview(0).layout()
+    units = None
+    groups = {}
+    in_components = False
+    with open(def_file) as source:
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- " + mark):
+                fields = line.split()
+                group = fields[1][len(mark):].split("_")[0]
+                x, y = int(fields[fields.index("(") + 1]), int(fields[fields.index("(") + 2])
+                groups.setdefault(group, []).append((x, y))
+    frame = pya.LayerInfo(1000, 0)
+    frame_layer = layout.layer(frame)
+    margin = 12 * units
+    for points in groups.values():
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        outer = pya.DBox(min(xs) / units - margin / units, min(ys) / units - margin / units,
+                         max(xs) / units + 2 * margin / units, max(ys) / units + 2 * margin / units)
+        inner = outer.enlarged(-3.0, -3.0)
+        ring = pya.Region(pya.Box(outer.to_itype(layout.dbu))) - pya.Region(pya.Box(inner.to_itype(layout.dbu)))
+        layout.top_cell().shapes(frame_layer).insert(ring)
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0"
+    properties.fill_color = 0xe00000
+    properties.frame_color = 0xe00000
+    properties.dither_pattern = 0
+    layout_view.insert_layer(layout_view.end_layers(), properties)
+    print(f"Framed {len(groups)} groups of {mark}* cells")
+
 layout_view.max_hier()
 layout_view.zoom_fit()
 layout = layout_view.cellview(0).layout()

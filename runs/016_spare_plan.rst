@@ -100,6 +100,27 @@ of a macro's DOUT pins (four rows and one more, the macro's width with its
 halos), on a read register, or in the 30 um band in front of the pins on the
 west, east and south edges.
 
+Distances
+---------
+
+Measured by the spare stage on the legalized global placement (``make
+g133s-spares``, ``build/g133s/flow/3_spares.log``), from every logic cell's
+centre to the nearest spare of each kind, in Manhattan distance:
+
+================================== =========== ============================================
+Kind                               Worst (um)  Where
+================================== =========== ============================================
+flop, inv_1, buf_1, nand2, nor2    431 to 457  north of S4, at x = 490 um (``rebuffer7350``)
+every other kind                   637 to 658  south of A0, at x = 1,750 um
+================================== =========== ============================================
+
+Both places lie outside the grid's reach. The strip north of S4 (y 1,074 to
+1,185 um) falls between grid rows, and the middle of A0's south channel is
+390 um from either channel group, with the nearest cluster further off. In
+the middle of a channel between two macros the nearest group stands 350 to
+390 um away. A change there takes a longer wire or a kind from a group, and
+the record of the closure gives the final figures.
+
 Left out
 --------
 
