@@ -50,6 +50,20 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+
+# Count the spare cells of the placed layout, which are added after the floorplan
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr spare_cells
+}
+if {$spare_cells} {
+    puts [format "  %.2f%% without the %d spare cells (%.1f um2)" $utilization $spare_cells $spare_area]
+    set utilization [expr {$utilization + 100.0 * $spare_area / ([microns [$core dx]] * [microns [$core dy]])}]
+}
 puts [format "  %.2f%% of the core, aim %.1f%%" $utilization [expr {100.0 * $core_utilization}]]
 if {abs($utilization - 100.0 * $core_utilization) > 0.5} { fail "utilization is more than half a point off" }
 
@@ -126,6 +140,33 @@ foreach inst $macros {
     puts [format "  %-40s %s at (%.2f, %.2f), pins %s, %.1f um free" $name $orient \
         [microns [$box xMin]] [microns [$box yMin]] $side [microns $gap]]
     if {[microns $gap] < $channel_min} { fail "$name faces no channel with its pins" }
+}
+
+# Macro places and orientations against a reference layout, read into a database of its own
+if {[info exists ::env(MACRO_REFERENCE_DEF)]} {
+    set reference_def $::env(MACRO_REFERENCE_DEF)
+    check "macro places against [file tail $reference_def]"
+    if {![file readable $reference_def]} {
+        fail "$reference_def is missing"
+    } else {
+        set reference [odb::dbDatabase_create]
+        foreach lef [concat $tech_lef $cell_lef $macro_lefs] {
+            odb::read_lef $reference $lef
+        }
+        odb::read_def [$reference getTech] $reference_def
+        set reference_macros 0
+        foreach other [[[$reference getChip] getBlock] getInsts] {
+            if {![[$other getMaster] isBlock]} continue
+            incr reference_macros
+            set inst [$block findInst [$other getName]]
+            if {$inst eq "NULL"} { fail "[$other getName] is missing"; continue }
+            if {[$inst getLocation] ne [$other getLocation] || [$inst getOrient] ne [$other getOrient]} {
+                fail "[$inst getName] stands at [$inst getLocation] [$inst getOrient], the reference at [$other getLocation] [$other getOrient]"
+            }
+        }
+        puts "  $reference_macros macros of the reference compared"
+        if {$reference_macros != [llength $macros]} { fail "the reference holds $reference_macros macros" }
+    }
 }
 
 # Pins
@@ -251,11 +292,21 @@ proc clock_of {iterm} {
     expr {$driver eq "" ? "" : [$driver getName]}
 }
 
+# Spare flops stay off the chains: their clock is tied low and a metal-only change may take them
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![[$inst getMaster] isBlock]} { dict set scan_flops $inst 0 }
+    if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        dict set scan_flops $inst 0
+    }
 }
 puts "  [dict size $scan_flops] scan flops"
+if {[llength $spare_flops]} {
+    puts "  [llength $spare_flops] spare flops (spare_*) are the only ones left off the chains, since they are no clock sink and stay free for a metal-only change"
+}
 set chain_clocks {}
 foreach {clock count} $scan_chains {
     lappend chain_clocks {*}[lrepeat $count $clock]
@@ -323,7 +374,7 @@ foreach load [reached [[$block findBTerm scan_en] getNet]] {
 }
 set scan_pins 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} { incr scan_pins }
+    if {[$inst findITerm SCE] ne "NULL" && $inst ni $spare_flops} { incr scan_pins }
 }
 puts "  $enabled of $scan_pins SCE pins"
 if {$enabled != $scan_pins} { fail "scan_en misses [expr {$scan_pins - $enabled}] SCE pins" }
