@@ -230,25 +230,30 @@ signoff: final views
 	$(MAKE) check-rebuild check-rebuild-bad
 	$(MAKE) signoff-g133
 
-# Releases 1.0 and 1.1 must come out byte for byte as run 012 built them: final DEF and both SPEFs of each
-REBUILD_SUMS := tests/cases/rebuild/run012.sha256
+# Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, and release 1.2 as run 015 did:
+# final DEF and both SPEFs of each
+REBUILD_SUMS := tests/cases/rebuild/run012.sha256 tests/cases/rebuild/run015.sha256
 REBUILD_FILES := $(foreach layout,$(FLOW_BUILD) $(ECO1_FLOW),$(layout)/final.def $(layout)/final_slow.spef $(layout)/final_fast.spef)
 
 .PHONY: check-rebuild check-rebuild-bad
 
-check-rebuild: $(REBUILD_FILES)
-	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts"
+check-rebuild: $(REBUILD_FILES) layout-g133
+	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's"
 
-# The check must refuse a checksum list in which one figure of the release 1.1 DEF's sum differs
-check-rebuild-bad: $(REBUILD_FILES)
+# The check must refuse a checksum list in which one figure of a DEF's sum differs: release 1.1's, then release 1.2's
+check-rebuild-bad: $(REBUILD_FILES) layout-g133
 	@mkdir -p build/checks
-	@awk 'NR == 4 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' OFS='  ' $(REBUILD_SUMS) > build/checks/bad_rebuild.sha256
-	@if sha256sum --strict -c build/checks/bad_rebuild.sha256 > build/checks/bad_rebuild.log 2>&1; then \
-		cat build/checks/bad_rebuild.log; echo "check-rebuild-bad: the check passed a wrong checksum"; exit 1; fi
-	@cat build/checks/bad_rebuild.log
-	@grep -q "^$(ECO1_FLOW)/final.def: FAILED$$" build/checks/bad_rebuild.log \
-		|| { echo "check-rebuild-bad: the check failed, but not on the release 1.1 DEF"; exit 1; }
-	@echo "check-rebuild-bad: the check refused the wrong checksum, as it must"
+	@for case in "4 $(ECO1_FLOW)/final.def" "7 $(G133_FLOW)/final.def"; do \
+		set -- $$case; \
+		cat $(REBUILD_SUMS) | awk -v line=$$1 'NR == line { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' OFS='  ' \
+			> build/checks/bad_rebuild.sha256; \
+		if sha256sum --strict -c build/checks/bad_rebuild.sha256 > build/checks/bad_rebuild.log 2>&1; then \
+			cat build/checks/bad_rebuild.log; echo "check-rebuild-bad: the check passed a wrong checksum of $$2"; exit 1; fi; \
+		grep FAILED build/checks/bad_rebuild.log; \
+		grep -q "^$$2: FAILED$$" build/checks/bad_rebuild.log \
+			|| { echo "check-rebuild-bad: the check failed, but not on $$2"; exit 1; }; \
+	done
+	@echo "check-rebuild-bad: the check refused both wrong checksums, as it must"
 
 # Release 1.2: the whole sign-off of every release with the own checks, the
 # hand-off views, then the release bars of the grade's configuration
