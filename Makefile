@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/vicuna_sma.toml
 
-.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release release-1.1 ci
+.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release release-1.1 release-1.2 ci
 
 help:
 	@echo "check-model     accumulation schedule check of the reference model"
@@ -17,8 +17,8 @@ help:
 	@echo "handoff         GDS, LEF, Liberty, netlist, SPEF, SDC and power reports of each release in build/handoff"
 	@echo "handoff-sdc, check-handoff-sdc   stand-alone SDC of each mode and its check against sign-off"
 	@echo "timing-record   worst paths, hold budget and clock trees of the final layout"
-	@echo "signoff         the whole sign-off of release 1.0 and its own checks, then signoff-eco1 and signoff-g133"
-	@echo "release         signoff, handoff, then the release bars of release 1.2"
+	@echo "signoff         the whole sign-off of every release with its own checks, two levels side by side"
+	@echo "release         signoff, handoff, then the release bars of release 1.3 (release-1.1, release-1.2: earlier bars)"
 	@echo "scan-shift, xcheck, power   the project's own checks"
 	@echo "eco1-source, eco1-synth   the patched copy of release 1.1 and its synthesis"
 	@echo "eco1-layout, eco1-gds, eco1-views, eco1-image   the ECO of release 1.1 on the release 1.0 layout"
@@ -27,7 +27,13 @@ help:
 	@echo "layout-g133     the grade's layout to GDS, views and picture"
 	@echo "signoff-g133    the sign-off of the grade, then its own checks (floorplan and scan, scan shift, reset X,"
 	@echo "                cell checks, power, abstract and macro lead against release 1.0)"
-	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums of their DEF and SPEFs"
+	@echo "g133s-spares, g133s-place, g133s-final and the flow's later targets   release 1.3's layout, the grade with spare cells"
+	@echo "layout-g133s    release 1.3's layout to GDS, views and picture"
+	@echo "signoff-g133s   the sign-off of release 1.3, then its own checks (spares, floorplan and scan, scan shift,"
+	@echo "                power, abstract, macro lead, read registers) and the grade's function checks"
+	@echo "spare-cost      the spare list's area against the cap and the utilization band (spare-cost-bad: its bad case)"
+	@echo "ci-g133s        the spares on the grade's global placement, their checks and the early sign-off"
+	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums of their DEF and SPEFs, release 1.2 against run 015's"
 	@echo "antenna         the kit's antenna deck, crediting a diode only at the layers that join it, on each release's GDS"
 	@echo "                (antenna-bad: its bad case)"
 	@echo "ci              what continuous integration runs"
@@ -107,13 +113,13 @@ eco1-source: $(ECO1_SRC)/applied
 # Synthesis of the patched RTL, the reference for equivalence only
 $(ECO1_SYNTH)/rtl.f: $(ECO1_SRC)/applied
 	@mkdir -p $(@D)
-	@printf '$(ECO1_SRC)/%s\n' $(RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '$(ECO1_SRC)/%s\n' $(RTL_FILES) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO1_SYNTH)/synth.hash: $(ECO1_SYNTH)/rtl.f $(ECO1_SRC)/applied tools/synth.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_SYNTH)/rtl.f $$(cat $(ECO1_SYNTH)/rtl.f) tools/synth.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO1_SYNTH)/rtl.f $$(cat $(ECO1_SYNTH)/rtl.f) tools/synth.tcl flow/settings.tcl flow/views.tcl $(SDC_FUNC) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO1_SYNTH)/vicuna_sma.v: $(ECO1_SYNTH)/synth.hash
 	@echo "Synthesizing the patched RTL"
@@ -171,7 +177,7 @@ early: $(FLOW_BUILD)/3_global_place.def
 HANDOFF := build/handoff
 POWER_CASES := full_n1 quarter_n1 idle_n1 full_n16 quarter_n16 idle_n16
 
-# Collect the views of the layout in $(1), with the power results in $(2), into $(3)
+# Collect the views of the layout in $(1), with the power results in $(2) and a spare list in $(4) if given, into $(3)
 define collect_views
 @rm -rf $(3)
 @mkdir -p $(3)/power
@@ -186,6 +192,7 @@ cp $(1)/vicuna_sma_func_handoff.sdc $(3)/vicuna_sma_func.sdc
 cp $(1)/vicuna_sma_shift_handoff.sdc $(3)/vicuna_sma_shift.sdc
 cp $(2)/routed.txt $(3)/power/summary.txt
 for case in $(POWER_CASES); do cp $(2)/routed/$$case/power.rpt $(3)/power/$$case.rpt; done
+$(if $(4),cp $(4) $(3)/vicuna_sma_spares.txt)
 @{ echo "vicuna_sma hand-off views"; \
 	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
 	echo "layout $(1)/final.def, sha256 $$(sha256sum $(1)/final.def | cut -d' ' -f1)"; \
@@ -194,9 +201,9 @@ for case in $(POWER_CASES); do cp $(2)/routed/$$case/power.rpt $(3)/power/$$case
 @cat $(3)/MANIFEST.txt
 endef
 
-.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 check-handoff-sdc-eco1
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 check-handoff-sdc-eco1
 
-handoff: handoff-1.0 handoff-1.1 handoff-1.2
+handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3
 	@ls -lR $(HANDOFF)
 
 handoff-1.0: final views power check-handoff-sdc
@@ -213,6 +220,10 @@ handoff-1.1: eco1-layout eco1-gds eco1-views power-eco1 check-handoff-sdc-eco1 h
 handoff-1.2: layout-g133 power-g133 g133-check-handoff-sdc check-abstract-g133 handoff-1.0
 	$(call collect_views,$(G133_FLOW),$(G133_POWER),$(HANDOFF)/1.2)
 
+# Release 1.3, the grade with spare cells, with its abstract compared with release 1.0's and its spare list
+handoff-1.3: layout-g133s power-g133s g133s-check-handoff-sdc check-abstract-g133s handoff-1.0
+	$(call collect_views,$(G133S_FLOW),$(G133S_POWER),$(HANDOFF)/1.3,$(G133S_FLOW)/spares.txt)
+
 # The hand-off constraints of release 1.1 against its own sign-off
 check-handoff-sdc-eco1: HANDOFF_LAYOUT := $(ECO1_FLOW)
 check-handoff-sdc-eco1: SIGNOFF_REPORT := build/signoff/vicuna_sma_eco1/report.json
@@ -221,14 +232,29 @@ check-handoff-sdc-eco1: eco1-handoff-sdc eco1-layout
 		$(call check_handoff_sdc,$$mode,$(ECO1_FLOW)/vicuna_sma_$${mode}_handoff.sdc) || status=1; \
 	done; exit $$status
 
-# The whole sign-off rebuilds the layout first, then runs the project's own checks
-# Releases 1.0 and 1.1 and the 133 MHz grade are signed off one after the other.
-signoff: final views
+# Release 1.0's sign-off and its own checks
+.PHONY: signoff-1.0
+signoff-1.0: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) check-floorplan scan-shift xcheck power
-	$(MAKE) signoff-eco1
+
+# Run the make targets $(1) and $(2) side by side, each serially, with its lines labelled $(3) and $(4)
+define side_by_side
+@set -o pipefail; \
+$(MAKE) -j1 $(1) 2>&1 | sed -u 's/^/[$(3)] /' & first=$$!; \
+$(MAKE) -j1 $(2) 2>&1 | sed -u 's/^/[$(4)] /' & second=$$!; \
+status=0; wait $$first || status=1; wait $$second || status=1; \
+[ $$status -eq 0 ] || echo "make signoff: a level failed, see the lines above"; exit $$status
+endef
+
+# The whole sign-off rebuilds release 1.0's layout first, which every other level starts from,
+# and what the levels share. Releases 1.0 and 1.1 then run side by side, then 1.2 and 1.3.
+# Release 1.3's function checks are the grade's, since it has the same source, bench and design file.
+signoff: final views
+	$(MAKE) macro-lead eco1-source g133s-base
+	$(call side_by_side,signoff-1.0,signoff-eco1,1.0,1.1)
+	$(call side_by_side,signoff-g133,signoff-g133s-layout,1.2,1.3)
 	$(MAKE) check-rebuild check-rebuild-bad
-	$(MAKE) signoff-g133
 
 # Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, and release 1.2 as run 015 did:
 # final DEF and both SPEFs of each
@@ -255,9 +281,13 @@ check-rebuild-bad: $(REBUILD_FILES) layout-g133
 	done
 	@echo "check-rebuild-bad: the check refused both wrong checksums, as it must"
 
-# Release 1.2: the whole sign-off of every release with the own checks, the
-# hand-off views, then the release bars of the grade's configuration
+# Release 1.3: the whole sign-off of every release with the own checks, the
+# hand-off views, then the release bars of release 1.3's configuration
 release: signoff handoff
+	signoff run $(G133S_CONFIG) --release --out build/signoff/release-1.3
+
+# The release bars of release 1.2, as run 015 ran them
+release-1.2:
 	signoff run $(G133_CONFIG) --release --out build/signoff/release-1.2
 
 # The release bars of release 1.1, as run 012 ran them
@@ -265,4 +295,4 @@ release-1.1:
 	signoff run $(ECO1_CONFIG) --release --out build/signoff/release-1.1
 
 ci: check-model check-vectors units signoff-function ci-flow early check-floorplan scan-shift xcheck check-floorplan-bad \
-	units-eco1 signoff-function-eco1 xcheck-eco1 units-g133 signoff-function-g133 g133-ci-flow g133-early xcheck-g133
+	units-eco1 signoff-function-eco1 xcheck-eco1 units-g133 signoff-function-g133 g133-ci-flow g133-early xcheck-g133 ci-g133s

@@ -28,8 +28,8 @@ eco1-handoff-sdc: $(ECO1_HANDOFF_SDCS)
 # content starts no new ECO.
 define eco1_hash_start
 @mkdir -p $(@D)
-@sha256sum $(ECO1_START_FILES) $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(ECO1_START_FILES) $(filter-out FORCE,$^) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # New logic, placed into the release 1.0 layout

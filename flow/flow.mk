@@ -36,15 +36,15 @@ place: $(FLOW_BUILD)/4_detail_place.odb
 # Hash the prerequisites; the file changes only when their content does
 define hash_inputs
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Synthesis
 $(SYNTH_BUILD)/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(RTL_FILES) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(SYNTH_BUILD)/synth.hash: $(SYNTH_BUILD)/rtl.f $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/views.tcl $(SDC_FUNC) FORCE
 	$(hash_inputs)

@@ -69,7 +69,7 @@ check_spares = LAYOUT_ODB=$(1) SPARE_LIST=$(G133S_FLOW)/spares.txt FLOORPLAN_DEF
 .PHONY: check-floorplan-g133s check-floorplan-g133s-bad check-spares-g133s check-spares-g133s-bad \
 	check-floorplan-g133s-placed check-spares-g133s-placed ci-g133s \
 	scan-shift-g133s power-g133s check-abstract-g133s check-macro-lead-g133s check-macro-lead-g133s-bad \
-	check-read-registers-g133s signoff-g133s
+	check-read-registers-g133s signoff-g133s-layout signoff-g133s
 
 # Continuous integration: the spares on the grade's global placement, the two checks and the early sign-off
 # Release 1.0's macros are fixed at its floorplan, so its placed layout gives their final places.
@@ -143,10 +143,14 @@ check-macro-lead-g133s-bad: macro-lead g133s-macro-lead
 check-read-registers-g133s: layout-g133s
 	LAYOUT_DEF=$(G133S_FLOW)/final.def openroad -no_init -no_splash -exit scripts/check_read_registers.tcl
 
-# The whole sign-off of release 1.3, then its own checks; reset X and the cell checks
-# are the grade's function, which this level shares
-signoff-g133s: layout-g133s
+# The whole sign-off of release 1.3, then its own checks on the layout
+signoff-g133s-layout: layout-g133s
 	signoff run $(G133S_CONFIG)
 	$(MAKE) check-floorplan-g133s check-floorplan-g133s-bad check-spares-g133s check-spares-g133s-bad \
-		scan-shift-g133s xcheck-g133 cell-checks-g133 power-g133s check-abstract-g133s check-abstract-g133-bad \
-		check-macro-lead-g133s check-macro-lead-g133s-bad check-read-registers-g133s check-read-registers-g133-bad
+		spare-cost spare-cost-bad scan-shift-g133s power-g133s check-abstract-g133s \
+		check-macro-lead-g133s check-macro-lead-g133s-bad check-read-registers-g133s
+
+# Alone, with the grade's function checks (reset X, cell checks) and the bad cases of
+# the abstract and read-register checks, which make signoff runs once with the grade
+signoff-g133s: signoff-g133s-layout
+	$(MAKE) xcheck-g133 cell-checks-g133 check-abstract-g133-bad check-read-registers-g133-bad
