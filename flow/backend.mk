@@ -102,7 +102,7 @@ $(FLOW_BUILD)/vicuna_sma_%.lib: $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/view.sdc
 	@$(call lay_out,flow/views_out.tcl,$(BACKEND_ENV) VIEW=$* SDC_FILE=$(FLOW_BUILD)/view.sdc,$(FLOW_BUILD)/view_$*.log)
 
 # Picture of the routed layout
-$(FLOW_BUILD)/layout_image.hash: $(FLOW_BUILD)/final.def flow/image.py FORCE
+$(FLOW_BUILD)/layout_image.hash: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/image_mark.txt flow/image.py FORCE
 	$(hash_inputs)
 
 $(LAYOUT_IMAGE): $(FLOW_BUILD)/layout_image.hash

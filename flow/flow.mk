@@ -117,8 +117,14 @@ check-floorplan-bad: $(FLOW_BUILD)/4_detail_place.def
 		echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else echo "check-floorplan-bad: the check refused the bad layout, as it must"; fi
 
+# Names of the cells that the pictures frame, kept in a file so that a change redraws them
+$(FLOW_BUILD)/image_mark.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(IMAGE_MARK)" > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
 # Picture of the placed layout
-$(FLOW_BUILD)/image.hash: $(FLOW_BUILD)/4_detail_place.def flow/image.py FORCE
+$(FLOW_BUILD)/image.hash: $(FLOW_BUILD)/4_detail_place.def $(FLOW_BUILD)/image_mark.txt flow/image.py FORCE
 	$(hash_inputs)
 
 image: $(PLACEMENT_IMAGE)
