@@ -9,7 +9,7 @@ review and C1 and C2 from the second. E1 to E4 come from the review of the
 release 1.1 change (the flat window, made as an ECO on the release 1.0
 layout), which found no fault in the function itself. G1 to G5 come from the
 review of the 133 MHz grade (release 1.2), in which G2 was checked and needed
-no change.
+no change. S1 to S5 come from the review of the spare plan of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +211,63 @@ no change.
        lead and SRAM hold in its run record, and ``make
        check-macro-lead-g133`` (passes, run 014: hold +0.066 ns at fast, every
        macro's lead at least release 1.0's)
+   * - S1
+     - Two ``sg13g2_sdfrbp_1`` take 137.9 um2 of the 300 um2 first planned
+       for a cluster. Two flops, one of each listed gate and twelve
+       inverters and buffers come to about 327 um2, and the fanout limit of
+       eight needs at least six tie cells for about 45 tied pins, so about
+       356 um2. Thirty clusters then take about 10,700 um2 of the 11,330 um2
+       between 53.09% and 53.5%, and 32 leave the band, so the floorplan
+       check fails.
+     - High
+     - The mix is costed from the Liberty areas with one tie cell for every
+       eight tied pins, the spare area is capped at 10,000 um2, and the
+       spare check prints the count and the area.
+     - ``make spare-cost`` and its bad case, the floorplan and scan check
+       with the spares counted, and ``make check-spares-g133s`` (passes,
+       run 017: 776 spares, 9,913.9 um2, 53.45%)
+   * - S2
+     - The spares are added after global placement and CI stopped there, so
+       the new level's CI steps would repeat the grade's. A change that
+       breaks the spare stage, or pushes the area past 53.5%, would pass CI.
+     - High
+     - CI inserts and legalizes the spares on the grade's globally placed
+       database, and runs the floorplan and scan check with the spares
+       counted, the spare check and the early sign-off on it. The function
+       group, identical to the grade's, runs once.
+     - ``make ci-g133s`` in CI, and ``make check-spares-g133s-bad`` (passes,
+       run 017)
+   * - S3
+     - With no spare in a channel, a register in the middle of a sample
+       channel is about 370 um from a spare, and in an accumulator channel
+       about 410 um. The channels hold the macros' enable, address and data
+       registers.
+     - Low
+     - Small groups stand at both ends of every channel, outside the
+       read-register rows, and the worst distance to a spare of each kind is
+       measured with the channels included.
+     - The spare plan's record (run 016: 431 to 457 um for the kinds of the
+       channel groups, 637 to 658 um for the rest, at the north strip over
+       S4 and in A0's south channel)
+   * - S4
+     - A spare flop's clock is tied low, so it is on no clock net, and
+       nothing would keep repair from resizing or removing it.
+     - Low
+     - Every spare and every tie net of the spares is dont_touch and fixed.
+       If the tree builder refused a dont_touch flop, the flops would be
+       released for that stage alone and held again after it.
+     - The spare check on the final layout: full mix, planned places, fixed
+       and dont_touch (passes, run 017; the tree builder did not refuse any
+       spare, so no flop was released)
+   * - S5
+     - The plan named release 1.2's macro places in its text and release
+       1.0's in its table, and nothing compared them. The grade kept release
+       1.0's places (run 013), so the two agree today.
+     - Low
+     - The places are the grade's, and the floorplan and scan check compares
+       them by query with release 1.0's.
+     - The floorplan and scan check on release 1.3 (passes, run 017: eight
+       macros at release 1.0's places and orientations)
 
 Notes that are not faults:
 

@@ -11,8 +11,9 @@ Views
 -----
 
 ``make handoff`` rebuilds the layouts where their inputs changed and collects
-the views of each release in ``build/handoff/1.0/`` and ``build/handoff/1.1/``
-(see `Release 1.1`_ for what differs):
+the views of each release in ``build/handoff/1.0/`` to ``build/handoff/1.3/``
+(see `Release 1.1`_, `Release 1.2: 133 MHz grade`_ and `Release 1.3: spare
+cells`_ for what differs):
 
 ============================== =========================================================
 File                           View
@@ -299,3 +300,91 @@ sparsest feed as in `Power`_: 0.122% per rail.
 The release build of run 015 made the same layout as run 014, byte for byte
 in the DEF and both SPEFs, so these figures hold for the views that it
 handed off.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is the 133 MHz grade laid out again with 776 spare cells, so that
+a change found after the base layers are made can be made in the metal layers
+alone (specification, Release 1.3: spare cells). It takes the grade's place
+without any change around it. These are the same as in release 1.2:
+
+============================== ===============================================
+Item                           Release 1.3
+============================== ===============================================
+Outline                        2,391.04 x 1,195.58 um (`Outline and layers`_)
+Pins and pin order             Release 1.0's, on the same edges and layers
+Supply pins and straps         Release 1.0's TopMetal1 straps (`Power`_)
+ID                             0x56534D02
+Register map and record format Release 1.1's
+Record latency                 11,005 cycles
+Snapshot period                11,259 cycles, sustained
+Port budgets                   The grade's, with ``clk`` at 7.5 ns
+Scan                           Nine chains on the same ports and clocks, of
+                               534 or 535 flops on ``clk`` and 89 on ``pclk``
+============================== ===============================================
+
+Every view is made from the new layout, as for the grade, and the hand-off
+folder ``build/handoff/1.3`` adds ``vicuna_sma_spares.txt``. It lists each
+spare by group, kind of group (``cluster`` or ``channel``), cell, instance and
+place (x, y and orientation in um). The spare flops are on no chain, so the
+chain lengths are those above.
+
+The clock tree is new, so balance the chip's clocks against release 1.3's own
+mean register insertion, which sign-off gives from its extraction of the
+final layout (run 017):
+
+====== ====== ================== ===============
+Clock  Corner Mean register      Register skew
+              insertion (ns)     (ns)
+====== ====== ================== ===============
+clk    slow   1.948              0.465
+clk    fast   0.819
+pclk   slow   0.366
+pclk   fast   0.157
+====== ====== ================== ===============
+
+Sign-off's worst port skew is 0.307 ns, against 0.270 ns in the grade, so
+allow that much at the block's ports. The read registers are delayed up to
+0.25 ns to keep each macro's clock lead, as in the grade.
+
+Power is held to the same limits on release 1.3's routed parasitics with the
+bench clock at 7.5 ns (run 017): idle 8.8% and quarter rate 32.3% of full load
+at N = 1, 12.9% and 34.3% at N = 16, with 17.8 mW in standard cells at full
+load and N = 1. The spares have every input tied, so they toggle nothing and
+add only their leakage. The static drop is 0.151% per rail.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later change on this base keeps every cell, place and base layer of release
+1.3 and rewires spares in the metal layers. The spares are found by query
+(instances ``spare_*``), and the list gives the nearest group of each kind.
+
+============================== ===============================================
+Layers                         In a metal-only change
+============================== ===============================================
+Activ, GatPoly and the wells   Unchanged, with every cell, spare and filler
+Cont                           Unchanged, since the cells' own contacts stay
+Metal1 to Metal5, Via1 to Via4 May change
+TopVia1, TopMetal1             Unchanged, with the supply straps
+============================== ===============================================
+
+To make such a change:
+
+1. Disconnect each spare input that the change uses from its tie net, and
+   connect it to the new net. A tie cell whose pins are all taken may stay
+   with no load.
+2. Connect the spare's output to the nets that it drives, and disconnect the
+   old drivers of those nets.
+3. Reroute only the touched nets: an incremental global route, the wires of
+   every touched net destroyed, then the detailed route.
+4. Sign the result off with a [frozen] table that starts from release 1.3's
+   final database and keeps ``base_layers``, ``placement``, ``pins``,
+   ``pin_order`` and ``outline``. Spare flops must be listed under
+   ``except`` for ``clock_tree`` when one joins a clock net.
+
+The equivalence check then compares the changed netlist with the changed RTL.
+Run the spare check on the changed layout as well. It fails on each spare
+that the change took, because that spare's output is connected, and it must
+report no other spare.

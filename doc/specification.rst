@@ -1076,3 +1076,92 @@ of the timing gain must then come from placement and sizing. The limit of
 48,000 synthesized cells stays. The first synthesis at 7.5 ns gave 535,696 um2
 (+5,280 um2, 1.0%) and 53.09% starting utilization, with 40,487 cells (run
 013).
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is the 133 MHz grade laid out again with spare cells, so that a
+change found after the base layers are made can be made in the metal layers
+alone. It is the grade in every other respect, and it is signed off as a level
+of its own, ``vicuna_sma_133_spare``, in the modes ``func`` and ``shift``. No
+change is made with the spares in this release. The repository still builds
+releases 1.0, 1.1 and 1.2 exactly as run 015 built them.
+
+============================================= ==========================================================
+Item                                          Release 1.3
+============================================= ==========================================================
+Function, cycles, RTL and bench               Release 1.2's: the same patched copy, bench and design file
+ID                                            0x56534D02
+Constraints                                   The grade's SDCs, unchanged. Spares need no constraint
+Outline, pins, pin order, straps              Release 1.0's, held by the same [frozen] table
+Macro places and orientations                 The grade's, which are release 1.0's
+Read registers, macro clock lead              As in the grade: at the DOUT pins with no buffer, and at
+                                              least release 1.0's lead at both corners
+Synthesis, floorplan, global placement        The grade's, shared
+Spare cells                                   Added after global placement, then kept through every
+                                              later stage
+Clock tree, repair and routing                New, with the grade's scripts and settings
+============================================= ==========================================================
+
+Spare plan
+~~~~~~~~~~
+
+The spares are clusters of one mix on a regular grid over the standard-cell
+area, and smaller groups at both ends of every macro channel. A channel is the
+space in front of a macro's pins up to the next macro of its column or the
+core's edge. There are five (south of S0 and A0, between S1 and S2, S3 and
+S4, and A1 and A2), and they hold the macros' enable, address and data
+registers. The mixes take the functions that the grade's netlist uses most
+(run 016).
+
+========================================================================================== ================= =================
+Cells (``sg13g2_``)                                                                        Cluster           Channel group
+========================================================================================== ================= =================
+``sdfrbp_1``                                                                               2                 1
+``inv_1``                                                                                  4                 2
+``inv_2``                                                                                  2
+``buf_1``                                                                                  4                 1
+``buf_2``                                                                                  2
+``nand2_1``, ``nor2_1``                                                                    1 each            1 each
+``nand3_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``    1 each
+``tielo``                                                                                  6 (46 pins)       2 (12 pins)
+Area                                                                                       364.66 um2        116.12 um2
+========================================================================================== ================= =================
+
+The grid has a pitch of 225 um in both directions and is centred on the core,
+30 um in from its edges. A grid point inside a macro or its halo gets no
+cluster, and any other takes the nearest free place within 100 um, which
+gives 24 clusters. Each cluster and group fills three rows. No spare stands in
+a macro's halo, on a read register, in the read-register zone in front of a
+macro's DOUT pins (five rows across the macro and its halos) or in the 30 um
+band in front of the pins on the west, east and south edges.
+
+=================================================== ==========================================================
+Pin of a spare                                      State
+=================================================== ==========================================================
+Logic inputs                                        Tied low, at most eight pins on a tie net
+Flop clock, data, scan data and scan enable         Tied low, so the flop is no clock sink and toggles nothing
+Flop ``RESET_B``                                    Tied low, so the reset is asserted and the output is
+                                                    defined in every simulation
+Outputs                                             Open
+=================================================== ==========================================================
+
+Eight is the library's ``default_max_fanout``. The spares are named
+``spare_<group>_<cell>_<index>`` and their tie nets ``spare_<group>_tie_<index>``,
+so that a later change finds them by query. Every spare and every tie net is
+dont_touch and fixed. Spare flops join no scan chain, and the floorplan and
+scan check names them as its only exception.
+
+Spare area
+~~~~~~~~~~
+
+The floorplan check holds the starting utilization to 53% within half a
+point, with the spares counted. The grade starts at 53.09%, so the band leaves
+11,330 um2, and the spare area is capped at 10,000 um2:
+
+.. code-block:: text
+
+   24 clusters    24 x 364.66                                   8,752 um2
+   10 groups      10 x 116.12                                   1,161 um2
+   spares                                                       9,913 um2
+   utilization    53.09% + 9,913 / 2,763,836                    53.45%
