@@ -1,15 +1,9 @@
-# Spare cells for metal-only changes, after global placement
-#
-# Reads the grade's global placement, adds the spare clusters on a regular grid and
-# small groups at both ends of every macro channel, ties every spare input low,
-# holds every spare and tie net (dont_touch, fixed), legalizes the other cells
-# around them and writes this level's global placement with the spare list.
-# Every object is found by query: macros by their master, read registers by their
-# DOUT nets, pins by their ports, rows by the block.
+# Spare cells after global placement
 
 source flow/common.tcl
 
-# The grade's global placement is this level's start
+# Start from the global placement of the layout without spares
+# Macros, read registers, pins and rows are all found by query below.
 set flow_dir $::env(SPARE_BASE)
 read_stage 3_global_place
 set flow_dir $::env(FLOW_DIR)
