@@ -26,6 +26,8 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 013_grade_trial                 placement         +0.149   0                                       40,487 cells, 53.09% at floorplan
 014_grade_closure               whole sign-off    +0.431   0       +0.066   15 (0 real)  0         47,586 cells, 59.1% of core
 015_release_1_2                 release           +0.431   0       +0.066                0         layouts of 012 and 014
+016_spare_plan                  spare placement                                                    776 spares, 9,913 um2, 53.45% at floorplan
+017_spare_closure               whole sign-off    +0.469   0       +0.071   23 (0 real)  0         48,723 cells, 59.6% of core
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -59,6 +61,12 @@ Run 015 is release 1.2, built from a fresh clone of commit bbe4a56 by
 ``make signoff`` (all three releases), ``make handoff`` and the release bars
 of the grade. Its sign-off lines are in ``015_make_signoff.txt`` and
 ``015_release.txt``.
+
+Runs 016 and 017 are release 1.3, the grade with spare cells: its spare
+plan, fixed from the grade's netlist and placement before the spares were
+inserted, then the layout with the spares, its own checks and its whole
+sign-off with ``--record``. Run 017's sign-off lines are in
+``017_signoff.txt``.
 
 Each release is named by the commit that its build started from:
 

@@ -37,6 +37,25 @@ vicuna_sma_133,setup_slack_ns,0.430949
 vicuna_sma_133,synth_cells,40479
 vicuna_sma_133,timed_endpoints,20403
 vicuna_sma_133,wire_length_um,2.87677e+06
+vicuna_sma_133_spare,bench_idle_from_ns,655
+vicuna_sma_133_spare,bench_idle_to_ns,150650
+vicuna_sma_133_spare,bench_quarter_from_ns,422862
+vicuna_sma_133_spare,bench_quarter_to_ns,760632
+vicuna_sma_133_spare,bench_record_latency_cycles,11005
+vicuna_sma_133_spare,bench_snapshot_cycles,11259
+vicuna_sma_133_spare,cell_area_um2,714280
+vicuna_sma_133_spare,core_area_um2,2.76384e+06
+vicuna_sma_133_spare,die_area_um2,2.85868e+06
+vicuna_sma_133_spare,excepted_endpoints,142
+vicuna_sma_133_spare,exceptions,16
+vicuna_sma_133_spare,hold_slack_ns,0.071162
+vicuna_sma_133_spare,max_delays_ns,7.5
+vicuna_sma_133_spare,period_ns,7.5
+vicuna_sma_133_spare,power_mw,17.476
+vicuna_sma_133_spare,setup_slack_ns,0.468553
+vicuna_sma_133_spare,synth_cells,40479
+vicuna_sma_133_spare,timed_endpoints,20403
+vicuna_sma_133_spare,wire_length_um,2.89034e+06
 vicuna_sma_eco1,bench_idle_from_ns,655
 vicuna_sma_eco1,bench_idle_to_ns,167335
 vicuna_sma_eco1,bench_quarter_from_ns,469818

@@ -9,22 +9,33 @@ bins, and sends a 91-word record of binary16 matrix terms and wave parameters
 (wave normal, ellipticity, planarity) to the telemetry buffer on its east
 edge. The processor controls it over APB from the south edge.
 
-| Release 1.0 and 1.1, 120 MHz | Release 1.2, 133 MHz grade |
-|---|---|
-| ![Routed layout of releases 1.0 and 1.1](doc/images/layout.png) | ![Routed layout of the 133 MHz grade](doc/images/g133_layout.png) |
+| Release 1.0 and 1.1, 120 MHz | Release 1.2, 133 MHz grade | Release 1.3, grade with spare cells (framed in red) |
+|---|---|---|
+| ![Routed layout of releases 1.0 and 1.1](doc/images/layout.png) | ![Routed layout of the 133 MHz grade](doc/images/g133_layout.png) | ![Routed layout of release 1.3 with its spare groups framed](doc/images/g133s_layout.png) |
 
-This is release 1.2, a 133 MHz grade (7.5 ns at the slow corner) of release
-1.1 for the chip's faster variant. It has release 1.1's function cycle for
-cycle, and release 1.0's outline, pins, pin order and supply straps, so it
-takes release 1.1's place without any change around it (specification,
-Release 1.2: 133 MHz grade). It is a new layout from synthesis on:
-`grade/` holds its design file and make rules, `make` copies `rtl/` and
-`tb/` with release 1.1's patches to `build/g133/src`, and the flow's own
-stages run there with `constraints/vicuna_sma_133_*.sdc` and
+This is release 1.3, the 133 MHz grade laid out again with 776 spare cells,
+so that a change found after the base layers are made can be made in the
+metal layers alone (specification, Release 1.3: spare cells). It has release
+1.2's function cycle for cycle, its constraints, and release 1.0's outline,
+pins, pin order, supply straps and macro places. `grade/spare.mk` shares
+the grade's source copy, synthesis, floorplan and global placement, runs a
+spare stage on that placement (`flow/spares.tcl`) and then the grade's later
+stages in `build/g133s`. The stage puts 24 clusters of 29 cells on a 225 um
+grid and a group of 8 at both ends of each of the five macro channels, ties
+every input low, and holds every spare and tie net in place as dont_touch.
+`flow/settings_133_spare.tcl` holds the plan, and runs 016 and 017 record
+how it was set and what it cost. No change has been made with the spares.
+
+Release 1.2 is the 133 MHz grade (7.5 ns at the slow corner) of release
+1.1 for the chip's faster variant, with release 1.1's function cycle for
+cycle and release 1.0's outline, pins, pin order and supply straps
+(specification, Release 1.2: 133 MHz grade). It is a new layout from
+synthesis on: `grade/` holds its design file and make rules, `make` copies
+`rtl/` and `tb/` with release 1.1's patches to `build/g133/src`, and the
+flow's own stages run there with `constraints/vicuna_sma_133_*.sdc` and
 `flow/settings_133.tcl`. Each macro's read registers stand at its DOUT pins
 with no buffer between, and every macro leads them by at least release
-1.0's clock lead. No RTL change and no extra cycle was needed. Releases 1.0
-and 1.1 still build byte for byte as run 012 built them.
+1.0's clock lead.
 
 Release 1.1 added CONFIG.WINDOW, a flat window for calibration signals
 (interface specification, Changes in release 1.1), made as an ECO on the
@@ -32,18 +43,26 @@ routed layout of release 1.0: `eco/` holds the RTL and bench patches, and
 `flow/eco1_*.tcl` adds 34 cells to the release 1.0 database without moving,
 resizing or removing any of its cells.
 
-The grade was signed off in run 014: SIGNOFF PASS for `vicuna_sma_133` in 30
-checks, in both modes (`func`, `shift`) at the slow, typical and fast
-corners, with the frozen ports, pins, pin order and outline of release 1.0,
-and every own check of the grade passes. Release 1.2 was built from a fresh
-clone of commit bbe4a56 (run 015): `make signoff` rebuilt releases 1.0 and
-1.1 byte for byte and gave SIGNOFF PASS at all three levels with every own
-check passing, `make handoff` passed its SDC check on each release, and the
-release bars gave SIGNOFF PASS in 31 checks. The commits after bbe4a56 add
-`make antenna` and change documents and run records, and none of the
-design, constraints, flow or sign-off configuration. `build/handoff/1.0`,
-`1.1` and `1.2` hold the views that the integration notes describe. Open
-items would stand in `tb/pending`, which holds only its locked row.
+Release 1.3 was signed off in run 017: SIGNOFF PASS for
+`vicuna_sma_133_spare` in 30 checks with `--record`, in both modes (`func`,
+`shift`) at the slow, typical and fast corners, with release 1.0's frozen
+ports, pins, pin order and outline, and every own check passes.
+Open items would stand in `tb/pending`, which holds only its locked row.
+
+CI (`.ci/run`) runs the function group of each release once (release 1.3's
+is the grade's, with the same source, bench and design file), the flows to
+global placement with the equivalence proofs and early sign-offs, and for
+release 1.3 the spare stage on the grade's global placement with the
+floorplan and scan check, the spare check and the early sign-off. It prints
+each step's time. The function sign-offs take most of it and spread their
+mutant runs over every free core, so they run in one lane and the layout
+steps, at four threads, in a second lane beside them. On a clean clone of
+commit 0e5f4a0 CI passed all 19 steps in 19 min 6 s, while a whole sign-off
+of release 1.3 shared the machine (load average up to 30). The three
+function sign-offs took 479, 321 and 307 s of it, and the layout lane, 533 s,
+ended during the second. Before release 1.3's step was added, the steps ran
+one after another and took 16.4 to 24.2 minutes, more the busier the
+machine was. No part of CI is left out.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -51,8 +70,30 @@ items would stand in `tb/pending`, which holds only its locked row.
 | 1.1 | ad6d693 | 012 (ECO in run 011) | CONFIG.WINDOW, header bit 19, ID 0x56534D02, as an ECO on release 1.0 |
 | 1.2 | bbe4a56 | 015 (trial in run 013, closure in run 014) | 133 MHz grade of release 1.1, laid out anew in the same outline |
 
-The first table gives each target of the 133 MHz grade against what was
-measured on it, with the run that gave it.
+The first table gives each target of release 1.3 against what was measured
+on it, with the run that gave it.
+
+| Target | Specification | Measured on release 1.3 | Run |
+|---|---|---|---|
+| Function and cycles | release 1.2's at every port and clock gate window | the grade's function group (the same source, bench and design file); the final netlist in gate simulation, snapshot period 11,259 and record latency 11,005 cycles | sign-off bench and gatesim, run 017 |
+| Core clock | 133 MHz (7.5 ns) at slow, 1.08 V, 125 C | setup slack +0.469 ns at slow, in both modes (grade +0.431) | sign-off slack, run 017 |
+| Hold | at slow and fast | +0.071 ns at fast, +0.198 ns at slow | sign-off slack, run 017 |
+| Spare area | at most 10,000 um2, tie cell for every eight tied pins | 776 spares, 9,913.9 um2 (24 clusters, 10 channel groups, 164 tie nets) | `make spare-cost`, `make check-spares-g133s`, runs 016 and 017 |
+| Starting utilization | 53% within half a point, spares counted | 53.45% (53.09% without spares; 59.6% routed) | `make check-floorplan-g133s`, run 017 |
+| Spare state | every input tied, outputs open, no spare on a chain, dont_touch, fixed at its planned place, full mix in every group | all 776 as planned; the bad case with one spare wired into the logic is refused | `make check-spares-g133s`, `-bad`, run 017 |
+| Distance to a spare | measured, channels included | at most 457 um for the kinds of the channel groups, 658 um for the rest | spare stage, run 016 |
+| SRAM read | register at each DOUT pin, no buffer, at least release 1.0's macro clock lead at both corners | 352 read registers, no buffer; lead at or above release 1.0's at every macro and corner | `make check-read-registers-g133s`, `make check-macro-lead-g133s`, run 017 |
+| Clock tree | IHP fanout 8, skew | insertion 1.948 ns, register skew 0.465 ns at slow, port skew 0.307 ns | sign-off clocks, run 017 |
+| Outline, pins, supply pins, macros | release 1.0's | ports, pins, pin order and outline frozen against release 1.0's DEF; abstract equal, shape for shape; eight macros at release 1.0's places | sign-off frozen, `make check-abstract-g133s`, `make check-floorplan-g133s`, run 017 |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes) | sign-off drc and lvs, run 017 |
+| Static IR drop | 3% per rail | 0.151% per rail | sign-off ir, run 017 |
+| Idle power | at most 15% of full load, clk at 7.5 ns | 8.8% (N = 1), 12.9% (N = 16) | `make power-g133s`, run 017 |
+| Quarter-rate power | at most 40% of full load | 32.3% (N = 1), 34.3% (N = 16) | `make power-g133s`, run 017 |
+| Equivalence | netlist equal to the RTL | final netlist equal to the grade's synthesis and to the patched RTL, spares included | sign-off equiv and rtl, run 017 |
+| Scan | full scan, spare flops excepted | 8 chains of 534 or 535 flops on clk, 1 of 89 on pclk, each shifted; 58 spare flops named off the chains | `make scan-shift-g133s`, `make check-floorplan-g133s`, run 017 |
+
+The second table gives each target of the 133 MHz grade, release 1.2, against
+what was measured on it, with the run that gave it.
 
 | Target | Specification | Measured on release 1.2 | Run |
 |---|---|---|---|
@@ -73,7 +114,7 @@ measured on it, with the run that gave it.
 | Equivalence | netlist equal to the RTL | placed netlist proved equal to release 1.1's RTL | `make g133-ci-flow`, sign-off equiv and rtl, run 014 |
 | Scan and reset | full scan, no unknown control output | 8 chains of 534 or 535 flops on clk, 1 of 89 on pclk, each shifted; none unknown in 3,796 checks | `make scan-shift-g133`, `make xcheck-g133`, run 014 |
 
-The second table gives each target of the 120 MHz block against what was
+The third table gives each target of the 120 MHz block against what was
 measured on release 1.1, with the run that gave it. Release 1.0's figures are
 in run 010.
 
@@ -140,6 +181,20 @@ Open and unchecked:
   placement follows its cell placement. No DEF is committed.
 - The flow's own extraction reads the grade's setup 0.119 ns below
   sign-off's (run 014), so the flow's reports are pessimistic by that much.
+- No metal-only change has been made on release 1.3, so the procedure in the
+  integration notes (Release 1.3, Metal-only changes) has not been tried.
+- Spares reach every logic cell within 457 um for the kinds of the channel
+  groups and within 658 um for the others (run 016). The far places are the
+  strip north of S4, which falls between grid rows, and the middle of A0's
+  south channel, 390 um from either channel group.
+- The open layout tool cannot read the router's databases, so the spare
+  check, which needs the dont_touch marks that DEF does not carry, runs in
+  the router (`tools/README.rst`).
+- CI's time follows the load on the machine, because the function
+  sign-offs spread their mutant runs over every free core. Mutant 112's
+  proof in sign-off has a CPU limit of 14 s and took 8.4 to 11.5 s in three
+  CI runs. In a fourth, on a busy machine, it ran out, and 112 was counted
+  as a survivor, which the bars still allowed.
 
 ## Contents
 
@@ -149,13 +204,13 @@ Open and unchecked:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and vector generators |
 | `tb/` | top-level testbench and unit testbenches |
-| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, run 012's layout checksums |
+| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, the layout checksums of runs 012 and 015 |
 | `constraints/` | SDC of the modes `func` and `shift`, at 120 MHz and for the 133 MHz grade |
 | `flow/` | layout stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and limits of each release |
 | `eco/` | the RTL and bench patches of release 1.1 and its design file |
-| `grade/` | the design file and make rules of the 133 MHz grade |
+| `grade/` | the design file and make rules of the 133 MHz grade, and the make rules of release 1.3 |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -169,13 +224,15 @@ make sim              # bench runs in the simulator
 make units            # unit testbenches
 make ci-flow          # synthesis to global placement, with the equivalence proof
 make final            # clock tree, routing, the final layout and its GDS
-make signoff          # the whole sign-off of releases 1.0, 1.1 and 1.2, each with its own checks
+make signoff          # the whole sign-off of releases 1.0 to 1.3, each with its own checks, two at a time
 make signoff-eco1     # release 1.1 alone: the ECO on the release 1.0 layout, its sign-off and own checks
 make signoff-g133     # release 1.2 alone: the grade's layout, its sign-off and own checks
+make signoff-g133s    # release 1.3 alone: the layout with spares, its sign-off and own checks
 make g133-place       # the grade's flow to detailed placement; g133-final, g133-timing-placed and so on
-make check-rebuild    # releases 1.0 and 1.1 against run 012's layout checksums
-make handoff          # after make signoff: views, stand-alone SDCs and power reports in build/handoff/1.0, 1.1 and 1.2
-make release          # signoff, handoff and the release bars of release 1.2
+make g133s-spares     # the spare stage on the grade's global placement; g133s-final and so on
+make check-rebuild    # releases 1.0 and 1.1 against run 012's layout checksums, 1.2 against run 015's
+make handoff          # after make signoff: views, stand-alone SDCs and power reports in build/handoff/1.0 to 1.3
+make release          # signoff, handoff and the release bars of release 1.3
 make antenna          # after make signoff: the stricter antenna deck on each release's GDS
 make prove-mutant98   # the proof that mutant 98 changes nothing reachable
 .ci/run               # what continuous integration runs
