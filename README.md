@@ -60,9 +60,13 @@ steps, at four threads, in a second lane beside them. On a clean clone of
 commit 0e5f4a0 CI passed all 19 steps in 19 min 6 s, while a whole sign-off
 of release 1.3 shared the machine (load average up to 30). The three
 function sign-offs took 479, 321 and 307 s of it, and the layout lane, 533 s,
-ended during the second. Before release 1.3's step was added, the steps ran
-one after another and took 16.4 to 24.2 minutes, more the busier the
-machine was. No part of CI is left out.
+ended during the second. On commit b540bd3, with the two sign-offs of the
+release build of run 018 beside it, CI passed all 19 steps in 23 min 26 s,
+of which the function sign-offs took 338, 474 and 565 s. Before release
+1.3's step was added, the steps ran one after another and took 16.4 to
+24.2 minutes, more the busier the machine was. CI therefore stays under 20
+minutes only while no more than one other sign-off shares the machine. No
+part of CI is left out.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -85,7 +89,7 @@ on it, with the run that gave it.
 | SRAM read | register at each DOUT pin, no buffer, at least release 1.0's macro clock lead at both corners | 352 read registers, no buffer; lead at or above release 1.0's at every macro and corner | `make check-read-registers-g133s`, `make check-macro-lead-g133s`, run 017 |
 | Clock tree | IHP fanout 8, skew | insertion 1.948 ns, register skew 0.465 ns at slow, port skew 0.307 ns | sign-off clocks, run 017 |
 | Outline, pins, supply pins, macros | release 1.0's | ports, pins, pin order and outline frozen against release 1.0's DEF; abstract equal, shape for shape; eight macros at release 1.0's places | sign-off frozen, `make check-abstract-g133s`, `make check-floorplan-g133s`, run 017 |
-| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes) | sign-off drc and lvs, run 017 |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean (SRAMs as black boxes); 0 markers from the stricter antenna deck | sign-off drc and lvs, `make antenna-1.3`, run 017 |
 | Static IR drop | 3% per rail | 0.151% per rail | sign-off ir, run 017 |
 | Idle power | at most 15% of full load, clk at 7.5 ns | 8.8% (N = 1), 12.9% (N = 16) | `make power-g133s`, run 017 |
 | Quarter-rate power | at most 40% of full load | 32.3% (N = 1), 34.3% (N = 16) | `make power-g133s`, run 017 |
@@ -166,7 +170,8 @@ Open and unchecked:
 - The kit's antenna deck credits a net with a diode even at the metal
   layers below the one that joins it. Crediting a diode only at the layers
   that join it (`make antenna`), the deck found 0 markers on the GDS of
-  releases 1.0, 1.1 and 1.2 built in run 015. Its bad case has no diode, so
+  releases 1.0, 1.1 and 1.2 built in run 015, and on release 1.3's GDS of
+  run 017. Its bad case has no diode, so
   it shows that the check can fail, not that the diode credit changed. It
   takes about 21 minutes a layout, so it is neither in `make signoff` nor in
   CI.
