@@ -207,6 +207,8 @@ What was not checked
 No change was made with the spares, so no metal-only change was tried on
 this base. The worst distance from a logic cell to a spare stays as run 016
 measured it on the placed layout (up to 457 um for the kinds of the channel
-groups and 658 um for the rest). KLayout's stricter antenna deck, the SRAM
-insides, density, glitch power and crossings in shift mode were not checked
-on release 1.3.
+groups and 658 um for the rest). The SRAM insides, density, glitch power
+and crossings in shift mode were not checked on release 1.3. The kit's
+antenna deck with the stricter diode credit (``make antenna-1.3``, 20
+minutes at 4 threads, after the sign-off) found 0 markers on this layout's
+GDS.
