@@ -28,6 +28,7 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 015_release_1_2                 release           +0.431   0       +0.066                0         layouts of 012 and 014
 016_spare_plan                  spare placement                                                    776 spares, 9,913 um2, 53.45% at floorplan
 017_spare_closure               whole sign-off    +0.469   0       +0.071   23 (0 real)  0         48,723 cells, 59.6% of core
+018_release_1_3                 release           +0.469   0       +0.071                0         layouts of 012, 015 and 017
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -68,6 +69,11 @@ inserted, then the layout with the spares, its own checks and its whole
 sign-off with ``--record``. Run 017's sign-off lines are in
 ``017_signoff.txt``.
 
+Run 018 is release 1.3, built from a fresh clone of commit b540bd3 by
+``make signoff`` (all four releases, two at a time), ``make handoff`` and
+the release bars of release 1.3. Its sign-off lines are in
+``018_make_signoff.txt`` and ``018_release.txt``.
+
 Each release is named by the commit that its build started from:
 
 ======= ======== ===================================================
@@ -76,4 +82,5 @@ Release Commit   Run
 1.0     6c4208a  010: ``make signoff``, ``make handoff``, release bars
 1.1     ad6d693  012: ``make signoff``, ``make handoff``, release bars
 1.2     bbe4a56  015: ``make signoff``, ``make handoff``, release bars
+1.3     b540bd3  018: ``make signoff``, ``make handoff``, release bars
 ======= ======== ===================================================

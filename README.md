@@ -46,8 +46,18 @@ resizing or removing any of its cells.
 Release 1.3 was signed off in run 017: SIGNOFF PASS for
 `vicuna_sma_133_spare` in 30 checks with `--record`, in both modes (`func`,
 `shift`) at the slow, typical and fast corners, with release 1.0's frozen
-ports, pins, pin order and outline, and every own check passes.
-Open items would stand in `tb/pending`, which holds only its locked row.
+ports, pins, pin order and outline, and every own check passes. Release 1.3
+was built from a fresh clone of commit b540bd3 (run 018): `make release`
+ended with status 0 in 3 h 2 min. `make signoff` rebuilt releases 1.0 and
+1.1 byte for byte as run 012 and release 1.2 as run 015, laid out release 1.3
+byte for byte as run 017, and gave SIGNOFF PASS at all four levels with every
+own check passing; `make handoff` passed its SDC check on each release, and
+the release bars gave SIGNOFF PASS in 31 checks. The commits after b540bd3
+add release 1.3 to `make antenna` and change documents and run records, and
+none of the design, constraints, flow or sign-off configuration.
+`build/handoff/1.0` to `1.3` hold the views that the integration notes
+describe. Open items would stand in `tb/pending`, which holds only its
+locked row.
 
 CI (`.ci/run`) runs the function group of each release once (release 1.3's
 is the grade's, with the same source, bench and design file), the flows to
@@ -73,6 +83,7 @@ part of CI is left out.
 | 1.0 | 6c4208a | 010 | first release |
 | 1.1 | ad6d693 | 012 (ECO in run 011) | CONFIG.WINDOW, header bit 19, ID 0x56534D02, as an ECO on release 1.0 |
 | 1.2 | bbe4a56 | 015 (trial in run 013, closure in run 014) | 133 MHz grade of release 1.1, laid out anew in the same outline |
+| 1.3 | b540bd3 | 018 (plan in run 016, closure in run 017) | the grade laid out again with 776 spare cells for metal-only changes |
 
 The first table gives each target of release 1.3 against what was measured
 on it, with the run that gave it.
