@@ -72,7 +72,9 @@ of release 1.3 shared the machine (load average up to 30). The three
 function sign-offs took 479, 321 and 307 s of it, and the layout lane, 533 s,
 ended during the second. On commit b540bd3, with the two sign-offs of the
 release build of run 018 beside it, CI passed all 19 steps in 23 min 26 s,
-of which the function sign-offs took 338, 474 and 565 s. Before release
+of which the function sign-offs took 338, 474 and 565 s. On commit 5d969ec,
+with nothing else running, it passed all 19 steps in 14 min 21 s (function
+sign-offs 341, 251 and 235 s, layout lane 323 s). Before release
 1.3's step was added, the steps ran one after another and took 16.4 to
 24.2 minutes, more the busier the machine was. CI therefore stays under 20
 minutes only while no more than one other sign-off shares the machine. No
