@@ -7,14 +7,17 @@
 ANTENNA_DIR := build/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
-ANTENNA_GDS.1.0 := $(FLOW_BUILD)/final.gds
-ANTENNA_GDS.1.1 := $(ECO1_FLOW)/final.gds
-ANTENNA_GDS.1.2 := $(G133_FLOW)/final.gds
-ANTENNA_GDS.1.3 := $(G133S_FLOW)/final.gds
+# Set when used, since release 1.1's folder is named after this file is read
+ANTENNA_GDS.1.0 = $(FLOW_BUILD)/final.gds
+ANTENNA_GDS.1.1 = $(ECO1_FLOW)/final.gds
+ANTENNA_GDS.1.2 = $(G133_FLOW)/final.gds
+ANTENNA_GDS.1.3 = $(G133S_FLOW)/final.gds
 
-.PHONY: antenna antenna-1.0 antenna-1.1 antenna-1.2 antenna-1.3 antenna-bad
+ANTENNA_RELEASES := 1.0 1.1 1.2 1.3
 
-antenna: antenna-1.0 antenna-1.1 antenna-1.2 antenna-1.3
+.PHONY: antenna $(ANTENNA_RELEASES:%=antenna-%) antenna-bad
+
+antenna: $(ANTENNA_RELEASES:%=antenna-%)
 
 # Fail if the kit's deck no longer has the lines that the edit expects
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna.mk
@@ -30,7 +33,7 @@ run_antenna = mkdir -p $(2) && echo "Stricter antenna deck on $(1)" && \
 		-rd threads=$(ANTENNA_THREADS) -rd log=$(abspath $(2))/antenna.log > $(2)/run.log 2>&1 && \
 	python3 scripts/count_markers.py $(2)/antenna.lyrdb
 
-antenna-1.0 antenna-1.1 antenna-1.2 antenna-1.3: antenna-%: $(ANTENNA_DIR)/strict.drc
+$(ANTENNA_RELEASES:%=antenna-%): antenna-%: $(ANTENNA_DIR)/strict.drc
 	@rm -rf $(ANTENNA_DIR)/$*
 	@$(call run_antenna,$(ANTENNA_GDS.$*),$(ANTENNA_DIR)/$*)
 
