@@ -102,16 +102,22 @@ check-macro-lead-g133: macro-lead g133-macro-lead
 	python3 scripts/compare_leads.py --reference $(LEAD_TABLES) --candidate $(G133_LEADS)
 
 # The check must refuse a table with A2's lead lowered by 0.1 ns
+# Lower A2's lead at fast by 0.1 ns in the lead tables of $(1), compare them in the folder $(2), and
+# fail unless the check refuses them on A2 at fast; $@ names the target in the messages
+define check_lead_bad
+@mkdir -p $(2)
+python3 tests/cases/macro_lead/lower_lead.py $(1)/lead_fast.txt $(2)/bad_lead_fast.txt A2 0.1
+@if python3 scripts/compare_leads.py --reference $(LEAD_TABLES) --candidate $(1)/lead_slow.txt \
+	$(2)/bad_lead_fast.txt > $(2)/bad_lead.log; then \
+	cat $(2)/bad_lead.log; echo "$@: the check passed a lowered lead"; exit 1; fi; \
+cat $(2)/bad_lead.log; \
+if ! grep -q "^A2 .* fast .*FAIL$$" $(2)/bad_lead.log; then \
+	echo "$@: the check failed, but not on A2 at fast"; exit 1; fi; \
+echo "$@: the check refused the lowered lead, as it must"
+endef
+
 check-macro-lead-g133-bad: macro-lead g133-macro-lead
-	@mkdir -p $(G133_CHECKS)
-	python3 tests/cases/macro_lead/lower_lead.py $(G133_DIR)/paths/lead_fast.txt $(G133_CHECKS)/bad_lead_fast.txt A2 0.1
-	@if python3 scripts/compare_leads.py --reference $(LEAD_TABLES) --candidate $(G133_DIR)/paths/lead_slow.txt \
-		$(G133_CHECKS)/bad_lead_fast.txt > $(G133_CHECKS)/bad_lead.log; then \
-		cat $(G133_CHECKS)/bad_lead.log; echo "check-macro-lead-g133-bad: the check passed a lowered lead"; exit 1; fi; \
-	cat $(G133_CHECKS)/bad_lead.log; \
-	if ! grep -q "^A2 .* fast .*FAIL$$" $(G133_CHECKS)/bad_lead.log; then \
-		echo "check-macro-lead-g133-bad: the check failed, but not on A2 at fast"; exit 1; fi; \
-	echo "check-macro-lead-g133-bad: the check refused the lowered lead, as it must"
+	$(call check_lead_bad,$(G133_DIR)/paths,$(G133_CHECKS))
 
 # Every read DOUT pin of the grade drives one register alone, with no buffer, within 40 um
 check-read-registers-g133: layout-g133

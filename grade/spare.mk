@@ -129,15 +129,7 @@ check-macro-lead-g133s: macro-lead g133s-macro-lead
 	python3 scripts/compare_leads.py --reference $(LEAD_TABLES) --candidate $(G133S_LEADS)
 
 check-macro-lead-g133s-bad: macro-lead g133s-macro-lead
-	@mkdir -p $(G133S_CHECKS)
-	python3 tests/cases/macro_lead/lower_lead.py $(G133S_DIR)/paths/lead_fast.txt $(G133S_CHECKS)/bad_lead_fast.txt A2 0.1
-	@if python3 scripts/compare_leads.py --reference $(LEAD_TABLES) --candidate $(G133S_DIR)/paths/lead_slow.txt \
-		$(G133S_CHECKS)/bad_lead_fast.txt > $(G133S_CHECKS)/bad_lead.log; then \
-		cat $(G133S_CHECKS)/bad_lead.log; echo "check-macro-lead-g133s-bad: the check passed a lowered lead"; exit 1; fi
-	@cat $(G133S_CHECKS)/bad_lead.log
-	@grep -q "^A2 .* fast .*FAIL$$" $(G133S_CHECKS)/bad_lead.log \
-		|| { echo "check-macro-lead-g133s-bad: the check failed, but not on A2 at fast"; exit 1; }
-	@echo "check-macro-lead-g133s-bad: the check refused the lowered lead, as it must"
+	$(call check_lead_bad,$(G133S_DIR)/paths,$(G133S_CHECKS))
 
 # Every read DOUT pin drives one register alone, with no buffer, within 40 um
 check-read-registers-g133s: layout-g133s
