@@ -64,5 +64,6 @@ Nothing failed. The release's DRC leaves out the kit's extra rules; the whole
 deck ran in ``make signoff`` before it, with 0 markers. CI ran on the same
 commit beside the first hour of this build and passed all 19 steps in
 23 min 26 s. The commits after b540bd3 add release 1.3 to ``make antenna``
-and change documents and run records only. The stricter antenna deck was run
+and mend its path to release 1.1's GDS, merge the two macro-lead bad cases
+into one recipe, and change documents and run records. The stricter antenna deck was run
 on run 017's GDS, which equals this build's layout, not on this build's GDS.

@@ -53,8 +53,10 @@ ended with status 0 in 3 h 2 min. `make signoff` rebuilt releases 1.0 and
 byte for byte as run 017, and gave SIGNOFF PASS at all four levels with every
 own check passing; `make handoff` passed its SDC check on each release, and
 the release bars gave SIGNOFF PASS in 31 checks. The commits after b540bd3
-add release 1.3 to `make antenna` and change documents and run records, and
-none of the design, constraints, flow or sign-off configuration.
+add release 1.3 to `make antenna` and mend its path to release 1.1's GDS,
+merge the two macro-lead bad cases into one recipe, and change documents
+and run records, and none of the design, constraints, flow or sign-off
+configuration.
 `build/handoff/1.0` to `1.3` hold the views that the integration notes
 describe. Open items would stand in `tb/pending`, which holds only its
 locked row.
