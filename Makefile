@@ -50,6 +50,7 @@ include tools/eco1_checks.mk
 include tools/mutant98.mk
 include grade/grade.mk
 include grade/spare.mk
+include grade/eco2.mk
 include scripts/antenna.mk
 
 # Reference model and generated files

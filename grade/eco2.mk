@@ -1,0 +1,155 @@
+# Vicuna-SMA release 1.4
+
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(G133_PATCHES) eco/eco2_rtl.patch eco/eco2_tests.patch
+ECO2_CONFIG := signoff/vicuna_sma_133_eco2.toml
+ECO2_DESIGN := grade/vicuna_sma_133_eco2.json
+ECO2_SYNTH := $(ECO2_DIR)/synth
+ECO2_CHECKS := $(ECO2_DIR)/checks
+ECO2_POWER := $(ECO2_DIR)/power
+
+# Copy rtl/ and tb/ with release 1.3's patches and the change's own
+$(ECO2_DIR)/source.hash: $(ECO2_PATCHES) $(shell find rtl tb -type f | sort) FORCE
+	$(hash_inputs)
+
+$(ECO2_SRC)/applied: $(ECO2_DIR)/source.hash
+	@rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	@cp -r rtl tb $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+		echo "Applying $$patch"; \
+		patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: eco2-source eco2-synth
+eco2-source: $(ECO2_SRC)/applied
+
+# The patched RTL with the grade's synthesis settings, only as the reference for equivalence
+eco2-synth: eco2-source
+	$(MAKE) --no-print-directory $(G133_VARS) DESIGN_JSON=$(ECO2_DESIGN) SYNTH_BUILD=$(ECO2_SYNTH) synth
+
+# Function of release 1.4: unit benches, sign-off's function group, reset X and cell checks
+.PHONY: units-eco2 signoff-function-eco2 xcheck-eco2 cell-checks-eco2
+
+units-eco2: eco2-source
+	python3 tools/run_units.py --design $(ECO2_DESIGN) --out $(ECO2_CHECKS)/units
+
+signoff-function-eco2: eco2-source
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2-function
+
+xcheck-eco2: eco2-source
+	python3 tools/xcheck.py --design $(ECO2_DESIGN) --out $(ECO2_CHECKS)/xcheck
+
+cell-checks-eco2: eco2-source
+	python3 tools/run_bench.py --design $(ECO2_DESIGN) --cell-checks --out $(ECO2_CHECKS)/cell_checks
+
+# The metal-only change on release 1.3's final layout
+ECO2_FLOW := $(ECO2_DIR)/flow
+ECO2_BASE_SUMS := tests/cases/rebuild/run017.sha256
+ECO2_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO2_ENV := FLOW_DIR=$(ECO2_FLOW) START_DIR=$(G133S_FLOW) SDC_FILE=constraints/vicuna_sma_133_func.sdc \
+	THREADS=$(FLOW_THREADS) FLOW_SETTINGS=flow/settings_133_spare.tcl PIN_REFERENCE=$(G133_PIN_REFERENCE) \
+	SPARE_LIST=$(G133S_FLOW)/spares.txt TAPS=$(ECO2_FLOW)/taps.txt FLOW_HOOKS=$(ROUTER_HOOKS)
+ECO2_COMMON := flow/eco2_common.tcl scripts/clock_report.tcl flow/corners.tcl flow/settings.tcl flow/settings_133.tcl \
+	flow/settings_133_spare.tcl flow/views.tcl constraints/vicuna_sma_133_func.sdc
+ECO2_BASE := $(G133S_FLOW)/final.odb $(G133S_FLOW)/final.def $(G133S_FLOW)/final.gds \
+	$(G133S_FLOW)/final_slow.spef $(G133S_FLOW)/final_fast.spef $(G133S_FLOW)/spares.txt
+
+.PHONY: eco2-base eco2-change
+
+# The base must be release 1.3 as run 017 made it
+eco2-base: $(ECO2_FLOW)/base.pass
+
+$(ECO2_FLOW)/base.hash: $(ECO2_BASE) $(ECO2_BASE_SUMS) FORCE
+	$(hash_inputs)
+
+$(ECO2_FLOW)/base.pass: $(ECO2_FLOW)/base.hash
+	@sha256sum --strict -c $(ECO2_BASE_SUMS) || { echo "The base is not release 1.3 as run 017 made it"; exit 1; }
+	@touch $@
+
+# Nets that the change taps, found by simulating release 1.3's netlist
+$(ECO2_FLOW)/taps.hash: $(ECO2_FLOW)/base.pass $(G133S_FLOW)/final.v scripts/eco2_taps.py FORCE
+	$(hash_inputs)
+
+$(ECO2_FLOW)/taps.txt: $(ECO2_FLOW)/taps.hash
+	@echo "Finding the tapped nets"
+	@set -o pipefail; python3 scripts/eco2_taps.py $(G133S_FLOW)/final.v $(ECO2_LIBERTY) --out $@ | tee $(ECO2_FLOW)/taps.log
+
+# Spares wired and the changed nets routed
+$(ECO2_FLOW)/change.hash: $(ECO2_FLOW)/base.pass $(ECO2_FLOW)/taps.txt flow/eco2_change.tcl $(ECO2_COMMON) FORCE
+	$(hash_inputs)
+
+$(ECO2_FLOW)/eco2_route.odb $(ECO2_FLOW)/eco2_plan.rpt $(ECO2_FLOW)/spares_used.txt $(ECO2_FLOW)/eco2_rerouted.txt \
+$(ECO2_FLOW)/eco2_start_slacks.txt $(ECO2_FLOW)/eco2_start_cells.txt $(ECO2_FLOW)/eco2_start_spread.txt &: $(ECO2_FLOW)/change.hash
+	@echo "Metal-only change"
+	@$(call lay_out,flow/eco2_change.tcl,$(ECO2_ENV),$(ECO2_FLOW)/eco2_change.log)
+	@grep -E "^(ECO|Router violations|Antenna)" $(ECO2_FLOW)/eco2_change.log
+
+eco2-change: $(ECO2_FLOW)/eco2_route.odb
+
+# Final database, netlist, parasitics, constraints and the change's report
+ECO2_FINAL := $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v $(ECO2_FLOW)/final.sdc \
+	$(ECO2_FLOW)/final_slow.spef $(ECO2_FLOW)/final_fast.spef
+
+$(ECO2_FLOW)/final.hash: $(ECO2_FLOW)/eco2_route.odb $(ECO2_FLOW)/eco2_plan.rpt $(ECO2_FLOW)/spares_used.txt \
+		$(ECO2_FLOW)/eco2_rerouted.txt $(ECO2_FLOW)/eco2_start_slacks.txt $(ECO2_FLOW)/eco2_start_cells.txt \
+		$(ECO2_FLOW)/eco2_start_spread.txt flow/eco2_final.tcl $(ECO2_COMMON) FORCE
+	$(hash_inputs)
+
+$(ECO2_FINAL) $(ECO2_FLOW)/eco2.rpt &: $(ECO2_FLOW)/final.hash
+	@echo "Final layout of the change"
+	@$(call lay_out,flow/eco2_final.tcl,$(ECO2_ENV),$(ECO2_FLOW)/final.log)
+	@cat $(ECO2_FLOW)/final.rpt
+
+# The change's goals, judged again on every call until they are met
+$(ECO2_FLOW)/goals.pass: $(ECO2_FLOW)/eco2.rpt
+	@sed -n '/^Goals/,$$p' $<
+	@grep -q "^Goals" $< || { echo "$< judges no goals"; exit 1; }
+	@! grep -q "MISSED" $< || { echo "The change misses goals: see $<"; exit 1; }
+	@touch $@
+
+.PHONY: eco2-final eco2-layout
+eco2-final: $(ECO2_FLOW)/final.def
+eco2-layout: $(ECO2_FLOW)/goals.pass
+
+# Equivalence of the changed netlist with the patched RTL
+$(ECO2_FLOW)/equivalence.hash: $(ECO2_FLOW)/final.v $(ECO2_SYNTH)/vicuna_sma.v tools/prove_equivalence.sh \
+		tools/equivalence.yaml flow/views.tcl FORCE
+	$(hash_inputs)
+
+$(ECO2_FLOW)/equivalence.pass: $(ECO2_FLOW)/equivalence.hash
+	@$(call prove_equivalence,$(ECO2_FLOW)/final.v,$(ECO2_SYNTH)/rtl.f,$(ECO2_SYNTH)/stages,$(ECO2_FLOW)/equivalence)
+	@touch $@
+
+# GDS of the changed layout
+$(ECO2_FLOW)/gds.hash: $(ECO2_FLOW)/final.def flow/merge_gds.py FORCE
+	$(hash_inputs)
+
+$(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/gds.hash
+	@echo "GDS of the change"
+	@DEF_FILE=$(ECO2_FLOW)/final.def GDS_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+		$(KLAYOUT) -zz -r flow/merge_gds.py > $(ECO2_FLOW)/gds.log 2>&1 || { tail -30 $(ECO2_FLOW)/gds.log; exit 1; }
+	@tail -3 $(ECO2_FLOW)/gds.log
+
+# Abstract and timing views, one session for each corner
+$(ECO2_FLOW)/views.hash: $(ECO2_FINAL) flow/views_out.tcl $(BACKEND_COMMON) FORCE
+	$(hash_inputs)
+
+$(ECO2_FLOW)/view.sdc: constraints/vicuna_sma_133_func.sdc
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+
+$(ECO2_FLOW)/vicuna_sma.lef: $(ECO2_FLOW)/views.hash $(ECO2_FLOW)/view.sdc
+	@echo "Abstract of the change"
+	@$(call lay_out,flow/views_out.tcl,$(ECO2_ENV) VIEW=abstract,$(ECO2_FLOW)/view_abstract.log)
+
+$(ECO2_FLOW)/vicuna_sma_%.lib: $(ECO2_FLOW)/views.hash $(ECO2_FLOW)/view.sdc
+	@echo "Timing view of the change at the $* corner"
+	@$(call lay_out,flow/views_out.tcl,$(ECO2_ENV) VIEW=$* SDC_FILE=$(ECO2_FLOW)/view.sdc,$(ECO2_FLOW)/view_$*.log)
+
+.PHONY: eco2-equivalence eco2-gds eco2-views
+eco2-equivalence: $(ECO2_FLOW)/equivalence.pass
+eco2-gds: $(ECO2_FLOW)/final.gds
+eco2-views: $(ECO2_FLOW)/vicuna_sma.lef $(ECO2_FLOW)/vicuna_sma_slow.lib $(ECO2_FLOW)/vicuna_sma_fast.lib
