@@ -33,7 +33,7 @@ help:
 	@echo "                power, abstract, macro lead, read registers) and the grade's function checks"
 	@echo "spare-cost      the spare list's area against the cap and the utilization band (spare-cost-bad: its bad case)"
 	@echo "ci-g133s        the spares on the grade's global placement, their checks and the early sign-off"
-	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums of their DEF and SPEFs, release 1.2 against run 015's"
+	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums, release 1.2 against run 015's, release 1.3 against run 017's"
 	@echo "antenna         the kit's antenna deck, crediting a diode only at the layers that join it, on each release's GDS"
 	@echo "                (antenna-bad: its bad case)"
 	@echo "ci              what continuous integration runs"
@@ -257,20 +257,22 @@ signoff: final views
 	$(call side_by_side,signoff-g133,signoff-g133s-layout,1.2,1.3)
 	$(MAKE) check-rebuild check-rebuild-bad
 
-# Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, and release 1.2 as run 015 did:
-# final DEF and both SPEFs of each
-REBUILD_SUMS := tests/cases/rebuild/run012.sha256 tests/cases/rebuild/run015.sha256
+# Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, release 1.2 as run 015 did
+# (final DEF and both SPEFs of each), and release 1.3 as run 017 did (final DEF, GDS and both SPEFs),
+# since release 1.4's metal layers are drawn on release 1.3's base layers
+REBUILD_SUMS := tests/cases/rebuild/run012.sha256 tests/cases/rebuild/run015.sha256 tests/cases/rebuild/run017.sha256
 REBUILD_FILES := $(foreach layout,$(FLOW_BUILD) $(ECO1_FLOW),$(layout)/final.def $(layout)/final_slow.spef $(layout)/final_fast.spef)
 
 .PHONY: check-rebuild check-rebuild-bad
 
-check-rebuild: $(REBUILD_FILES) layout-g133
-	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's"
+check-rebuild: $(REBUILD_FILES) layout-g133 layout-g133s
+	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's"
 
-# The check must refuse a checksum list in which one figure of a DEF's sum differs: release 1.1's, then release 1.2's
-check-rebuild-bad: $(REBUILD_FILES) layout-g133
+# The check must refuse a checksum list in which one figure of a sum differs: release 1.1's DEF,
+# release 1.2's DEF and release 1.3's GDS
+check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s
 	@mkdir -p build/checks
-	@for case in "4 $(ECO1_FLOW)/final.def" "7 $(G133_FLOW)/final.def"; do \
+	@for case in "4 $(ECO1_FLOW)/final.def" "7 $(G133_FLOW)/final.def" "11 $(G133S_FLOW)/final.gds"; do \
 		set -- $$case; \
 		cat $(REBUILD_SUMS) | awk -v line=$$1 'NR == line { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' OFS='  ' \
 			> build/checks/bad_rebuild.sha256; \
@@ -280,7 +282,7 @@ check-rebuild-bad: $(REBUILD_FILES) layout-g133
 		grep -q "^$$2: FAILED$$" build/checks/bad_rebuild.log \
 			|| { echo "check-rebuild-bad: the check failed, but not on $$2"; exit 1; }; \
 	done
-	@echo "check-rebuild-bad: the check refused both wrong checksums, as it must"
+	@echo "check-rebuild-bad: the check refused the three wrong checksums, as it must"
 
 # Release 1.3: the whole sign-off of every release with the own checks, the
 # hand-off views, then the release bars of release 1.3's configuration

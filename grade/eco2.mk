@@ -69,6 +69,20 @@ $(ECO2_FLOW)/base.pass: $(ECO2_FLOW)/base.hash
 	@sha256sum --strict -c $(ECO2_BASE_SUMS) || { echo "The base is not release 1.3 as run 017 made it"; exit 1; }
 	@touch $@
 
+# The stage must refuse a base whose GDS differs from run 017's by its checksum
+.PHONY: eco2-base-bad
+eco2-base-bad:
+	@mkdir -p $(ECO2_CHECKS)/bad_base
+	@awk '$$2 ~ /final.gds$$/ { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' OFS='  ' $(ECO2_BASE_SUMS) \
+		> $(ECO2_CHECKS)/bad_base/run017.sha256
+	@if $(MAKE) --no-print-directory eco2-base ECO2_FLOW=$(ECO2_CHECKS)/bad_base \
+			ECO2_BASE_SUMS=$(ECO2_CHECKS)/bad_base/run017.sha256 > $(ECO2_CHECKS)/bad_base/make.log 2>&1; then \
+		cat $(ECO2_CHECKS)/bad_base/make.log; echo "eco2-base-bad: the stage took a base whose GDS differs"; exit 1; fi
+	@grep -E "FAILED|not release 1.3" $(ECO2_CHECKS)/bad_base/make.log
+	@grep -q "final.gds: FAILED" $(ECO2_CHECKS)/bad_base/make.log \
+		|| { echo "eco2-base-bad: the stage stopped, but not on the GDS"; exit 1; }
+	@echo "eco2-base-bad: the stage refused the base, as it must"
+
 # Nets that the change taps, found by simulating release 1.3's netlist
 $(ECO2_FLOW)/taps.hash: $(ECO2_FLOW)/base.pass $(G133S_FLOW)/final.v scripts/eco2_taps.py FORCE
 	$(hash_inputs)
@@ -153,3 +167,18 @@ $(ECO2_FLOW)/vicuna_sma_%.lib: $(ECO2_FLOW)/views.hash $(ECO2_FLOW)/view.sdc
 eco2-equivalence: $(ECO2_FLOW)/equivalence.pass
 eco2-gds: $(ECO2_FLOW)/final.gds
 eco2-views: $(ECO2_FLOW)/vicuna_sma.lef $(ECO2_FLOW)/vicuna_sma_slow.lib $(ECO2_FLOW)/vicuna_sma_fast.lib
+
+# Picture of the change: used spares in red, new nets in orange, release 1.3's nets routed anew in blue
+ECO2_IMAGE := doc/images/eco2_change.png
+
+.PHONY: eco2-image
+eco2-image: $(ECO2_IMAGE)
+
+$(ECO2_FLOW)/image.hash: $(ECO2_FLOW)/final.def $(ECO2_FLOW)/spares_used.txt $(ECO2_FLOW)/eco2_rerouted.txt flow/eco2_image.py FORCE
+	$(hash_inputs)
+
+$(ECO2_IMAGE): $(ECO2_FLOW)/image.hash
+	@mkdir -p $(@D)
+	@DEF_FILE=$(ECO2_FLOW)/final.def IMAGE_FILE=$@ USED_SPARES=$(ECO2_FLOW)/spares_used.txt \
+		REROUTED_NETS=$(ECO2_FLOW)/eco2_rerouted.txt PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+		$(KLAYOUT) -zz -r flow/eco2_image.py 2>&1 | grep -v "No mapping for"
