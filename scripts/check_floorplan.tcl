@@ -16,7 +16,15 @@ proc check {title} {
 
 proc microns {value} { expr {double($value) / $::dbu} }
 
-foreach file [list $floorplan_def $placed_def] {
+set files [list $floorplan_def $placed_def]
+foreach name {SPARE_LIST USED_SPARES} {
+    if {[info exists ::env($name)]} { lappend files $::env($name) }
+}
+if {[info exists ::env(USED_SPARES)] && ![info exists ::env(SPARE_LIST)]} {
+    puts "FLOORPLAN CHECK FAIL: USED_SPARES is set without SPARE_LIST"
+    exit 1
+}
+foreach file $files {
     if {![file readable $file]} {
         puts "FLOORPLAN CHECK FAIL: $file is missing"
         exit 1
@@ -292,19 +300,54 @@ proc clock_of {iterm} {
     expr {$driver eq "" ? "" : [$driver getName]}
 }
 
+# Read the spare flops of the spare list and those that a change used
+# A used spare flop is a scan flop like any other, so only the unused ones are exempt.
+set exempt {}
+if {[info exists ::env(SPARE_LIST)]} {
+    set used_spares {}
+    if {[info exists ::env(USED_SPARES)]} {
+        set channel [open $::env(USED_SPARES)]
+        while {[gets $channel line] >= 0} {
+            if {![regexp {^\s*(#|$)} $line]} { dict set used_spares [lindex [regexp -all -inline {\S+} $line] 0] 1 }
+        }
+        close $channel
+    }
+    set listed 0
+    set channel [open $::env(SPARE_LIST)]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign [regexp -all -inline {\S+} $line] group kind cell name
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} { fail "unknown master $cell in the spare list"; continue }
+        if {[$master findMTerm SCD] eq "NULL"} continue
+        incr listed
+        if {![dict exists $used_spares $name]} { dict set exempt $name 1 }
+    }
+    close $channel
+    puts "  [expr {$listed - [dict size $exempt]}] of the $listed spare flops in [file tail $::env(SPARE_LIST)] used, the rest exempt"
+    if {!$listed} { fail "the spare list holds no flop" }
+}
+
 # Spare flops stay off the chains: their clock is tied low and a metal-only change may take them
 set scan_flops {}
 set spare_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[string match spare_* [$inst getName]]} {
+    set name [$inst getName]
+    if {[info exists ::env(SPARE_LIST)] ? [dict exists $exempt $name] : [string match spare_* $name]} {
         lappend spare_flops $inst
+        dict unset exempt $name
     } else {
         dict set scan_flops $inst 0
     }
 }
+foreach name [dict keys $exempt] {
+    fail "spare flop $name of the spare list is missing from the layout"
+}
 puts "  [dict size $scan_flops] scan flops"
-if {[llength $spare_flops]} {
+if {[llength $spare_flops] && [info exists ::env(SPARE_LIST)]} {
+    puts "  [llength $spare_flops] unused spare flops are the only ones left off the chains, since they are no clock sink and stay free for a metal-only change"
+} elseif {[llength $spare_flops]} {
     puts "  [llength $spare_flops] spare flops (spare_*) are the only ones left off the chains, since they are no clock sink and stay free for a metal-only change"
 }
 set chain_clocks {}
@@ -332,6 +375,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         if {$ended && ![llength $next]} break
         if {[llength $next] != 1} { fail "chain $chain forks or breaks after [llength $flops] flops"; break }
         set inst [lindex $next 0]
+        if {![dict exists $scan_flops $inst]} { fail "chain $chain holds [$inst getName], which is exempt from the chains"; break }
         if {[dict get $scan_flops $inst]} { fail "chain $chain loops at [$inst getName]"; break }
         dict set scan_flops $inst 1
         lappend flops $inst
@@ -355,11 +399,15 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     if {$feeds_flop && $foreign} { fail "chain $chain ends on the synchronizer stage [$last getName]" }
     puts [format "  chain %d on %s: %d flops, ends on %s" $chain $clock [llength $flops] [$last getName]]
 }
-set missed 0
+set missed {}
 dict for {inst seen} $scan_flops {
-    if {!$seen} { incr missed }
+    if {!$seen} { lappend missed [$inst getName] }
 }
-if {$missed} { fail "$missed scan flops are on no chain" }
+if {[llength $missed] > 10} {
+    fail "[llength $missed] scan flops are on no chain, among them [join [lrange $missed 0 9] {, }]"
+} elseif {[llength $missed]} {
+    fail "[llength $missed] scan flops are on no chain: [join $missed {, }]"
+}
 dict for {clock counts} $lengths {
     if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 2} {
         fail "the chains on $clock differ by more than two flops"

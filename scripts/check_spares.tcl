@@ -12,7 +12,9 @@ proc check {title} {
     puts "Checking $title"
 }
 
-foreach file [list $::env(LAYOUT_ODB) $::env(SPARE_LIST) $::env(FLOORPLAN_DEF)] {
+set files [list $::env(LAYOUT_ODB) $::env(SPARE_LIST) $::env(FLOORPLAN_DEF)]
+if {[info exists ::env(USED_SPARES)]} { lappend files $::env(USED_SPARES) }
+foreach file $files {
     if {![file readable $file]} {
         puts "SPARE CHECK FAIL: $file is missing"
         exit 1
@@ -48,6 +50,53 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "  [dict size $planned] spares in [dict size $groups] groups"
 if {![dict size $planned]} { fail "the spare list is empty" }
+
+# Read the used spares, if a change has used any: instance cell role
+set used_spares {}
+if {[info exists ::env(USED_SPARES)]} {
+    check "used spares [file tail $::env(USED_SPARES)]"
+    set channel [open $::env(USED_SPARES)]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S.*?)\s*$} $line -> name cell role]} {
+            fail "unparsed line in the used list: $line"
+            continue
+        }
+        if {[dict exists $used_spares $name]} { fail "$name is listed twice as used"; continue }
+        if {![dict exists $planned $name]} { fail "$name is used but not in the spare list"; continue }
+        set planned_cell [lindex [dict get $planned $name] 2]
+        if {$cell ne $planned_cell} { fail "$name is listed as $cell, the spare list has $planned_cell" }
+        if {$planned_cell eq $spare_tie_cell} { fail "$name is a tie cell of the spares" }
+        dict set used_spares $name $role
+    }
+    close $channel
+    puts "  [dict size $used_spares] of [dict size $planned] spares used"
+    if {![dict size $used_spares]} { fail "the used list names no spare" }
+}
+
+# Drivers of a net, as port or instance/pin
+proc drivers_of {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { lappend found "port [$bterm getName]" }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    return $found
+}
+
+# Loads of a net other than its driver pin
+proc loads_of {net driver} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found "port [$bterm getName]" }
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} { lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    return $found
+}
 
 # Input pins of a cell, supplies aside
 proc inputs_of {master} {
@@ -95,6 +144,7 @@ foreach inst [$block getInsts] {
     if {abs([microns $lx] - $x) > 0.0005 || abs([microns $ly] - $y) > 0.0005 || [$inst getOrient] ne $orient} {
         fail [format "%s stands at (%.3f %.3f) %s, planned (%.3f %.3f) %s" $name [microns $lx] [microns $ly] [$inst getOrient] $x $y $orient]
     }
+    if {[dict exists $used_spares $name]} continue
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "$name is [$inst getPlacementStatus], not fixed" }
     if {![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
 }
@@ -110,7 +160,7 @@ set tie_nets 0
 set tied_pins 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $planned $name]} continue
+    if {![dict exists $planned $name] || [dict exists $used_spares $name]} continue
     set group [lindex [dict get $planned $name] 0]
     set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie_cell}]
     foreach iterm [$inst getITerms] {
@@ -158,7 +208,7 @@ puts "  $tied_pins spare inputs tied on $tie_nets tie nets"
 check "spare flops outside the scan chains"
 set flops 0
 foreach inst [$block getInsts] {
-    if {![dict exists $planned [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
+    if {![dict exists $planned [$inst getName]] || [dict exists $used_spares [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
     incr flops
     foreach pin {SCD SCE D CLK RESET_B} {
         set iterm [$inst findITerm $pin]
@@ -173,6 +223,69 @@ foreach inst [$block getInsts] {
     }
 }
 puts "  $flops spare flops, each with scan data, scan enable, data, clock and reset tied low"
+
+# Used spares: every input off the ties and on a driven net, an output with a load
+if {[dict size $used_spares]} {
+    check "used spares and what they connect"
+    dict for {name role} $used_spares {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        puts "  $name ([[$inst getMaster] getName]): $role"
+        set inputs {}
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} { lappend inputs $iterm } else { lappend outputs $iterm }
+        }
+        foreach iterm $inputs {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { fail "$name/$pin is open"; continue }
+            set drivers [drivers_of $net]
+            if {![llength $drivers]} { set drivers nothing }
+            puts "    $pin <- [$net getName] from [join $drivers {, }]"
+            if {$drivers eq "nothing"} { fail "$name/$pin is on [$net getName], which nothing drives" }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set driver_name [[$driver getInst] getName]
+                if {[dict exists $planned $driver_name] && [lindex [dict get $planned $driver_name] 2] eq $spare_tie_cell} {
+                    fail "$name/$pin is still on the tie net [$net getName]"
+                }
+            }
+        }
+        set loaded 0
+        foreach iterm $outputs {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set loads {}
+            if {$net ne "NULL"} { set loads [loads_of $net $iterm] }
+            if {![llength $loads]} {
+                puts "    $pin -> open"
+                continue
+            }
+            incr loaded
+            set shown [lrange $loads 0 5]
+            if {[llength $loads] > 6} { lappend shown "and [expr {[llength $loads] - 6}] more" }
+            puts "    $pin -> [$net getName], [llength $loads] loads: [join $shown {, }]"
+        }
+        if {!$loaded} { fail "$name is used, but its output drives no load" }
+    }
+
+    # Spares left of each kind
+    check "spares left of each kind"
+    set totals {}
+    set left {}
+    dict for {name entry} $planned {
+        set cell [lindex $entry 2]
+        dict incr totals $cell
+        if {![dict exists $used_spares $name]} { dict incr left $cell }
+    }
+    foreach cell [lsort [dict keys $totals]] {
+        set count [expr {[dict exists $left $cell] ? [dict get $left $cell] : 0}]
+        puts [format "  %-18s %4d of %4d left" $cell $count [dict get $totals $cell]]
+    }
+}
 
 # Area and the utilization band at the floorplan
 check "spare area and starting utilization"
@@ -208,5 +321,9 @@ if {$problems} {
     puts "SPARE CHECK FAIL: $problems problems in $::env(LAYOUT_ODB)"
     exit 1
 }
-puts [format "SPARE CHECK PASS: %d spares, %.1f um2, in %s" [dict size $planned] $area $::env(LAYOUT_ODB)]
+if {[dict size $used_spares]} {
+    puts [format "SPARE CHECK PASS: %d spares, %d of them used, %.1f um2, in %s" [dict size $planned] [dict size $used_spares] $area $::env(LAYOUT_ODB)]
+} else {
+    puts [format "SPARE CHECK PASS: %d spares, %.1f um2, in %s" [dict size $planned] $area $::env(LAYOUT_ODB)]
+}
 exit 0

@@ -3,9 +3,28 @@
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 
-# Pick the first spare inverter and a logic cell with a driven input
-set spare [$block findInst spare_c00_inv_1_0]
-if {$spare eq "NULL"} { error "no spare_c00_inv_1_0 in $::env(LAYOUT_ODB)" }
+# Pick the first spare inverter, or the first that a change left unused
+set spare_name spare_c00_inv_1_0
+if {[info exists ::env(USED_SPARES)]} {
+    set used {}
+    set channel [open $::env(USED_SPARES)]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*(#|$)} $line]} { lappend used [lindex [split [string trim $line]] 0] }
+    }
+    close $channel
+    set spare_name ""
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match spare_*_inv_1_* $name] && $name ni $used
+                && ($spare_name eq "" || [string compare $name $spare_name] < 0)} {
+            set spare_name $name
+        }
+    }
+}
+set spare [$block findInst $spare_name]
+if {$spare eq "NULL"} { error "no spare inverter '$spare_name' in $::env(LAYOUT_ODB)" }
+
+# Pick a logic cell with a driven input
 set victim ""
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_nand2_1"} continue
