@@ -13,6 +13,12 @@ HEADER_SYNC = 0xA55A
 HANN_WINDOW = 0
 FLAT_WINDOW = 1
 FLAT_COEFFICIENT = 32768
+LARGE_BIT = 18
+LARGE_LOW = -16384
+LARGE_HIGH = 16383
+
+# ID register of each release
+IDS = {"1.0": 0x56534D01, "1.1": 0x56534D02, "1.2": 0x56534D02, "1.3": 0x56534D02, "1.4": 0x56534D03}
 
 # Accumulator words of a bin: (kind, first component, second component)
 WORDS = [
@@ -230,11 +236,22 @@ def parameter_values(accumulators):
     return values
 
 
+# Input range flag
+
+def large_word(word):
+    """True if a component of the word lies outside LARGE_LOW to LARGE_HIGH."""
+    return any(not LARGE_LOW <= sample <= LARGE_HIGH for sample in split_word(word))
+
+
+def interval_large(snapshots):
+    return int(any(large_word(word) for words in snapshots for word in words))
+
+
 # Record
 
-def header(sequence, average, first_bin, window=HANN_WINDOW):
+def header(sequence, average, first_bin, window=HANN_WINDOW, large=0):
     return ((HEADER_SYNC << 48) | ((sequence & 0xFFFF) << 32) | (average << 28) | (first_bin << 20)
-            | (window << 19))
+            | (window << 19) | (large << LARGE_BIT))
 
 
 def pack(values):
@@ -243,8 +260,11 @@ def pack(values):
             for n in range(len(values) // 4)]
 
 
-def record(snapshots, average, first_bin, sequence, parameters=True, window=HANN_WINDOW):
-    """The 91 words of the record of one interval (a list of N snapshots of 256 words)."""
+def record(snapshots, average, first_bin, sequence, parameters=True, window=HANN_WINDOW, flag_large=False):
+    """The 91 words of the record of one interval (a list of N snapshots of 256 words).
+
+    flag_large gives the header LARGE of release 1.4. Without it bit 18 stays 0, as in releases 1.0 to 1.3.
+    """
     assert len(snapshots) == average + 1
     assert 0 <= first_bin <= FIRST_BIN_MAX
     assert window in (HANN_WINDOW, FLAT_WINDOW)
@@ -252,7 +272,8 @@ def record(snapshots, average, first_bin, sequence, parameters=True, window=HANN
     for index, words in enumerate(snapshots):
         assert len(words) == 256
         accumulate(accumulators, spectra(words, window), first_bin, index == 0)
-    words = [header(sequence, average, first_bin, window)] + pack(matrix_values(accumulators, average))
+    large = interval_large(snapshots) if flag_large else 0
+    words = [header(sequence, average, first_bin, window, large)] + pack(matrix_values(accumulators, average))
     if parameters:
         words += pack(parameter_values(accumulators))
     return words
