@@ -398,6 +398,15 @@ foreach entry $used {
     puts $channel "$name $master $role"
 }
 close $channel
+set channel [open $::env(SPARE_LIST)]
+set left [open $flow_dir/spares_left.txt w]
+puts $left "# Spares of release 1.3 that release 1.4 leaves free, written by the change stage: group kind cell instance x y orientation (um)"
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[dict exists $free [lindex $line 3]]} { puts $left $line }
+}
+close $channel
+close $left
 set kinds {}
 foreach name [dict keys $free] {
     dict incr kinds [[[$block findInst $name] getMaster] getName]

@@ -95,7 +95,8 @@ $(ECO2_FLOW)/taps.txt: $(ECO2_FLOW)/taps.hash
 $(ECO2_FLOW)/change.hash: $(ECO2_FLOW)/base.pass $(ECO2_FLOW)/taps.txt flow/eco2_change.tcl $(ECO2_COMMON) FORCE
 	$(hash_inputs)
 
-$(ECO2_FLOW)/eco2_route.odb $(ECO2_FLOW)/eco2_plan.rpt $(ECO2_FLOW)/spares_used.txt $(ECO2_FLOW)/eco2_rerouted.txt \
+$(ECO2_FLOW)/eco2_route.odb $(ECO2_FLOW)/eco2_plan.rpt $(ECO2_FLOW)/spares_used.txt $(ECO2_FLOW)/spares_left.txt \
+$(ECO2_FLOW)/eco2_rerouted.txt \
 $(ECO2_FLOW)/eco2_start_slacks.txt $(ECO2_FLOW)/eco2_start_cells.txt $(ECO2_FLOW)/eco2_start_spread.txt &: $(ECO2_FLOW)/change.hash
 	@echo "Metal-only change"
 	@$(call lay_out,flow/eco2_change.tcl,$(ECO2_ENV),$(ECO2_FLOW)/eco2_change.log)
@@ -182,3 +183,78 @@ $(ECO2_IMAGE): $(ECO2_FLOW)/image.hash
 	@DEF_FILE=$(ECO2_FLOW)/final.def IMAGE_FILE=$@ USED_SPARES=$(ECO2_FLOW)/spares_used.txt \
 		REROUTED_NETS=$(ECO2_FLOW)/eco2_rerouted.txt PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 		$(KLAYOUT) -zz -r flow/eco2_image.py 2>&1 | grep -v "No mapping for"
+
+# Release 1.3's layout, then the change, GDS, views and picture, in one make so that no two stages run at once
+.PHONY: layout-eco2
+layout-eco2: layout-g133s eco2-synth
+	$(MAKE) --no-print-directory eco2-layout eco2-gds eco2-views eco2-image
+
+# Hand-off constraints of each mode, one session a corner
+ECO2_HANDOFF_SDCS := $(HANDOFF_MODES:%=$(ECO2_FLOW)/vicuna_sma_%_handoff.sdc)
+ECO2_HANDOFF_HASHES := $(HANDOFF_MODES:%=$(ECO2_FLOW)/handoff_sdc_%.hash)
+ECO2_HANDOFF_ENV = LAYOUT_DIR=$(ECO2_FLOW) OUT_DIR=$(ECO2_FLOW) THREADS=$(FLOW_THREADS) MODE=$* \
+	SDC_FILE=constraints/vicuna_sma_133_$*.sdc FLOW_SETTINGS=flow/settings_133_spare.tcl PIN_REFERENCE=$(G133_PIN_REFERENCE)
+
+$(ECO2_HANDOFF_HASHES): $(ECO2_FLOW)/handoff_sdc_%.hash: $(ECO2_FINAL) constraints/vicuna_sma_133_%.sdc $(SIGNOFF_PROCS) \
+		flow/handoff_sdc.tcl flow/settings.tcl flow/settings_133.tcl flow/views.tcl FORCE
+	$(hash_inputs)
+
+$(ECO2_HANDOFF_SDCS): $(ECO2_FLOW)/vicuna_sma_%_handoff.sdc: $(ECO2_FLOW)/handoff_sdc_%.hash
+	@echo "Hand-off constraints of the $* mode"
+	@$(call lay_out,flow/handoff_sdc.tcl,$(ECO2_HANDOFF_ENV) CORNER=fast,$(ECO2_FLOW)/handoff_sdc_$*_fast.log)
+	@$(call lay_out,flow/handoff_sdc.tcl,$(ECO2_HANDOFF_ENV) CORNER=slow,$(ECO2_FLOW)/handoff_sdc_$*_slow.log)
+	@grep -h -E "^(Mean insertion|Wrote)" $(ECO2_FLOW)/handoff_sdc_$*_fast.log $(ECO2_FLOW)/handoff_sdc_$*_slow.log
+
+# The hand-off constraints against release 1.4's own sign-off
+.PHONY: eco2-handoff-sdc check-handoff-sdc-eco2
+eco2-handoff-sdc: $(ECO2_HANDOFF_SDCS)
+
+check-handoff-sdc-eco2: HANDOFF_LAYOUT := $(ECO2_FLOW)
+check-handoff-sdc-eco2: SIGNOFF_REPORT := build/signoff/vicuna_sma_133_eco2/report.json
+check-handoff-sdc-eco2: eco2-handoff-sdc
+	@status=0; for mode in $(HANDOFF_MODES); do \
+		$(call check_handoff_sdc,$$mode,$(ECO2_FLOW)/vicuna_sma_$${mode}_handoff.sdc) || status=1; \
+	done; exit $$status
+
+# Own checks on release 1.4's layout
+.PHONY: scan-shift-eco2 power-eco2 check-abstract-eco2 eco2-macro-lead check-macro-lead-eco2 check-macro-lead-eco2-bad \
+	check-read-registers-eco2 signoff-eco2-layout signoff-eco2
+
+scan-shift-eco2:
+	python3 tools/scan_shift.py $(ECO2_FLOW)/final.v --out $(ECO2_CHECKS)/scan_shift
+
+power-eco2:
+	@mkdir -p $(ECO2_POWER)
+	set -o pipefail; python3 tools/power.py --design-file $(ECO2_DESIGN) --design $(ECO2_FLOW)/final.odb \
+		--out $(ECO2_POWER) --jobs $(POWER_JOBS) --reuse --stage routed 2>&1 | tee $(ECO2_POWER)/routed.txt
+
+# Release 1.3's size, signal pins and supply pins
+check-abstract-eco2:
+	python3 scripts/compare_abstracts.py $(G133S_FLOW)/vicuna_sma.lef $(ECO2_FLOW)/vicuna_sma.lef
+
+# At least release 1.0's macro clock lead at both corners
+ECO2_LEADS := $(ECO2_DIR)/paths/lead_slow.txt $(ECO2_DIR)/paths/lead_fast.txt
+
+eco2-macro-lead:
+	$(MAKE) --no-print-directory $(G133S_VARS) TIMING_LAYOUT=$(ECO2_FLOW) TIMING_RECORD=$(ECO2_DIR)/paths macro-lead
+
+check-macro-lead-eco2: macro-lead eco2-macro-lead
+	python3 scripts/compare_leads.py --reference $(LEAD_TABLES) --candidate $(ECO2_LEADS)
+
+check-macro-lead-eco2-bad: macro-lead eco2-macro-lead
+	$(call check_lead_bad,$(ECO2_DIR)/paths,$(ECO2_CHECKS))
+
+# Every read DOUT pin drives one register alone, with no buffer, within 40 um
+check-read-registers-eco2:
+	LAYOUT_DEF=$(ECO2_FLOW)/final.def openroad -no_init -no_splash -exit scripts/check_read_registers.tcl
+
+# The whole sign-off of release 1.4, then its own checks on the layout
+signoff-eco2-layout: layout-eco2
+	signoff run $(ECO2_CONFIG)
+	$(MAKE) eco2-equivalence eco2-base-bad check-masks-eco2 check-masks-eco2-bad check-spares-eco2 check-spares-eco2-bad \
+		check-floorplan-eco2 check-floorplan-eco2-bad scan-shift-eco2 power-eco2 check-abstract-eco2 \
+		check-macro-lead-eco2 check-macro-lead-eco2-bad check-read-registers-eco2
+
+# With release 1.4's own function checks
+signoff-eco2: signoff-eco2-layout
+	$(MAKE) units-eco2 xcheck-eco2 cell-checks-eco2 bench-eco2-bad mutants-eco2
