@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/vicuna_sma.toml
 
-.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release release-1.1 release-1.2 ci
+.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release release-1.1 release-1.2 release-1.3 ci
 
 help:
 	@echo "check-model     accumulation schedule check of the reference model"
@@ -18,7 +18,7 @@ help:
 	@echo "handoff-sdc, check-handoff-sdc   stand-alone SDC of each mode and its check against sign-off"
 	@echo "timing-record   worst paths, hold budget and clock trees of the final layout"
 	@echo "signoff         the whole sign-off of every release with its own checks, two levels side by side"
-	@echo "release         signoff, handoff, then the release bars of release 1.3 (release-1.1, release-1.2: earlier bars)"
+	@echo "release         signoff, handoff, then the release bars of release 1.4 (release-1.1 to release-1.3: earlier bars)"
 	@echo "scan-shift, xcheck, power   the project's own checks"
 	@echo "eco1-source, eco1-synth   the patched copy of release 1.1 and its synthesis"
 	@echo "eco1-layout, eco1-gds, eco1-views, eco1-image   the ECO of release 1.1 on the release 1.0 layout"
@@ -33,6 +33,11 @@ help:
 	@echo "                power, abstract, macro lead, read registers) and the grade's function checks"
 	@echo "spare-cost      the spare list's area against the cap and the utilization band (spare-cost-bad: its bad case)"
 	@echo "ci-g133s        the spares on the grade's global placement, their checks and the early sign-off"
+	@echo "eco2-source, eco2-synth   release 1.4's patched copy of release 1.3's source and its synthesis"
+	@echo "eco2-change, eco2-final, eco2-gds, eco2-views, eco2-image   release 1.4's metal-only change on release 1.3"
+	@echo "layout-eco2     release 1.3's layout, then release 1.4's change, GDS, views and picture"
+	@echo "signoff-eco2    the sign-off of release 1.4, then its own checks (masks, spares, floorplan and scan, scan shift,"
+	@echo "                power, abstract, macro lead, read registers, equivalence) and its function checks"
 	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums, release 1.2 against run 015's, release 1.3 against run 017's"
 	@echo "antenna         the kit's antenna deck, crediting a diode only at the layers that join it, on each release's GDS"
 	@echo "                (antenna-bad: its bad case)"
@@ -51,6 +56,8 @@ include tools/mutant98.mk
 include grade/grade.mk
 include grade/spare.mk
 include grade/eco2.mk
+include grade/eco2_bench.mk
+include scripts/eco2_checks.mk
 include scripts/antenna.mk
 
 # Reference model and generated files
@@ -178,7 +185,8 @@ early: $(FLOW_BUILD)/3_global_place.def
 HANDOFF := build/handoff
 POWER_CASES := full_n1 quarter_n1 idle_n1 full_n16 quarter_n16 idle_n16
 
-# Collect the views of the layout in $(1), with the power results in $(2) and a spare list in $(4) if given, into $(3)
+# Collect the views of the layout in $(1), with the power results in $(2), into $(3), with the extra files
+# in $(4) given as source=name
 define collect_views
 @rm -rf $(3)
 @mkdir -p $(3)/power
@@ -193,7 +201,7 @@ cp $(1)/vicuna_sma_func_handoff.sdc $(3)/vicuna_sma_func.sdc
 cp $(1)/vicuna_sma_shift_handoff.sdc $(3)/vicuna_sma_shift.sdc
 cp $(2)/routed.txt $(3)/power/summary.txt
 for case in $(POWER_CASES); do cp $(2)/routed/$$case/power.rpt $(3)/power/$$case.rpt; done
-$(if $(4),cp $(4) $(3)/vicuna_sma_spares.txt)
+$(foreach extra,$(4),cp $(word 1,$(subst =, ,$(extra))) $(3)/$(word 2,$(subst =, ,$(extra)));)
 @{ echo "vicuna_sma hand-off views"; \
 	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
 	echo "layout $(1)/final.def, sha256 $$(sha256sum $(1)/final.def | cut -d' ' -f1)"; \
@@ -202,9 +210,9 @@ $(if $(4),cp $(4) $(3)/vicuna_sma_spares.txt)
 @cat $(3)/MANIFEST.txt
 endef
 
-.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 check-handoff-sdc-eco1
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 check-handoff-sdc-eco1
 
-handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3
+handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
 	@ls -lR $(HANDOFF)
 
 handoff-1.0: final views power check-handoff-sdc
@@ -223,7 +231,12 @@ handoff-1.2: layout-g133 power-g133 g133-check-handoff-sdc check-abstract-g133 h
 
 # Release 1.3, the grade with spare cells, with its abstract compared with release 1.0's and its spare list
 handoff-1.3: layout-g133s power-g133s g133s-check-handoff-sdc check-abstract-g133s handoff-1.0
-	$(call collect_views,$(G133S_FLOW),$(G133S_POWER),$(HANDOFF)/1.3,$(G133S_FLOW)/spares.txt)
+	$(call collect_views,$(G133S_FLOW),$(G133S_POWER),$(HANDOFF)/1.3,$(G133S_FLOW)/spares.txt=vicuna_sma_spares.txt)
+
+# Release 1.4, the metal-only change on release 1.3, with the spares used and left and the mask comparison
+handoff-1.4: layout-eco2 power-eco2 check-handoff-sdc-eco2 check-abstract-eco2 check-masks-eco2 handoff-1.0
+	$(call collect_views,$(ECO2_FLOW),$(ECO2_POWER),$(HANDOFF)/1.4,$(ECO2_FLOW)/spares_used.txt=vicuna_sma_spares_used.txt \
+		$(ECO2_FLOW)/spares_left.txt=vicuna_sma_spares_left.txt $(ECO2_MASK_REPORT)=vicuna_sma_masks.txt)
 
 # The hand-off constraints of release 1.1 against its own sign-off
 check-handoff-sdc-eco1: HANDOFF_LAYOUT := $(ECO1_FLOW)
@@ -239,22 +252,25 @@ signoff-1.0: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) check-floorplan scan-shift xcheck power
 
-# Run the make targets $(1) and $(2) side by side, each serially, with its lines labelled $(3) and $(4)
-define side_by_side
-@set -o pipefail; \
-$(MAKE) -j1 $(1) 2>&1 | sed -u 's/^/[$(3)] /' & first=$$!; \
-$(MAKE) -j1 $(2) 2>&1 | sed -u 's/^/[$(4)] /' & second=$$!; \
-status=0; wait $$first || status=1; wait $$second || status=1; \
+# Run the make targets of $(1), given as target:label, side by side, each serially, with its lines labelled
+define in_lanes
+@set -o pipefail; pids=""; \
+for lane in $(1); do \
+	$(MAKE) -j1 $${lane%%:*} 2>&1 | sed -u "s/^/[$${lane##*:}] /" & pids="$$pids $$!"; \
+done; \
+status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 [ $$status -eq 0 ] || echo "make signoff: a level failed, see the lines above"; exit $$status
 endef
 
 # The whole sign-off rebuilds release 1.0's layout first, which every other level starts from,
-# and what the levels share. Releases 1.0 and 1.1 then run side by side, then 1.2 and 1.3.
+# and what the levels share. Releases 1.0, 1.1 and 1.4 then run side by side, then 1.2 and 1.3.
+# Release 1.4's lane lays out release 1.3 first, and its change stage holds that to run 017's
+# checksums, as check-rebuild does at the end.
 # Release 1.3's function checks are the grade's, since it has the same source, bench and design file.
 signoff: final views
-	$(MAKE) macro-lead eco1-source g133s-base
-	$(call side_by_side,signoff-1.0,signoff-eco1,1.0,1.1)
-	$(call side_by_side,signoff-g133,signoff-g133s-layout,1.2,1.3)
+	$(MAKE) macro-lead eco1-source g133s-base eco2-source
+	$(call in_lanes,signoff-1.0:1.0 signoff-eco1:1.1 signoff-eco2:1.4)
+	$(call in_lanes,signoff-g133:1.2 signoff-g133s-layout:1.3)
 	$(MAKE) check-rebuild check-rebuild-bad
 
 # Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, release 1.2 as run 015 did
@@ -284,9 +300,13 @@ check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s
 	done
 	@echo "check-rebuild-bad: the check refused the three wrong checksums, as it must"
 
-# Release 1.3: the whole sign-off of every release with the own checks, the
-# hand-off views, then the release bars of release 1.3's configuration
+# Release 1.4: the whole sign-off of every release with the own checks, the
+# hand-off views, then the release bars of release 1.4's configuration
 release: signoff handoff
+	signoff run $(ECO2_CONFIG) --release --out build/signoff/release-1.4
+
+# The release bars of release 1.3, as run 018 ran them
+release-1.3:
 	signoff run $(G133S_CONFIG) --release --out build/signoff/release-1.3
 
 # The release bars of release 1.2, as run 015 ran them

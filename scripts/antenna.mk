@@ -12,8 +12,9 @@ ANTENNA_GDS.1.0 = $(FLOW_BUILD)/final.gds
 ANTENNA_GDS.1.1 = $(ECO1_FLOW)/final.gds
 ANTENNA_GDS.1.2 = $(G133_FLOW)/final.gds
 ANTENNA_GDS.1.3 = $(G133S_FLOW)/final.gds
+ANTENNA_GDS.1.4 = $(ECO2_FLOW)/final.gds
 
-ANTENNA_RELEASES := 1.0 1.1 1.2 1.3
+ANTENNA_RELEASES := 1.0 1.1 1.2 1.3 1.4
 
 .PHONY: antenna $(ANTENNA_RELEASES:%=antenna-%) antenna-bad
 
