@@ -8,6 +8,7 @@ ECO2_DESIGN := grade/vicuna_sma_133_eco2.json
 ECO2_SYNTH := $(ECO2_DIR)/synth
 ECO2_CHECKS := $(ECO2_DIR)/checks
 ECO2_POWER := $(ECO2_DIR)/power
+ECO2_MASK_REPORT := $(ECO2_CHECKS)/masks.log
 
 # Copy rtl/ and tb/ with release 1.3's patches and the change's own
 $(ECO2_DIR)/source.hash: $(ECO2_PATCHES) $(shell find rtl tb -type f | sort) FORCE
