@@ -10,6 +10,9 @@ release 1.1 change (the flat window, made as an ECO on the release 1.0
 layout), which found no fault in the function itself. G1 to G5 come from the
 review of the 133 MHz grade (release 1.2), in which G2 was checked and needed
 no change. S1 to S5 come from the review of the spare plan of release 1.3.
+M1 to M8 come from the review of release 1.4's plan, the
+input-range flag made as a metal-only change on release 1.3, in which M4 was
+checked and needed no change.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +271,91 @@ no change. S1 to S5 come from the review of the spare plan of release 1.3.
        them by query with release 1.0's.
      - The floorplan and scan check on release 1.3 (passes, run 017: eight
        macros at release 1.0's places and orientations)
+   * - M1
+     - ENABLE is set once and left set, N = 1, and only interval 1 holds a
+       large word. A clear armed once per enable would clear the flag before
+       interval 1 alone, so every later record would carry LARGE = 1.
+     - High
+     - The flag is cleared at the first capture of every interval, where
+       CONFIG is copied, and copied for the record once per complete
+       interval.
+     - Bench run ``large``, cases ``enable_once_n1`` and
+       ``enable_once_n16``: three intervals on one enable, a large word in
+       the first only, headers 1, 0, 0 at N = 1 and at N = 16, on the RTL
+       and on the final netlist in sign-off's bench and gatesim (passes,
+       run 020)
+   * - M2
+     - Clock nets chosen by distance would put the new flops on the gated
+       branches of the word or product stages, where ``interval_large``
+       misses its clear, or on a lane register's branch, where
+       ``record_large`` never loads.
+     - High
+     - Each clock net is named by query from a named register:
+       ``interval_large`` on ``word_valid``'s ungated branch,
+       ``record_large`` on ``record_average``'s gated net, never a macro's
+       branch. The change stage prints both and fails on any other net.
+     - The change stage's clock query (passes, run 020:
+       ``clknet_leaf_33_clk`` on the ``clk`` branch, ``eco2_record_clock``
+       behind ``u_record_gate``), equivalence with the clock gates proved as
+       enables, and case ``enable_once_n1`` on the final netlist (passes,
+       run 020)
+   * - M3
+     - A change fitted to a rebuilt base that differs by one site from the
+       base that was made passes [frozen] and the mask check against that
+       rebuild, but its metal layers do not fit the base layers that were
+       made.
+     - High
+     - ``make check-rebuild`` holds release 1.3's final DEF, GDS and both
+       SPEFs to run 017's checksums, and the change stage refuses a base
+       whose checksums differ.
+     - ``make check-rebuild`` and its bad case, which refuses a changed GDS
+       sum, and ``make eco2-base-bad``, in which the stage stops on a
+       changed GDS sum (passes, run 020)
+   * - M4
+     - The reference for equivalence could miss a patch of the grade, and
+       the proof would then pass against the wrong RTL. The grade has no
+       patch, so there is no fault.
+     - Low
+     - None needed. The change's patch applies after release 1.1's patch to
+       the same copy that release 1.3 was synthesized from.
+     - Equivalence of release 1.4 with the patched RTL: the project's own
+       proof and sign-off's equivalence (passes, run 020)
+   * - M5
+     - ``word_large`` runs from the west strip across the sample column to
+       the flag beside A1 and A2, and the plan did not count its repeaters.
+     - Low
+     - One net crosses the sample column. The change record counts its
+       repeaters and names the spares: a ``buf_2`` driver and two ``buf_1``
+       in channel groups, in segments of 786, 791 and 770 um.
+     - Setup and slew at slow on the new nets, in the change's timing record
+       (passes, run 020: worst setup +0.721 ns, no new slew violation) and
+       in sign-off's slack and electrical checks (passes, run 020)
+   * - M6
+     - XOR gates on the word flops' Q outputs add up to about 200 um of wire
+       at the start of the window multiply.
+     - Low
+     - The gates take the free Q_N outputs, and the XOR of two inverted bits
+       equals the XOR of the bits.
+     - The capture paths from the ten tapped flops against release 1.3's in
+       the change record (passes, run 020: at most 0.019 ns less setup, hold
+       unchanged)
+   * - M7
+     - The chain nearest a new flop may be the ``pclk`` chain, which would
+       cross clocks with no lockup latch.
+     - Low
+     - Each flop is stitched only into a ``clk`` chain, between two flops of
+       its own clock branch.
+     - Shift-mode hold at fast in sign-off (passes, run 020), and the scan
+       shift simulation through every chain (passes, run 020: chains 3 and 4
+       at 536 and 535 flops)
+   * - M8
+     - A scan exemption by name (``spare_*``) passes a used spare flop that
+       was left off its chain.
+     - Low
+     - The exemption list is release 1.4's list of unused spare flops,
+       taken from the list of spares used.
+     - The floorplan and scan check's bad case, in which a used spare flop
+       is taken off its chain and refused (passes, run 020)
 
 Notes that are not faults:
 

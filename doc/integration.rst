@@ -11,9 +11,9 @@ Views
 -----
 
 ``make handoff`` rebuilds the layouts where their inputs changed and collects
-the views of each release in ``build/handoff/1.0/`` to ``build/handoff/1.3/``
-(see `Release 1.1`_, `Release 1.2: 133 MHz grade`_ and `Release 1.3: spare
-cells`_ for what differs):
+the views of each release in ``build/handoff/1.0/`` to ``build/handoff/1.4/``
+(see `Release 1.1`_, `Release 1.2: 133 MHz grade`_, `Release 1.3: spare
+cells`_ and `Release 1.4: input-range flag`_ for what differs):
 
 ============================== =========================================================
 File                           View
@@ -357,9 +357,12 @@ add only their leakage. The static drop is 0.151% per rail.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A later change on this base keeps every cell, place and base layer of release
-1.3 and rewires spares in the metal layers. The spares are found by query
-(instances ``spare_*``), and the list gives the nearest group of each kind.
+A change on this base keeps every cell, place and base layer of release 1.3
+and rewires spares in the metal layers. Release 1.4 is such a change. The
+spares are found by query (instances ``spare_*``) and chosen by their
+distance from the place they serve, from the list. The nets that the change
+taps are found by query as well (specification, Release 1.4: input-range
+flag).
 
 ============================== ===============================================
 Layers                         In a metal-only change
@@ -372,19 +375,175 @@ TopVia1, TopMetal1             Unchanged, with the supply straps
 
 To make such a change:
 
-1. Disconnect each spare input that the change uses from its tie net, and
+1. Start from release 1.3's final database, once its final DEF, GDS and both
+   SPEFs match run 017's checksums. ``make check-rebuild`` holds them to
+   these, and release 1.4's change stage refuses any other base.
+2. Disconnect each spare input that the change uses from its tie net, and
    connect it to the new net. A tie cell whose pins are all taken may stay
    with no load.
-2. Connect the spare's output to the nets that it drives, and disconnect the
+3. Connect the spare's output to the nets that it drives, and disconnect the
    old drivers of those nets.
-3. Reroute only the touched nets: an incremental global route, the wires of
+4. Reroute only the touched nets: an incremental global route, the wires of
    every touched net destroyed, then the detailed route.
-4. Sign the result off with a [frozen] table that starts from release 1.3's
-   final database and keeps ``base_layers``, ``placement``, ``pins``,
-   ``pin_order`` and ``outline``. Spare flops must be listed under
-   ``except`` for ``clock_tree`` when one joins a clock net.
+5. Sign the result off with a [frozen] table that starts from release 1.3's
+   final database and keeps ``base_layers``, ``ports``, ``pins``,
+   ``pin_order`` and ``outline``, with no ``except``. A spare flop that joins
+   a clock net needs no entry, and release 1.4's two flops needed none.
 
 The equivalence check then compares the changed netlist with the changed RTL.
-Run the spare check on the changed layout as well. It fails on each spare
-that the change took, because that spare's output is connected, and it must
-report no other spare.
+Write the list of spares used, and run the spare check on the changed layout
+with it. The check passes when every spare on the list is wired and every
+other spare is still tied, open, fixed and dont_touch. The floorplan and scan
+check exempts only the unused spare flops from the chains, so a used spare
+flop must be stitched in. Last, compare the GDS with release 1.3's layer by
+layer. Only Metal1 to Metal5 and Via1 to Via4 may differ.
+
+Release 1.4: input-range flag
+-----------------------------
+
+Release 1.4 adds the input-range flag LARGE in header bit 18 and reads ID as
+0x56534D03 (interface specification, Changes in release 1.4). It is a
+metal-only change on release 1.3's layout, made of release 1.3's spare cells
+(specification, Release 1.4: input-range flag), so it takes release 1.3's
+place without any change around it. If the chip's base masks are already
+made for release 1.3, only the metal and via layers that differ need new
+masks:
+
+============================================== ==================================================
+Layers                                         Release 1.4 against release 1.3
+============================================== ==================================================
+Wells, Activ, implants, GatPoly, Cont and      Identical, with every cell, filler and tie cell
+every other base layer
+Metal1 to Metal5, Via1 to Via4                 May differ. ``vicuna_sma_masks.txt`` lists the
+                                               layers that differ, with shape counts
+TopVia1, TopMetal1                             Identical, with the supply straps
+============================================== ==================================================
+
+``make handoff`` compares the two GDS files layer by layer and stops if any
+other layer differs. These are the same as in release 1.3:
+
+============================== ===============================================
+Item                           Release 1.4
+============================== ===============================================
+Outline                        2,391.04 x 1,195.58 um (`Outline and layers`_)
+Pins and pin order             Release 1.0's, on the same edges and layers
+Supply pins and straps         Release 1.0's TopMetal1 straps (`Power`_)
+Abstract                       Release 1.3's, shape for shape: size, 252
+                               signal pins and 2 supply pins
+Port budgets                   The grade's, with ``clk`` at 7.5 ns
+Register map and record format Release 1.3's, apart from ID and header bit 18
+Record latency                 11,005 cycles
+Snapshot period                11,259 cycles, sustained
+============================== ===============================================
+
+The views have the names of the `Views`_ table, and the hand-off folder
+``build/handoff/1.4`` adds three files:
+
+=================================== ==========================================================
+File                                Contents
+=================================== ==========================================================
+``vicuna_sma_spares_used.txt``      Instance, cell and role of each spare that release 1.4
+                                    uses
+``vicuna_sma_spares_left.txt``      The spares still free, in the format of release 1.3's
+                                    ``vicuna_sma_spares.txt``
+``vicuna_sma_masks.txt``            The comparison of every layer with release 1.3's GDS
+=================================== ==========================================================
+
+The change gave 65 nets new pins and routed 69 anew, 39 of them release
+1.3's (the tapped nets, tie nets, clock, reset and scan enable nets, scan
+links and a few neighbours that the router moved) and 30 new, with no router
+or antenna violation (run 020).
+
+Timing
+~~~~~~
+
+The clock tree is release 1.3's, apart from two leaves.
+``clknet_leaf_33_clk`` gains ``interval_large`` and arrives 0.020 ns later at
+slow. ``record_average[0]`` and ``record_large`` share a new leaf behind a
+spare buffer and arrive 0.020 ns later at slow than ``record_average[0]`` did.
+The other sinks of ``record_average[0]``'s former leaf arrive 0.010 ns later,
+because the leaf's parent net now also drives the spare buffer. No register
+at a port changes its clock. Sign-off's extraction of the final layout gives
+the mean register insertion to balance the chip's clocks against (run 020),
+within 1 ps of release 1.3's:
+
+====== ====== ================== ===============
+Clock  Corner Mean register      Register skew
+              insertion (ns)     (ns)
+====== ====== ================== ===============
+clk    slow   1.947              0.465
+clk    fast   0.819
+pclk   slow   0.366
+pclk   fast   0.158
+====== ====== ================== ===============
+
+Sign-off's worst port skew is 0.306 ns, against 0.307 ns in release 1.3.
+Every macro's clock lead over its read registers stays within 2 ps of
+release 1.3's at both corners.
+
+Power is held to the same limits on release 1.4's routed parasitics with the
+bench clock at 7.5 ns (run 020): idle 8.8% and quarter rate 32.3% of full
+load at N = 1, 13.0% and 34.4% at N = 16, with 17.849 mW in standard cells
+at full load and N = 1, against 17.828 mW in release 1.3. The static drop
+is 0.151% per rail, as in release 1.3.
+
+On the flow's own extraction (run 020), the worst paths are release 1.3's:
+
+========================================== ================ ================
+Slack                                      Release 1.3      Release 1.4
+========================================== ================ ================
+Worst setup, slow                          +0.331 ns        +0.331 ns
+Worst hold, fast                           +0.068 ns        +0.068 ns
+Worst setup on the new logic, slow         none             +0.721 ns
+========================================== ================ ================
+
+The new logic's worst path runs from the word register through the detect
+and the repeaters to ``interval_large``. The paths from the ten tapped word
+flops lost at most 0.019 ns of setup and no hold. No multicycle or false path
+is added, and the hand-off SDC files are the grade's with release 1.4's own
+means in their headers.
+
+Scan
+~~~~
+
+The two new flops join ``clk`` chains, so chain 3 now holds 536 flops and
+chain 4 holds 535. The others keep 534 or 535 on ``clk`` and 89 on ``pclk``.
+Shift each chain for as many cycles as it holds flops. The 56 unused spare
+flops stay off the chains.
+
+Spares used
+~~~~~~~~~~~
+
+============================ ================== ===================================================
+Instance                     Cell (``sg13g2_``) Role
+============================ ================== ===================================================
+``spare_c08_xnor2_1_0``      ``xnor2_1``        Component 0, bits 15 and 14 equal
+``spare_c16_xnor2_1_0``      ``xnor2_1``        Component 1, bits 15 and 14 equal
+``spare_c12_xnor2_1_0``      ``xnor2_1``        Component 2, bits 15 and 14 equal
+``spare_c16_xor2_1_0``       ``xor2_1``         Component 3, bits 15 and 14 differ
+``spare_c12_xor2_1_0``       ``xor2_1``         Component 4, bits 15 and 14 differ
+``spare_c12_nand3_1_0``      ``nand3_1``        Components 0 to 2 large
+``spare_c08_nand2_1_0``      ``nand2_1``        Not (``word_valid`` and components 0 to 2 large)
+``spare_c12_o21ai_1_0``      ``o21ai_1``        Not (``word_valid`` and component 3 or 4 large)
+``spare_c12_nand2_1_0``      ``nand2_1``        ``word_large``
+``spare_c12_buf_2_0``        ``buf_2``          Driver of ``word_large``
+``spare_ch4e_buf_1_0``       ``buf_1``          Repeater of ``word_large`` at (825, 862)
+``spare_ch1w_buf_1_0``       ``buf_1``          Repeater of ``word_large`` at (1314, 560)
+``spare_ch1e_nor2_1_0``      ``nor2_1``         Not (``word_large`` or ``interval_large``)
+``spare_c11_nor2_1_0``       ``nor2_1``         Next state of ``interval_large``: not (interval
+                                                load or the gate above)
+``spare_ch1e_sdfrbp_1_0``    ``sdfrbp_1``       ``interval_large``
+``spare_c07_mux2_1_0``       ``mux2_1``         Next state of ``record_large``: load from
+                                                ``interval_large``, else hold
+``spare_c07_sdfrbp_1_1``     ``sdfrbp_1``       ``record_large``
+``spare_c07_buf_2_0``        ``buf_2``          Clock leaf of ``record_average[0]`` and
+                                                ``record_large``
+``spare_c11_mux2_1_0``       ``mux2_1``         Header bit 18 into the D of ``r_data_q[18]``
+                                                while ``header_valid``
+``spare_c03_mux2_1_0``       ``mux2_1``         Bit 0 of the read data set in an ID read
+============================ ================== ===================================================
+
+756 spares are left, 164 of them tie cells. The others are 104 ``buf_1``,
+46 ``buf_2``, 116 ``inv_1``, 48 ``inv_2``, 32 ``nand2_1``, 23 ``nand3_1``,
+32 ``nor2_1``, 24 ``a21oi_1``, 24 ``a22oi_1``, 23 ``o21ai_1``, 21
+``mux2_1``, 22 ``xor2_1``, 21 ``xnor2_1`` and 56 ``sdfrbp_1``.

@@ -70,7 +70,8 @@ Bits     Field
 [31:28]  AVERAGE of the interval (N - 1)
 [27:20]  FIRST_BIN of the interval
 [19]     WINDOW of the interval (release 1.1; 0 in release 1.0)
-[18:0]   0
+[18]     LARGE of the interval (release 1.4; 0 in earlier releases)
+[17:0]   0
 ======== ==================================================================
 
 The header is followed by 300 matrix values and then 60 parameter values,
@@ -124,7 +125,8 @@ Offset   Name      Access Fields
 0x004    CONFIG    RW     [3:0] AVERAGE (N - 1), [4] WINDOW (release 1.1),
                           [15:8] FIRST_BIN (0 to 160). Other bits read 0.
 0x008    STATUS    RO     [15:0] RECORDS, [31:16] LAST_SEQUENCE
-0x00C    ID        RO     0x56534D02 (release 1.1; 0x56534D01 in release 1.0)
+0x00C    ID        RO     0x56534D03 (release 1.4), 0x56534D02 (releases 1.1 to 1.3),
+                          0x56534D01 (release 1.0)
 ======== ========= ====== ================================================================
 
 All registers reset to 0 on ``presetn``, except ID.
@@ -186,6 +188,20 @@ APB reset (``presetn``) alone              CTRL and CONFIG return to 0 (WINDOW t
 Access in the first pclk cycle after a     After ``presetn``, the transfer waits as the APB registers section
 reset ends                                 says, then completes normally. After ``rst_n`` alone it has no wait
                                            state, and a STATUS read returns 0 for RECORDS.
+LARGE with ENABLE set once over several    Each record's LARGE covers the words of its own interval alone. The
+intervals                                  first capture of every interval clears the flag, so a large word flags
+                                           the record of its interval and no later one (release 1.4).
+LARGE in a dropped interval                The dropped interval gives no record, and its words reach no other
+                                           record. The first capture of the next interval clears the flag.
+LARGE with a disable and enable while a    The pending record keeps the LARGE of its own interval. The new
+record is being computed                   interval's first capture comes after the record has taken the flag,
+                                           and clears it, so the new interval starts clear.
+LARGE over a core reset (``rst_n``) alone  The reset clears the interval's flag and the record's copy. The core
+                                           restarts with a new interval, whose record carries only its own words.
+LARGE over an APB reset (``presetn``)      The reset clears neither flag. The core stops as for a disable, so an
+alone                                      interval whose last sample was accepted is sent whole with its LARGE,
+                                           and the interval that a later enable starts is cleared at its first
+                                           capture.
 ========================================== ======================================================================
 
 Changes in release 1.1
@@ -206,3 +222,43 @@ ID                       0x56534D01                   0x56534D02
 Software can tell the releases apart by reading ID, which needs no disable.
 A write of WINDOW to probe for it would need ENABLE at 0, and a disable drops
 a partial interval.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds the input-range flag LARGE in bit 18 of the record header.
+LARGE is 1 when a component of a sample word accepted in any of the
+interval's N snapshots lies outside -16384 to 16383, and 0 otherwise. For
+component k, the 16-bit two's-complement value in ``s_data[16k+15:16k]``,
+this is the case exactly when its bits 15 and 14 differ. So 16384 and -16385
+are flagged, and 16383 and -16384 are not. Header bits [17:0] stay 0.
+
+LARGE belongs to the interval, as AVERAGE, FIRST_BIN and WINDOW do. The core
+clears its flag when the sequencer starts the first capture of an interval,
+at the same point where it takes CONFIG. This happens once in every interval,
+whether or not ENABLE was set again before it. Every accepted word of the
+interval with a large component then sets the flag. When the record of a
+complete interval starts, the flag is copied for the record together with
+AVERAGE, once per interval, so the words of the next interval never reach a
+pending record. With ENABLE set once and left set, a large word flags the
+record of its own interval and no other. A dropped interval gives no record,
+and the first capture of the next interval clears what it flagged.
+
+A core reset clears the flag and its copy for the record. An APB reset alone
+clears neither, but it stops the core as a disable does, so the next
+interval is cleared at its first capture.
+
+Software written for release 1.3 sees two differences: header bit 18, which
+read 0, now carries LARGE, and ID reads 0x56534D03. Nothing else changes, so
+such software works unchanged as long as it ignores bit 18, and it can tell
+the releases apart by reading ID:
+
+======================== ============================ ============================
+Item                     Release 1.3                  Release 1.4
+======================== ============================ ============================
+Header bit 18            0                            LARGE of the interval
+ID                       0x56534D02                   0x56534D03
+======================== ============================ ============================
+
+Record timing, the register map and the outcomes of the other cases are
+those of release 1.3, cycle for cycle.

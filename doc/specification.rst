@@ -1165,3 +1165,147 @@ point, with the spares counted. The grade starts at 53.09%, so the band leaves
    10 groups      10 x 116.12                                   1,161 um2
    spares                                                       9,913 um2
    utilization    53.09% + 9,913 / 2,763,836                    53.45%
+
+Release 1.4: input-range flag
+-----------------------------
+
+Release 1.4 adds the input-range flag LARGE in header bit 18 and reads ID as
+0x56534D03 (interface, Changes in release 1.4). It is a metal-only change on
+release 1.3: the new logic is made of release 1.3's spare cells, and only
+Metal1 to Metal5 and Via1 to Via4 change. Everything else is release 1.3's,
+cycle for cycle at 7.5 ns, so the record latency stays 11,005 cycles and the
+snapshot period 11,259. It is signed off as a level of its own,
+``vicuna_sma_133_eco2``, in the modes ``func`` and ``shift``, and the
+repository still builds releases 1.0 to 1.3 exactly as before.
+
+The RTL change is a second patch in ``eco/``, applied after release 1.1's
+patch to the same copy from which release 1.3 was synthesized. The grade has
+no patch of its own. The capture gains ``word_large``, which is
+``word_valid`` and the OR over the five components of bit 15 XOR bit 14 of
+the registered word. The sequencer gains ``interval_large`` and
+``record_large`` and drives ``header[18]`` from ``record_large``, which the
+formatter's output register takes in the header cycle. The APB registers'
+ID becomes 0x56534D03. The patched copy is synthesized only as the reference
+for equivalence. The constraints are the grade's, unchanged, and no
+multicycle or false path is added.
+
+Logic added
+~~~~~~~~~~~
+
+``interval_large`` is cleared when the sequencer opens the first capture of
+an interval, the event at which it copies CONFIG, so it is cleared once in
+every interval and not once per enable. It is set in the cycle after a word
+with a large component is accepted, when the word register holds that word
+and ``word_valid`` is high. If a clear and a set fall in one cycle, the clear
+wins. That cannot happen in operation, since no word is accepted before the
+capture opens. ``record_large`` takes ``interval_large`` where the record
+schedule copies AVERAGE, when it starts a record, so a record keeps the flag
+of its own complete interval.
+
+The table gives each register and gate as it stands in release 1.4. Places
+are die coordinates in um and the spare groups of `Spare plan`_ (``cNN`` a
+cluster, ``chNe`` and ``chNw`` the east and west ends of a channel).
+
+======================== ====================== ========================================= ===============================
+Register or gate         Clock                  Behaviour                                 Place
+======================== ====================== ========================================= ===============================
+Detect, five gates       None                   XNOR of bits 15 and 14 of components 0    West strip beside the word
+                                                to 2, XOR of components 3 and 4, all      register: c08, c12, c16
+                                                from the word flops' Q_N
+``word_large``           None                   NAND3 of the three XNORs, then NAND2 and  West strip: c08, c12
+                                                O21AI with ``word_valid``, then NAND2
+Repeaters                None                   buf_2 driver, then two buf_1 across the   c12, ch4e at (825, 862), ch1w
+                                                sample and accumulator columns            at (1314, 560)
+``interval_large``       ``clk``, ungated       Cleared by the interval load, else set    ch1e, the east end of the
+                         branch of              by ``word_large``, else held (two NOR2)   channel between A1 and A2,
+                         ``word_valid``                                                   NOR2 in ch1e and c11
+``record_large``         Record schedule's      Takes ``interval_large`` on the record    East strip: c07
+                         gated clock, with      load, else held (MUX2)
+                         ``record_average``
+Header bit 18            None                   MUX2 into the D of ``r_data_q[18]``,      East strip: c11
+                                                ``record_large`` while ``header_valid``
+ID bit 0                 None                   MUX2 that sets the D of                   East strip: c03
+                                                ``apb_prdata[0]`` in an ID read
+Record clock leaf        ``clk`` behind the     buf_2 on the parent net of                East strip: c07
+                         record gate            ``record_average[0]``'s leaf
+======================== ====================== ========================================= ===============================
+
+The detect takes the word flops' free Q_N outputs, so the paths from Q into
+the window multipliers gain no load. The XOR of two inverted bits equals the
+XOR of the bits, so no inverter is needed. The word register stands in the
+west strip and ``interval_large`` at the east end of the channel between A1
+and A2, so ``word_large`` crosses both macro columns. It is repeated twice, in segments of 786 and
+791 um and then 770 um to the flag's NOR2, and only its first segment
+crosses the sample column. The record hold that drives the MUX2 of
+``record_large`` is the complement of the record load, so the MUX2 selects
+``interval_large`` on its 0 input.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new flop is a spare ``sg13g2_sdfrbp_1``, the design's own scan flop with
+reset. Its clock net is named by query from a named register, never chosen
+by distance, because a flop on the wrong branch fails in function:
+
+- ``interval_large`` is on ``clknet_leaf_33_clk``, the leaf of
+  ``interval_average[0]``. The stage checks that this leaf is on
+  ``word_valid``'s branch, which is ungated (both trace to the ``clk`` port
+  through buffers alone, with no clock gate), and that it clocks no macro.
+  On one of the capture's gated branches the flop would miss its clear at
+  the first capture. The leaf now has 7 sinks.
+- ``record_large`` is on the net of ``record_average[0]``, behind the record
+  schedule's gate ``u_sequencer.u_record_gate``. Every leaf of that gate
+  already drove eight sinks, the kit's fanout limit, so the spare buffer
+  ``spare_c07_buf_2_0`` is connected to the leaf's parent net and drives a
+  new leaf, ``eco2_record_clock``, with ``record_average[0]`` and
+  ``record_large`` alone.
+
+The stage prints each new flop's clock net and fails unless it is the named
+register's net on the named branch. Each flop takes the reset net and the
+scan enable net of its twin (``interval_average[0]`` and
+``record_average[0]``). Both reset nets carry the sequencer's core reset, so
+``rst_n`` clears both flops and ``presetn`` neither.
+
+Each flop is stitched into a ``clk`` chain between two flops of its own
+clock branch, never into the ``pclk`` chain, so no chain crosses a clock:
+``interval_large`` between ``interval_average[0]`` and
+``interval_first_bin[2]``, and ``record_large`` between
+``sequence_count[0]`` and ``sequence_count[3]``. Chains 3 and 4 grow to 536
+and 535 flops, and the others keep their lengths (534 or 535 on ``clk`` and
+89 on ``pclk``). Only the 56 unused spare flops are off the chains. The
+floorplan and scan check reads its exceptions from the list of spares used,
+so a used spare flop left off its chain fails it.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+The change starts from release 1.3's final database. Its final DEF, GDS and
+both SPEFs are first held to run 017's checksums, and the change stage
+refuses any other base, so that the metal layers are fitted to the base
+layers that were made. The change keeps these rules:
+
+- No cell is added, removed, moved or resized, filler and tie cells
+  included, so every base layer is release 1.3's.
+- Metal1 to Metal5 and Via1 to Via4 may change. TopVia1 and TopMetal1, with
+  the supply straps, do not.
+- Connections change only at cell pins. A used spare's input is taken off
+  its tie net and its output drives a new net, and a pin of an existing cell
+  (a D or CLK pin) may move to a new net. Every other spare stays tied, open,
+  fixed and dont_touch.
+- Only the nets whose pins changed are unrouted and routed again, on the
+  layers of release 1.3. The router may move a few neighbouring wires.
+
+The stage finds every net that it taps by query. Registers are found by
+name: bits 15 and 14 of each component of the word register,
+``word_valid``, ``header_valid``, ``interval_average[0]``,
+``record_average[0]``, and the D nets of ``r_data_q[18]`` and
+``apb_prdata[0]``. The load enables have no name in the netlist, so they are
+found by simulating release 1.3's netlist: the interval load is ``net7962``,
+the record hold ``net7802`` and the ID read ``_02453_``. Each spare is then
+the free one of its cell in release 1.3's spare list that stands nearest the
+place it serves. Each repeater is the free buffer within 800 um of the last
+driver that leaves the least distance to the flag.
+
+The change uses 20 spares and leaves 756, of which 164 are tie cells. It was
+made in run 020, and the integration notes give its results and the spares
+used (Integration notes, Release 1.4: input-range flag).
