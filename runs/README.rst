@@ -29,6 +29,8 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 016_spare_plan                  spare placement                                                    776 spares, 9,913 um2, 53.45% at floorplan
 017_spare_closure               whole sign-off    +0.469   0       +0.071   23 (0 real)  0         48,723 cells, 59.6% of core
 018_release_1_3                 release           +0.469   0       +0.071                0         layouts of 012, 015 and 017
+019_eco2_plan                   change plan                                                        20 spares of 776 chosen, 65 nets to route
+020_eco2_closure                whole sign-off    +0.469   0       +0.071                0         48,724 cells, none added, 20 spares used
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -73,6 +75,13 @@ Run 018 is release 1.3, built from a fresh clone of commit b540bd3 by
 ``make signoff`` (all four releases, two at a time), ``make handoff`` and
 the release bars of release 1.3. Its sign-off lines are in
 ``018_make_signoff.txt`` and ``018_release.txt``.
+
+Runs 019 and 020 are release 1.4, the input-range flag as a metal-only
+change on release 1.3: the change stage's plan (taps, spares and repeaters,
+fixed before any wire was touched), then the change, its own checks and its
+whole sign-off with ``--record``. Run 020 reuses release 1.3's global route,
+so its overflow column is empty. Its sign-off lines are in
+``020_signoff.txt``.
 
 Each release is named by the commit that its build started from:
 

@@ -37,6 +37,23 @@ vicuna_sma_133,setup_slack_ns,0.430949
 vicuna_sma_133,synth_cells,40479
 vicuna_sma_133,timed_endpoints,20403
 vicuna_sma_133,wire_length_um,2.87677e+06
+vicuna_sma_133_eco2,bench_quarter_from_ns,422862
+vicuna_sma_133_eco2,bench_quarter_to_ns,760632
+vicuna_sma_133_eco2,bench_record_latency_cycles,11005
+vicuna_sma_133_eco2,bench_snapshot_cycles,11259
+vicuna_sma_133_eco2,cell_area_um2,714280
+vicuna_sma_133_eco2,core_area_um2,2.76384e+06
+vicuna_sma_133_eco2,die_area_um2,2.85868e+06
+vicuna_sma_133_eco2,excepted_endpoints,142
+vicuna_sma_133_eco2,exceptions,16
+vicuna_sma_133_eco2,hold_slack_ns,0.071242
+vicuna_sma_133_eco2,max_delays_ns,7.5
+vicuna_sma_133_eco2,period_ns,7.5
+vicuna_sma_133_eco2,power_mw,17.4953
+vicuna_sma_133_eco2,setup_slack_ns,0.468553
+vicuna_sma_133_eco2,synth_cells,40296
+vicuna_sma_133_eco2,timed_endpoints,20413
+vicuna_sma_133_eco2,wire_length_um,2.90019e+06
 vicuna_sma_133_spare,bench_idle_from_ns,655
 vicuna_sma_133_spare,bench_idle_to_ns,150650
 vicuna_sma_133_spare,bench_quarter_from_ns,422862

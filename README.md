@@ -13,7 +13,36 @@ edge. The processor controls it over APB from the south edge.
 |---|---|---|
 | ![Routed layout of releases 1.0 and 1.1](doc/images/layout.png) | ![Routed layout of the 133 MHz grade](doc/images/g133_layout.png) | ![Routed layout of release 1.3 with its spare groups framed](doc/images/g133s_layout.png) |
 
-This is release 1.3, the 133 MHz grade laid out again with 776 spare cells,
+Release 1.4's change over release 1.3's layout (`make eco2-image`, run 020):
+the 20 spares used in red, the new nets in orange, and the 39 nets of release
+1.3 that were routed again in blue. The long orange net is `word_large`,
+from the word register in the west strip across the sample and accumulator
+columns to the flag at the east end of the channel between A1 and A2.
+
+![Release 1.4's change: used spares, new nets and rerouted nets over release 1.3's layout](doc/images/eco2_change.png)
+
+This is release 1.4, which adds header bit 18 LARGE, set when a component
+of a sample accepted in the interval lies outside -16384 to 16383, and ID
+0x56534D03 (interface, Changes in release 1.4). It is a metal-only change on
+release 1.3: `eco/eco2_rtl.patch` gives the RTL, which is synthesized only as
+the reference for equivalence, and the change stage (`flow/eco2_change.tcl`,
+`make layout-eco2`) opens release 1.3's final database, refuses it unless its
+DEF, GDS and SPEFs have run 017's checksums, finds the nets that it taps by
+query, wires 20 of release 1.3's spares chosen by distance and routes the 65
+nets whose pins changed. No cell is added, removed, moved or resized, and
+only Metal1 to Metal5 and Via1 to Via4 differ from release 1.3's GDS
+(specification, Release 1.4: input-range flag). Everything else is release
+1.3's, cycle for cycle at 7.5 ns. `grade/eco2.mk` holds the level
+`vicuna_sma_133_eco2` and its build folder `build/eco2`.
+
+Release 1.4 was signed off in run 020: SIGNOFF PASS for
+`vicuna_sma_133_eco2` with `--record`, in both modes at the slow, typical
+and fast corners, with [frozen] base layers, ports, pins, pin order and
+outline against release 1.3's final DEF, no cell added, removed, moved or
+resized, and equivalence against the resynthesized patched RTL. Every own
+check of release 1.4 passes (run 020).
+
+Release 1.3 is the 133 MHz grade laid out again with 776 spare cells,
 so that a change found after the base layers are made can be made in the
 metal layers alone (specification, Release 1.3: spare cells). It has release
 1.2's function cycle for cycle, its constraints, and release 1.0's outline,
@@ -24,7 +53,7 @@ stages in `build/g133s`. The stage puts 24 clusters of 29 cells on a 225 um
 grid and a group of 8 at both ends of each of the five macro channels, ties
 every input low, and holds every spare and tie net in place as dont_touch.
 `flow/settings_133_spare.tcl` holds the plan, and runs 016 and 017 record
-how it was set and what it cost. No change has been made with the spares.
+how it was set and what it cost.
 
 Release 1.2 is the 133 MHz grade (7.5 ns at the slow corner) of release
 1.1 for the chip's faster variant, with release 1.1's function cycle for
@@ -65,22 +94,22 @@ CI (`.ci/run`) runs the function group of each release once (release 1.3's
 is the grade's, with the same source, bench and design file), the flows to
 global placement with the equivalence proofs and early sign-offs, and for
 release 1.3 the spare stage on the grade's global placement with the
-floorplan and scan check, the spare check and the early sign-off. It prints
-each step's time. The function sign-offs take most of it and spread their
-mutant runs over every free core, so they run in one lane and the layout
-steps, at four threads, in a second lane beside them. On a clean clone of
-commit 0e5f4a0 CI passed all 19 steps in 19 min 6 s, while a whole sign-off
-of release 1.3 shared the machine (load average up to 30). The three
-function sign-offs took 479, 321 and 307 s of it, and the layout lane, 533 s,
-ended during the second. On commit b540bd3, with the two sign-offs of the
-release build of run 018 beside it, CI passed all 19 steps in 23 min 26 s,
-of which the function sign-offs took 338, 474 and 565 s. On commit 5d969ec,
-with nothing else running, it passed all 19 steps in 14 min 21 s (function
-sign-offs 341, 251 and 235 s, layout lane 323 s). Before release
-1.3's step was added, the steps ran one after another and took 16.4 to
-24.2 minutes, more the busier the machine was. CI therefore stays under 20
-minutes only while no more than one other sign-off shares the machine. No
-part of CI is left out.
+floorplan and scan check, the spare check and the early sign-off. For
+release 1.4 it runs the unit benches, the reset X check, the patched RTL's
+synthesis (the equivalence reference), the mask check's bad case on a small
+layout of two kit cells, the new bench cases' failure on release 1.3's RTL
+and release 1.4's function sign-off. The change stage itself needs release
+1.3's routed layout, which CI does not build, so it, its sign-off and its
+own checks on the layout run in `make signoff` alone. CI prints each step's
+time. The function sign-offs take most of it and spread their mutant runs
+over every free core, so three of them run in one lane and release 1.4's
+runs at the end of the layout lane, beside them. On a clean clone of commit
+1a6ad90 CI passed all 25 steps in 19 min 56 s while release 1.4's whole
+sign-off shared the machine (load average up to 28); the four function
+sign-offs took 459, 433, 441 and 266 s. Release 1.3's CI, with 19 steps,
+took 14 min 21 s on an idle machine and 23 min 26 s beside two sign-offs, so
+CI stays under 20 minutes only while no more than one other sign-off shares
+the machine. No part of CI is left out.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -89,7 +118,28 @@ part of CI is left out.
 | 1.2 | bbe4a56 | 015 (trial in run 013, closure in run 014) | 133 MHz grade of release 1.1, laid out anew in the same outline |
 | 1.3 | b540bd3 | 018 (plan in run 016, closure in run 017) | the grade laid out again with 776 spare cells for metal-only changes |
 
-The first table gives each target of release 1.3 against what was measured
+The first table gives each target of release 1.4 against what was measured
+on it, with the run that gave it. Release 1.3's figures are in the second.
+
+| Target | Specification | Measured on release 1.4 | Run |
+|---|---|---|---|
+| LARGE and ID | header bit 18 per interval, cleared at each interval's first capture, copied once per complete interval; ID 0x56534D03 | every case of the large run against the model (components at 16384, -16385, 16383 and -16384, first and last word, ENABLE set once over three intervals at N = 1 and 16 with headers 1, 0, 0, pending record, dropped intervals, core and APB reset, ID), and bit 18 of every record of the other 11 runs, on the RTL and the final netlist | sign-off bench and gatesim, `make bench-eco2`, run 020 |
+| New cases fail on release 1.3 | every new case | all nine cases fail on release 1.3's RTL | `make bench-eco2-bad`, run 020 |
+| Mutants of the changed lines | every one caught | 30 of 33 caught by the large run; 3 that no port can show are listed with their reasons | `make mutants-eco2`, run 020 |
+| Cycles | release 1.3's | snapshot period 11,259 and record latency 11,005 cycles | bench FIGURE lines, run 020 |
+| Metal-only | no cell added, removed, moved or resized, filler and ties included; only Metal1 to Metal5 and Via1 to Via4 change | 0, 0, 0 and 0; 69 nets routed anew; of the 36 GDS layers only the drawing layers of Metal1 to Metal5 and Via1 to Via4 differ; every base layer, TopVia1 and TopMetal1 are identical | sign-off frozen and goals, `make check-masks-eco2`, run 020 |
+| Base | release 1.3 as run 017 made it | final DEF, GDS and both SPEFs equal to run 017's; the stage refuses a base with another GDS sum | `make check-rebuild`, `make eco2-base-bad`, run 020 |
+| Core clock | 133 MHz (7.5 ns) at slow | setup slack +0.469 ns at slow in both modes, as release 1.3; +0.721 ns on the new logic by the flow's extraction | sign-off slack, run 020 |
+| Hold | at slow and fast | +0.071 ns at fast, +0.198 ns at slow, as release 1.3 | sign-off slack, run 020 |
+| New clock sinks | each on the named register's net and branch | `interval_large` on `interval_average[0]`'s leaf of `word_valid`'s ungated branch, `record_large` with `record_average[0]` behind the record gate; register skew 0.465 ns, port skew 0.306 ns | change stage, sign-off clocks, run 020 |
+| Spares | used ones wired, the rest tied and open | 20 used, 756 left (56 of 58 flops); the bad case with an unused spare wired is refused | `make check-spares-eco2`, `-bad`, run 020 |
+| Scan | full scan, only unused spare flops off the chains | chains 3 and 4 at 536 and 535 flops, each shifted; a used spare flop taken off its chain is refused | `make scan-shift-eco2`, `make check-floorplan-eco2`, `-bad`, run 020 |
+| Equivalence | final netlist equal to the patched RTL | proved equal to its synthesis (sign-off equiv) and by the project's own proof | sign-off equiv and rtl, `make eco2-equivalence`, run 020 |
+| Abstract, pins, macro lead | release 1.3's | abstract equal shape for shape; lead within 2 ps of release 1.3's at every macro and corner | `make check-abstract-eco2`, `make check-macro-lead-eco2`, run 020 |
+| DRC, LVS, IR drop | kit decks, no waiver; 3% per rail | 0 markers, LVS clean; 0.151% per rail | sign-off drc, lvs and ir, run 020 |
+| Power | idle at most 15%, quarter rate at most 40% of full load | 8.8% and 32.3% at N = 1, 13.0% and 34.4% at N = 16; 17.849 mW in standard cells at full load, N = 1 | `make power-eco2`, run 020 |
+
+The second table gives each target of release 1.3 against what was measured
 on it, with the run that gave it.
 
 | Target | Specification | Measured on release 1.3 | Run |
@@ -111,7 +161,7 @@ on it, with the run that gave it.
 | Equivalence | netlist equal to the RTL | final netlist equal to the grade's synthesis and to the patched RTL, spares included | sign-off equiv and rtl, run 017 |
 | Scan | full scan, spare flops excepted | 8 chains of 534 or 535 flops on clk, 1 of 89 on pclk, each shifted; 58 spare flops named off the chains | `make scan-shift-g133s`, `make check-floorplan-g133s`, run 017 |
 
-The second table gives each target of the 133 MHz grade, release 1.2, against
+The third table gives each target of the 133 MHz grade, release 1.2, against
 what was measured on it, with the run that gave it.
 
 | Target | Specification | Measured on release 1.2 | Run |
@@ -133,7 +183,7 @@ what was measured on it, with the run that gave it.
 | Equivalence | netlist equal to the RTL | placed netlist proved equal to release 1.1's RTL | `make g133-ci-flow`, sign-off equiv and rtl, run 014 |
 | Scan and reset | full scan, no unknown control output | 8 chains of 534 or 535 flops on clk, 1 of 89 on pclk, each shifted; none unknown in 3,796 checks | `make scan-shift-g133`, `make xcheck-g133`, run 014 |
 
-The third table gives each target of the 120 MHz block against what was
+The fourth table gives each target of the 120 MHz block against what was
 measured on release 1.1, with the run that gave it. Release 1.0's figures are
 in run 010.
 
@@ -185,8 +235,8 @@ Open and unchecked:
 - The kit's antenna deck credits a net with a diode even at the metal
   layers below the one that joins it. Crediting a diode only at the layers
   that join it (`make antenna`), the deck found 0 markers on the GDS of
-  releases 1.0, 1.1 and 1.2 built in run 015, and on release 1.3's GDS of
-  run 017. Its bad case has no diode, so
+  releases 1.0, 1.1 and 1.2 built in run 015, on release 1.3's GDS of run
+  017 and on release 1.4's of run 020. Its bad case has no diode, so
   it shows that the check can fail, not that the diode credit changed. It
   takes about 21 minutes a layout, so it is neither in `make signoff` nor in
   CI.
@@ -201,8 +251,27 @@ Open and unchecked:
   placement follows its cell placement. No DEF is committed.
 - The flow's own extraction reads the grade's setup 0.119 ns below
   sign-off's (run 014), so the flow's reports are pessimistic by that much.
-- No metal-only change has been made on release 1.3, so the procedure in the
-  integration notes (Release 1.3, Metal-only changes) has not been tried.
+- Release 1.4 is the first metal-only change on release 1.3. The change
+  stage finds the three load enables that it taps by simulating release
+  1.3's netlist on 512 random states, which proves nothing alone; the
+  equivalence proofs of run 020 are what show that the taps are right.
+- Three mutants of release 1.4's changed lines survive every run: the reset
+  value of `interval_large`, that of `record_large`, and a set that wins
+  over the clear. `tests/cases/mutants/eco2/equivalent.txt` gives the reason
+  that no port can show each of them. No tool has proved it.
+- Mutant 112 of release 1.0's draw (lane 0's clock-gate enable held at 1)
+  cannot be killed by any simulation test of release 1.4's bench: the lane's
+  registers take the same values on the extra clock edges, so every port
+  carries the same value in every cycle, and the cell checks judge 23 named
+  gates, of which the lane's gate is not one. Only sign-off's proof settles
+  it, and that proof has the CPU limit noted below.
+- Sign-off allows twelve bench runs. Release 1.4's list replaces the grade's
+  idle run with the large run, which holds `s_ready` high for the same check
+  while a record leaves. The idle run itself still runs in the grade's list.
+- The unit bench of the capture does not check `word_large`; the large run
+  and the equivalence proof cover it.
+- Chain 3 has 536 flops in release 1.4 against 534 at least on `clk`, the
+  most that the floorplan and scan check's balance rule allows.
 - Spares reach every logic cell within 457 um for the kinds of the channel
   groups and within 658 um for the others (run 016). The far places are the
   strip north of S4, which falls between grid rows, and the middle of A0's
@@ -224,13 +293,13 @@ Open and unchecked:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and vector generators |
 | `tb/` | top-level testbench and unit testbenches |
-| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, the layout checksums of runs 012 and 015 |
+| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, mutants of release 1.4's changed lines, the layout checksums of runs 012, 015 and 017 |
 | `constraints/` | SDC of the modes `func` and `shift`, at 120 MHz and for the 133 MHz grade |
 | `flow/` | layout stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and limits of each release |
-| `eco/` | the RTL and bench patches of release 1.1 and its design file |
-| `grade/` | the design file and make rules of the 133 MHz grade, and the make rules of release 1.3 |
+| `eco/` | the RTL and bench patches of releases 1.1 and 1.4, and release 1.1's design file |
+| `grade/` | the design files and make rules of the 133 MHz grade and of release 1.4, and the make rules of release 1.3 |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -244,15 +313,19 @@ make sim              # bench runs in the simulator
 make units            # unit testbenches
 make ci-flow          # synthesis to global placement, with the equivalence proof
 make final            # clock tree, routing, the final layout and its GDS
-make signoff          # the whole sign-off of releases 1.0 to 1.3, each with its own checks, two at a time
+make signoff          # the whole sign-off of releases 1.0 to 1.4, each with its own checks, three then two at a time
 make signoff-eco1     # release 1.1 alone: the ECO on the release 1.0 layout, its sign-off and own checks
 make signoff-g133     # release 1.2 alone: the grade's layout, its sign-off and own checks
 make signoff-g133s    # release 1.3 alone: the layout with spares, its sign-off and own checks
 make g133-place       # the grade's flow to detailed placement; g133-final, g133-timing-placed and so on
 make g133s-spares     # the spare stage on the grade's global placement; g133s-final and so on
-make check-rebuild    # releases 1.0 and 1.1 against run 012's layout checksums, 1.2 against run 015's
-make handoff          # after make signoff: views, stand-alone SDCs and power reports in build/handoff/1.0 to 1.3
-make release          # signoff, handoff and the release bars of release 1.3
+make signoff-eco2     # release 1.4 alone: release 1.3's layout, the change, its sign-off and own checks
+make layout-eco2      # release 1.3's layout, then release 1.4's change stage, GDS, views and picture
+make bench-eco2       # release 1.4's large run in the simulator and Verilator; bench-eco2-bad on release 1.3's RTL
+make mutants-eco2     # the mutants of release 1.4's changed lines
+make check-rebuild    # releases 1.0 and 1.1 against run 012's layout checksums, 1.2 against run 015's, 1.3 against run 017's
+make handoff          # after make signoff: views, stand-alone SDCs and power reports in build/handoff/1.0 to 1.4
+make release          # signoff, handoff and the release bars of release 1.4
 make antenna          # after make signoff: the stricter antenna deck on each release's GDS
 make prove-mutant98   # the proof that mutant 98 changes nothing reachable
 .ci/run               # what continuous integration runs
