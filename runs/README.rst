@@ -31,6 +31,7 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 018_release_1_3                 release           +0.469   0       +0.071                0         layouts of 012, 015 and 017
 019_eco2_plan                   change plan                                                        20 spares of 776 chosen, 65 nets to route
 020_eco2_closure                whole sign-off    +0.469   0       +0.071                0         48,724 cells, none added, 20 spares used
+021_release_1_4                 release           +0.469   0       +0.071                0         layouts of 012, 015, 017 and 020
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -83,6 +84,11 @@ whole sign-off with ``--record``. Run 020 reuses release 1.3's global route,
 so its overflow column is empty. Its sign-off lines are in
 ``020_signoff.txt``.
 
+Run 021 is release 1.4, built from a fresh clone of commit 7db42eb by
+``make signoff`` (all five releases, three then two at a time), ``make
+handoff`` and the release bars of release 1.4. Its sign-off lines are in
+``021_make_signoff.txt`` and ``021_release.txt``.
+
 Each release is named by the commit that its build started from:
 
 ======= ======== ===================================================
@@ -92,4 +98,5 @@ Release Commit   Run
 1.1     ad6d693  012: ``make signoff``, ``make handoff``, release bars
 1.2     bbe4a56  015: ``make signoff``, ``make handoff``, release bars
 1.3     b540bd3  018: ``make signoff``, ``make handoff``, release bars
+1.4     7db42eb  021: ``make signoff``, ``make handoff``, release bars
 ======= ======== ===================================================

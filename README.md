@@ -40,7 +40,18 @@ Release 1.4 was signed off in run 020: SIGNOFF PASS for
 and fast corners, with [frozen] base layers, ports, pins, pin order and
 outline against release 1.3's final DEF, no cell added, removed, moved or
 resized, and equivalence against the resynthesized patched RTL. Every own
-check of release 1.4 passes (run 020).
+check of release 1.4 passes (run 020). Release 1.4 was built from a fresh
+clone of commit 7db42eb (run 021): `make release` ended with status 0 in
+3 h 8 min. `make signoff` signed off releases 1.0, 1.1 and 1.4 side by side,
+then 1.2 and 1.3, and gave SIGNOFF PASS at all five levels with every own
+check passing; it rebuilt releases 1.0 to 1.3 byte for byte as runs 012, 015
+and 017, and release 1.4's change came out as run 020's. `make handoff`
+passed its SDC check on each release and the mask comparison on release
+1.4, and the release bars gave SIGNOFF PASS in 31 checks. The commits after
+7db42eb add run 021's record and change README and run records only.
+`build/handoff/1.0` to `1.4` hold the views that the integration notes
+describe. Open items would stand in `tb/pending`, which holds only its
+locked row.
 
 Release 1.3 is the 133 MHz grade laid out again with 776 spare cells,
 so that a change found after the base layers are made can be made in the
@@ -86,9 +97,6 @@ add release 1.3 to `make antenna` and mend its path to release 1.1's GDS,
 merge the two macro-lead bad cases into one recipe, and change documents
 and run records, and none of the design, constraints, flow or sign-off
 configuration.
-`build/handoff/1.0` to `1.3` hold the views that the integration notes
-describe. Open items would stand in `tb/pending`, which holds only its
-locked row.
 
 CI (`.ci/run`) runs the function group of each release once (release 1.3's
 is the grade's, with the same source, bench and design file), the flows to
@@ -117,6 +125,7 @@ the machine. No part of CI is left out.
 | 1.1 | ad6d693 | 012 (ECO in run 011) | CONFIG.WINDOW, header bit 19, ID 0x56534D02, as an ECO on release 1.0 |
 | 1.2 | bbe4a56 | 015 (trial in run 013, closure in run 014) | 133 MHz grade of release 1.1, laid out anew in the same outline |
 | 1.3 | b540bd3 | 018 (plan in run 016, closure in run 017) | the grade laid out again with 776 spare cells for metal-only changes |
+| 1.4 | 7db42eb | 021 (plan in run 019, change and sign-off in run 020) | header bit 18 LARGE and ID 0x56534D03, as a metal-only change on release 1.3 with 20 of its spares |
 
 The first table gives each target of release 1.4 against what was measured
 on it, with the run that gave it. Release 1.3's figures are in the second.
