@@ -188,8 +188,6 @@ foreach k {0 1 2 3 4} {
     lappend components $pair
 }
 
-say "Spares chosen (distance from the place that the gate serves, um)"
-
 # Detect a large component: XNOR for components 0 to 2, XOR for 3 and 4
 set detect {}
 foreach k {0 1 2 3 4} pair $components {
@@ -389,7 +387,7 @@ say "Resets and scan enables"
 foreach {name flop} [list interval_large $interval_large record_large $record_large] {
     say [format "  %-16s RESET_B %s, SCE %s" $name [[[$flop findITerm RESET_B] getNet] getName] [[[$flop findITerm SCE] getNet] getName]]
 }
-say "Spares used"
+say "Spares used (distance from the place that each serves, um)"
 set channel [open $flow_dir/spares_used.txt w]
 puts $channel "# Spares of release 1.3 that release 1.4 uses, written by the change stage: instance cell role"
 foreach entry $used {

@@ -102,12 +102,7 @@ proc clock_spread {clock nets corner} {
     list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
-# Write the worst slack of the paths through each of the given pins, setup at slow and hold at fast
-proc slack_through {pin side scene} {
-    set paths [find_timing_paths -through [get_pins $pin] -path_delay $side -scene $scene]
-    expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 : "untimed"}
-}
-
+# Take the worst slack of the paths to or from a pin
 proc slack_to {pin side scene} {
     set paths [find_timing_paths -to [get_pins $pin] -path_delay $side -scene $scene]
     expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 : "untimed"}

@@ -81,4 +81,6 @@ Nothing failed. The release's DRC leaves out the kit's extra rules; the whole
 deck ran in ``make signoff`` before it, with 0 markers. The stricter antenna
 deck was run on run 020's GDS, which equals this build's, not on this
 build's GDS. CI was not run beside this build. The commits after 7db42eb
-add this record and change README and run records only.
+add this record, change README and run records, and drop an unused procedure
+and a stray heading from the change stage's scripts. The stage, run again
+with them, gave the same final DEF.

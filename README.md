@@ -48,7 +48,9 @@ check passing; it rebuilt releases 1.0 to 1.3 byte for byte as runs 012, 015
 and 017, and release 1.4's change came out as run 020's. `make handoff`
 passed its SDC check on each release and the mask comparison on release
 1.4, and the release bars gave SIGNOFF PASS in 31 checks. The commits after
-7db42eb add run 021's record and change README and run records only.
+7db42eb add run 021's record, change README and run records, and drop an
+unused procedure and a stray heading from the change stage's scripts, which
+give the same layout (final DEF 0ac59db1...).
 `build/handoff/1.0` to `1.4` hold the views that the integration notes
 describe. Open items would stand in `tb/pending`, which holds only its
 locked row.
