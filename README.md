@@ -116,7 +116,9 @@ over every free core, so three of them run in one lane and release 1.4's
 runs at the end of the layout lane, beside them. On a clean clone of commit
 1a6ad90 CI passed all 25 steps in 19 min 56 s while release 1.4's whole
 sign-off shared the machine (load average up to 28); the four function
-sign-offs took 459, 433, 441 and 266 s. Release 1.3's CI, with 19 steps,
+sign-offs took 459, 433, 441 and 266 s. On commit db48b2c, with nothing
+else running, it passed all 25 steps in 16 min 22 s (function sign-offs
+316, 349, 410 and 280 s). Release 1.3's CI, with 19 steps,
 took 14 min 21 s on an idle machine and 23 min 26 s beside two sign-offs, so
 CI stays under 20 minutes only while no more than one other sign-off shares
 the machine. No part of CI is left out.
