@@ -35,8 +35,8 @@ only Metal1 to Metal5 and Via1 to Via4 differ from release 1.3's GDS
 1.3's, cycle for cycle at 7.5 ns. `grade/eco2.mk` holds the level
 `vicuna_sma_133_eco2` and its build folder `build/eco2`.
 
-Release 1.4 was signed off in run 020: SIGNOFF PASS for
-`vicuna_sma_133_eco2` with `--record`, in both modes at the slow, typical
+Release 1.4 was signed off in run 020, on commit 1a6ad90: SIGNOFF PASS for
+`vicuna_sma_133_eco2` in 30 checks with `--record`, in both modes at the slow, typical
 and fast corners, with [frozen] base layers, ports, pins, pin order and
 outline against release 1.3's final DEF, no cell added, removed, moved or
 resized, and equivalence against the resynthesized patched RTL. Every own
@@ -132,7 +132,10 @@ the machine. No part of CI is left out.
 | 1.4 | 7db42eb | 021 (plan in run 019, change and sign-off in run 020) | header bit 18 LARGE and ID 0x56534D03, as a metal-only change on release 1.3 with 20 of its spares |
 
 The first table gives each target of release 1.4 against what was measured
-on it, with the run that gave it. Release 1.3's figures are in the second.
+on it, with the run that gave it. Run 020's figures are from the layout that
+the change stage of commit 506c7ba made and the sign-off on commit 1a6ad90;
+run 021 rebuilt that layout byte for byte from commit 7db42eb and passed
+the same checks. Release 1.3's figures are in the second table.
 
 | Target | Specification | Measured on release 1.4 | Run |
 |---|---|---|---|
