@@ -57,6 +57,7 @@ include grade/grade.mk
 include grade/spare.mk
 include grade/eco2.mk
 include grade/eco2_bench.mk
+include grade/lp.mk
 include scripts/eco2_checks.mk
 include scripts/antenna.mk
 

@@ -5,6 +5,8 @@ include tools/router.mk
 BACKEND_ENV := $(FLOW_ENV) FLOW_HOOKS=$(ROUTER_HOOKS)
 BACKEND_COMMON := flow/corners.tcl $(FLOW_COMMON) $(ROUTER_HOOK_FILES)
 LAYOUT_IMAGE ?= doc/images/layout.png
+# A level's own clock tree script, which release 1.5 takes for its root clock gate
+CLOCK_TREE_SCRIPT ?= flow/clock_tree.tcl
 
 .PHONY: cts global-route route routed-timing eco final gds views layout-image backend
 
@@ -20,12 +22,12 @@ layout-image: $(LAYOUT_IMAGE)
 backend: final views layout-image
 
 # Clock trees, macro clocks and repair at both corners
-$(FLOW_BUILD)/clock_tree.hash: $(FLOW_BUILD)/4_detail_place.odb flow/clock_tree.tcl flow/read_register_lead.tcl scripts/clock_report.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_BUILD)/clock_tree.hash: $(FLOW_BUILD)/4_detail_place.odb $(CLOCK_TREE_SCRIPT) flow/read_register_lead.tcl scripts/clock_report.tcl $(BACKEND_COMMON) FORCE
 	$(hash_inputs)
 
 $(FLOW_BUILD)/5_clock_tree.odb: $(FLOW_BUILD)/clock_tree.hash
 	@echo "Clock tree"
-	@$(call lay_out,flow/clock_tree.tcl,$(BACKEND_ENV),$(FLOW_BUILD)/5_clock_tree.log)
+	@$(call lay_out,$(CLOCK_TREE_SCRIPT),$(BACKEND_ENV),$(FLOW_BUILD)/5_clock_tree.log)
 	@head -3 $(FLOW_BUILD)/5_clock_tree.rpt
 	@cat $(FLOW_BUILD)/5_clock_tree_clocks.rpt
 

@@ -17,6 +17,8 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/views.tcl
 FLOW_ENV := FLOW_DIR=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) THREADS=$(FLOW_THREADS) \
 	FLOW_SETTINGS=$(FLOW_SETTINGS) PIN_REFERENCE=$(PIN_REFERENCE)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+# A level's own global placement script, which release 1.5 takes for its root clock gate
+GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 # A grade's settings over flow/settings.tcl, and the layout whose pins it copies
 FLOW_SETTINGS ?=
 PIN_REFERENCE ?=
@@ -77,12 +79,12 @@ $(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/scan.hash
 # A level with spare cells (SPARE_BASE, the folder of the layout without them) takes that
 # layout's global placement and adds the spares in a stage of its own.
 ifeq ($(SPARE_BASE),)
-$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/2_scan.odb flow/global_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/pins_from_def.tcl $(PIN_REFERENCE) $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/2_scan.odb $(GLOBAL_PLACE_SCRIPT) flow/read_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/pins_from_def.tcl $(PIN_REFERENCE) $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 
 $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/3_global_place.def $(FLOW_BUILD)/3_global_place.v &: $(FLOW_BUILD)/global_place.hash
 	@echo "Global placement"
-	@$(call lay_out,flow/global_place.tcl,$(FLOW_ENV),$(FLOW_BUILD)/3_global_place.log)
+	@$(call lay_out,$(GLOBAL_PLACE_SCRIPT),$(FLOW_ENV),$(FLOW_BUILD)/3_global_place.log)
 	@grep -E "^Chain " $(FLOW_BUILD)/3_global_place.log
 else
 $(FLOW_BUILD)/spares.hash: $(SPARE_BASE)/3_global_place.odb flow/spares.tcl $(FLOW_COMMON) FORCE

@@ -1,0 +1,18 @@
+# Vicuna-SMA release 1.5 settings: release 1.3's with a root clock gate
+
+# Everything of release 1.3 stays: pins, outline, macro columns, read registers, macro clock lead and spares
+source flow/settings_133_spare.tcl
+
+# Root clock gate, fixed above the clk pin
+set root_gate_instance u_root_gate.u_cell
+
+# Regions of the always-on sinks (x0 y0 x1 y1 over the die, um): the capture's in the west strip beside
+# s_valid, the sequencer's and the synchronizers' in the centre, north of the clk pin
+set always_on_regions 1
+set always_on_west {20.0 230.0 118.0 530.0}
+set always_on_centre {1120.0 520.0 1270.0 670.0}
+
+# Skew bound of the tree (ns): the root gate adds a stage to every unit's branch, and balancing
+# the always-on sinks against it under release 1.3's 0.2 ns took about 200 delay buffers more,
+# which toggle at full load
+set cts_max_skew 0.3
