@@ -275,21 +275,22 @@ signoff: final views
 	$(MAKE) check-rebuild check-rebuild-bad
 
 # Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, release 1.2 as run 015 did
-# (final DEF and both SPEFs of each), and release 1.3 as run 017 did (final DEF, GDS and both SPEFs),
-# since release 1.4's metal layers are drawn on release 1.3's base layers
-REBUILD_SUMS := tests/cases/rebuild/run012.sha256 tests/cases/rebuild/run015.sha256 tests/cases/rebuild/run017.sha256
+# (final DEF and both SPEFs of each), release 1.3 as run 017 did (final DEF, GDS and both SPEFs),
+# since release 1.4's metal layers are drawn on release 1.3's base layers, and release 1.4 as run 020 did
+REBUILD_SUMS := tests/cases/rebuild/run012.sha256 tests/cases/rebuild/run015.sha256 tests/cases/rebuild/run017.sha256 \
+	tests/cases/rebuild/run020.sha256
 REBUILD_FILES := $(foreach layout,$(FLOW_BUILD) $(ECO1_FLOW),$(layout)/final.def $(layout)/final_slow.spef $(layout)/final_fast.spef)
 
 .PHONY: check-rebuild check-rebuild-bad
 
-check-rebuild: $(REBUILD_FILES) layout-g133 layout-g133s
-	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's"
+check-rebuild: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2
+	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's, release 1.4 run 020's"
 
 # The check must refuse a checksum list in which one figure of a sum differs: release 1.1's DEF,
-# release 1.2's DEF and release 1.3's GDS
-check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s
+# release 1.2's DEF, release 1.3's GDS and release 1.4's GDS
+check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2
 	@mkdir -p build/checks
-	@for case in "4 $(ECO1_FLOW)/final.def" "7 $(G133_FLOW)/final.def" "11 $(G133S_FLOW)/final.gds"; do \
+	@for case in "4 $(ECO1_FLOW)/final.def" "7 $(G133_FLOW)/final.def" "11 $(G133S_FLOW)/final.gds" "15 $(ECO2_FLOW)/final.gds"; do \
 		set -- $$case; \
 		cat $(REBUILD_SUMS) | awk -v line=$$1 'NR == line { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' OFS='  ' \
 			> build/checks/bad_rebuild.sha256; \
@@ -299,7 +300,7 @@ check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s
 		grep -q "^$$2: FAILED$$" build/checks/bad_rebuild.log \
 			|| { echo "check-rebuild-bad: the check failed, but not on $$2"; exit 1; }; \
 	done
-	@echo "check-rebuild-bad: the check refused the three wrong checksums, as it must"
+	@echo "check-rebuild-bad: the check refused the four wrong checksums, as it must"
 
 # Release 1.4: the whole sign-off of every release with the own checks, the
 # hand-off views, then the release bars of release 1.4's configuration
