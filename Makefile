@@ -58,6 +58,7 @@ include grade/spare.mk
 include grade/eco2.mk
 include grade/eco2_bench.mk
 include grade/lp.mk
+include grade/lp_proof.mk
 include scripts/eco2_checks.mk
 include scripts/antenna.mk
 
