@@ -1,14 +1,16 @@
 diff -ruN a/rtl/sma_accum_ram.sv b/rtl/sma_accum_ram.sv
 --- a/rtl/sma_accum_ram.sv
 +++ b/rtl/sma_accum_ram.sv
-@@ -101,6 +101,8 @@
+@@ -101,6 +101,10 @@
      end
  
      one_client: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({acc_req, avg_req, svd_req}));
 -    clock_open: assert property (@(posedge clk) disable iff (!rst_n) (request || $past(request) || $past(request, 2)) |-> gate_enable);
-+    // A request keeps the gate open in its cycle and the next two. The property looks forward, since clk
-+    // stops behind the root gate in the core reset, so that $past would read a request from before it.
-+    clock_open: assert property (@(posedge clk) disable iff (!rst_n) request |-> gate_enable ##1 gate_enable ##1 gate_enable);
++    // A request keeps the gate open in its cycle and the next two. The clock here stops behind the root
++    // gate, also through the core reset, so that $past would read a request from before the reset: the
++    // request and its registered copy are checked here, and the bench checks the third cycle on clk.
++    clock_open: assert property (@(posedge clk) disable iff (!rst_n) request |-> gate_enable);
++    clock_open_next: assert property (@(posedge clk) disable iff (!rst_n) men_q |-> gate_enable);
  
  endmodule
 diff -ruN a/rtl/sma_accumulate.sv b/rtl/sma_accumulate.sv
