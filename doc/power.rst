@@ -229,6 +229,115 @@ so the grade's tree above the gates has stronger or more heavily loaded
 buffers. The 62 buffers in front of the read registers sit behind the
 memories' clock gates, which are closed when idle, so they are not the cause.
 
+Release 1.5
+-----------
+
+Release 1.5 puts a root clock gate at the ``clk`` pin. Every unit but the
+sequencer, the capture and the reset synchronizers runs behind it, and it
+closes while the block awaits samples. Its power is judged against release
+1.4's, measured in the same run:
+
+============================================ ==================================
+Load                                         Limit
+============================================ ==================================
+Idle, N = 1 and N = 16                       At most 50% of release 1.4's idle
+Full load, N = 1 and N = 16                  At most 101% of release 1.4's
+                                             full load
+Idle and quarter rate                        The ratios to full load above
+============================================ ==================================
+
+Both releases run the six cases of the table above with the same scripts and
+settings. Each finds its windows in its own testbench runs, by the same rules,
+and the run fails if a case spans a different number of cycles in the two
+releases. Release 1.4's cases are kept in its own folder, so this run and
+``make power-eco2`` share them. A saved case is reused when its netlist,
+testbench, vectors, constraints and the code that measures it are unchanged,
+so a change to the tables or targets does not start the simulations again.
+
+The run also prints the orbit average of each release at N = 1 and N = 16,
+taking the block as busy 3% of the time:
+
+.. code-block:: text
+
+   P_orbit = 0.03 * P_full + 0.97 * P_idle
+
+Idle clock split
+~~~~~~~~~~~~~~~~
+
+Idle power is mostly the ``clk`` network, so the run splits each release's
+idle power by part. The idle dumps are kept beside their results for this
+(about 60 MB each), and the split reads the same database, extraction and
+dump as the power report of the case. It traces ``clk`` from the port through
+buffers and inverters, and sorts every cell that the trace reaches:
+
+==== ================================== ===========================================================
+Part Cells                              Power counted
+==== ================================== ===========================================================
+a    Buffers that lead to a clock gate  Internal and switching, so the wires and pins they drive
+b    Clock gates on the ungated tree    Internal power (the clock pin)
+c    Buffers that feed registers alone  Internal and switching
+d    Registers on the ungated tree      Internal power (the clock pin)
+e    Everything else                    Cells behind the gates (with the gates' own switching), the
+                                        other clocks (``pclk``), logic and register outputs, and
+                                        the leakage of every cell
+==== ================================== ===========================================================
+
+Parts a to d are each split in two. A gate or register is always-on if its
+name begins with ``u_sequencer``, ``u_capture``, ``u_core_reset_sync`` or
+``u_root_gate``, and a buffer counts toward the always-on side if any such
+sink lies below it. The wire of a part is the routed length of the nets that
+its buffers drive, and the port's own net is added to part a. The split also
+prints the wire power per millimetre of the ungated tree, the power of each
+kind of cell in it, and the length of a rectilinear spanning tree over the
+port and the always-on sinks.
+
+The split fails when a load on the ungated tree is neither a buffer, a gate's
+clock pin nor a register's clock pin, when a register or gate has a clock pin
+that no clock port reaches (unless a tie cell holds it), or when the parts
+differ from the standard-cell total, or that total from the case's power
+report, by more than 1%.
+
+Running it
+~~~~~~~~~~
+
+``grade/lp_power.mk`` holds the targets:
+
+=========================== ===================================================================
+Target                      What it does
+=========================== ===================================================================
+``make power-lp``           Both releases' six cases on the routed layouts, the targets, the
+                            orbit averages and both idle splits
+``make power-lp-bad``       Release 1.4 judged as release 1.5 against itself, which must fail
+                            both idle targets and pass both full-load targets
+``make clock-split-eco2``   The idle split of release 1.4 from the dumps that ``make
+                            power-eco2`` kept
+``make clock-split-lp``     The idle split of release 1.5 from the dumps that ``make
+                            power-lp`` kept
+``make clock-split-bad``    The split on release 1.4 as it is, which must pass, then with
+                            ``u_svd.u_clock_gate.u_cell`` taken off ``clk``, with a logic
+                            input moved onto a ``clk`` leaf and against the full-load
+                            total, which must all three fail
+=========================== ===================================================================
+
+``make power-lp`` calls the power script with release 1.4 as the reference:
+
+.. code-block:: text
+
+   python3 tools/power.py --design-file grade/vicuna_sma_133_lp.json --design build/lp/flow/final.odb \
+       --out build/lp/power --label "release 1.5" \
+       --reference-design build/eco2/flow/final.odb --reference-design-file grade/vicuna_sma_133_eco2.json \
+       --reference-out build/eco2/power --reference-label "release 1.4" \
+       --targets lp --clock-split --summary build/lp/power/against_1_4.json --jobs 4 --reuse --stage routed
+
+It prints both releases' cases side by side, one table of targets with the
+value of each release and the verdict on release 1.5, the orbit averages and
+the two idle splits, and keeps them in ``build/lp/power/against_1_4.txt``.
+The run ends with ``POWER PASS`` or ``POWER FAIL``, and every missed target
+is named on a ``fault:`` line and gives exit status 1. Without
+``--reference-design-file`` the script prints and judges one release as
+before. The split runs alone as ``scripts/clock_power_split.py``, given the
+case folders of a power run.
+
 What is estimated
 -----------------
 
