@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/vicuna_sma.toml
 
-.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release release-1.1 release-1.2 release-1.3 ci
+.PHONY: help check-model check-model-bad vectors check-vectors units sim sim-verilator signoff-function early handoff signoff release release-1.1 release-1.2 release-1.3 release-1.4 ci
 
 help:
 	@echo "check-model     accumulation schedule check of the reference model"
@@ -18,7 +18,7 @@ help:
 	@echo "handoff-sdc, check-handoff-sdc   stand-alone SDC of each mode and its check against sign-off"
 	@echo "timing-record   worst paths, hold budget and clock trees of the final layout"
 	@echo "signoff         the whole sign-off of every release with its own checks, two levels side by side"
-	@echo "release         signoff, handoff, then the release bars of release 1.4 (release-1.1 to release-1.3: earlier bars)"
+	@echo "release         signoff, handoff, then the release bars of release 1.5 (release-1.1 to release-1.4: earlier bars)"
 	@echo "scan-shift, xcheck, power   the project's own checks"
 	@echo "eco1-source, eco1-synth   the patched copy of release 1.1 and its synthesis"
 	@echo "eco1-layout, eco1-gds, eco1-views, eco1-image   the ECO of release 1.1 on the release 1.0 layout"
@@ -38,7 +38,13 @@ help:
 	@echo "layout-eco2     release 1.3's layout, then release 1.4's change, GDS, views and picture"
 	@echo "signoff-eco2    the sign-off of release 1.4, then its own checks (masks, spares, floorplan and scan, scan shift,"
 	@echo "                power, abstract, macro lead, read registers, equivalence) and its function checks"
-	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums, release 1.2 against run 015's, release 1.3 against run 017's"
+	@echo "lp-source, lp-synth, lp-base, lp-spares, lp-place, lp-cts, lp-final and the flow's later targets   release 1.5's layout"
+	@echo "layout-lp       release 1.5's layout to GDS, views and picture"
+	@echo "signoff-lp      the sign-off of release 1.5, then its own checks (floorplan and scan, spares, scan shift, abstract,"
+	@echo "                macro lead, read registers, clock groups, power against release 1.4) and its function checks"
+	@echo "bench-lp, bench-lp-bad, mutant112-lp, prove-root-rule   release 1.5's root run, its bad RTL, mutant 112 and the root rule"
+	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums, release 1.2 against run 015's, release 1.3 against"
+	@echo "                run 017's, release 1.4 against run 020's"
 	@echo "antenna         the kit's antenna deck, crediting a diode only at the layers that join it, on each release's GDS"
 	@echo "                (antenna-bad: its bad case)"
 	@echo "ci              what continuous integration runs"
@@ -59,6 +65,7 @@ include grade/eco2.mk
 include grade/eco2_bench.mk
 include grade/lp.mk
 include grade/lp_proof.mk
+include grade/lp_power.mk
 include scripts/eco2_checks.mk
 include scripts/antenna.mk
 
@@ -212,9 +219,9 @@ $(foreach extra,$(4),cp $(word 1,$(subst =, ,$(extra))) $(3)/$(word 2,$(subst =,
 @cat $(3)/MANIFEST.txt
 endef
 
-.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 check-handoff-sdc-eco1
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 check-handoff-sdc-eco1
 
-handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
+handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5
 	@ls -lR $(HANDOFF)
 
 handoff-1.0: final views power check-handoff-sdc
@@ -239,6 +246,10 @@ handoff-1.3: layout-g133s power-g133s g133s-check-handoff-sdc check-abstract-g13
 handoff-1.4: layout-eco2 power-eco2 check-handoff-sdc-eco2 check-abstract-eco2 check-masks-eco2 handoff-1.0
 	$(call collect_views,$(ECO2_FLOW),$(ECO2_POWER),$(HANDOFF)/1.4,$(ECO2_FLOW)/spares_used.txt=vicuna_sma_spares_used.txt \
 		$(ECO2_FLOW)/spares_left.txt=vicuna_sma_spares_left.txt $(ECO2_MASK_REPORT)=vicuna_sma_masks.txt)
+
+# Release 1.5, the root clock gate on new base layers, with its abstract compared with release 1.3's and its spare list
+handoff-1.5: layout-lp power-lp lp-check-handoff-sdc check-abstract-lp handoff-1.0
+	$(call collect_views,$(LP_FLOW),$(LP_POWER),$(HANDOFF)/1.5,$(LP_FLOW)/spares.txt=vicuna_sma_spares.txt)
 
 # The hand-off constraints of release 1.1 against its own sign-off
 check-handoff-sdc-eco1: HANDOFF_LAYOUT := $(ECO1_FLOW)
@@ -265,14 +276,15 @@ status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 endef
 
 # The whole sign-off rebuilds release 1.0's layout first, which every other level starts from,
-# and what the levels share. Releases 1.0, 1.1 and 1.4 then run side by side, then 1.2 and 1.3.
+# and what the levels share. Releases 1.0, 1.1 and 1.4 then run side by side, then 1.2, 1.3 and 1.5.
 # Release 1.4's lane lays out release 1.3 first, and its change stage holds that to run 017's
-# checksums, as check-rebuild does at the end.
+# checksums, as check-rebuild does at the end. Release 1.5 compares its abstract with release 1.3's,
+# which is built by then.
 # Release 1.3's function checks are the grade's, since it has the same source, bench and design file.
 signoff: final views
-	$(MAKE) macro-lead eco1-source g133s-base eco2-source
+	$(MAKE) macro-lead eco1-source g133s-base eco2-source lp-source
 	$(call in_lanes,signoff-1.0:1.0 signoff-eco1:1.1 signoff-eco2:1.4)
-	$(call in_lanes,signoff-g133:1.2 signoff-g133s-layout:1.3)
+	$(call in_lanes,signoff-g133:1.2 signoff-g133s-layout:1.3 signoff-lp:1.5)
 	$(MAKE) check-rebuild check-rebuild-bad
 
 # Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, release 1.2 as run 015 did
@@ -303,9 +315,13 @@ check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2
 	done
 	@echo "check-rebuild-bad: the check refused the four wrong checksums, as it must"
 
-# Release 1.4: the whole sign-off of every release with the own checks, the
-# hand-off views, then the release bars of release 1.4's configuration
+# Release 1.5: the whole sign-off of every release with the own checks, the
+# hand-off views, then the release bars of release 1.5's configuration
 release: signoff handoff
+	signoff run $(LP_CONFIG) --release --out build/signoff/release-1.5
+
+# The release bars of release 1.4, as run 021 ran them
+release-1.4:
 	signoff run $(ECO2_CONFIG) --release --out build/signoff/release-1.4
 
 # The release bars of release 1.3, as run 018 ran them

@@ -65,9 +65,13 @@ LP_VARS := $(LP_COMMON_VARS) FLOW_BUILD=$(LP_FLOW) SPARE_BASE=$(LP_BASE) \
 	CHECKS_BUILD=$(LP_CHECKS) POWER_BUILD=$(LP_POWER) TIMING_RECORD=$(LP_DIR)/paths IMAGE_MARK=u_root_gate
 
 # Synthesis and the global placement without spares
-.PHONY: lp-synth lp-base
+.PHONY: lp-synth lp-base lp-ci-flow
 lp-synth: lp-source
 	$(MAKE) --no-print-directory $(LP_BASE_VARS) synth
+
+# Synthesis to global placement with the equivalence proof, for continuous integration
+lp-ci-flow: lp-source $(G133_PIN_REFERENCE)
+	$(MAKE) --no-print-directory $(LP_BASE_VARS) ci-flow
 
 lp-base: lp-source $(G133_PIN_REFERENCE)
 	$(MAKE) --no-print-directory $(LP_BASE_VARS) $(LP_BASE)/3_global_place.odb
@@ -87,8 +91,9 @@ $(LP_TARGETS:%=lp-%): lp-%: lp-base
 layout-lp: lp-base
 	$(MAKE) --no-print-directory $(LP_VARS) final gds views layout-image
 
-# Floorplan and scan check on the layout in $(1): release 1.5's own floorplan, release 1.0's macro places
-check_floorplan_lp = FLOORPLAN_DEF=$(LP_BASE)/1_floorplan.def PLACED_DEF=$(1) MACRO_REFERENCE_DEF=$(FLOW_BUILD)/final.def \
+# Floorplan and scan check on the layout in $(1), with release 1.5's own floorplan and release 1.0's macro places
+# in $(2): its final layout, or its placed one in CI, since its macros are fixed at its floorplan
+check_floorplan_lp = FLOORPLAN_DEF=$(LP_BASE)/1_floorplan.def PLACED_DEF=$(1) MACRO_REFERENCE_DEF=$(2) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Spare check on the database $(1) against the level's spare list
@@ -101,8 +106,8 @@ check_spares_lp = LAYOUT_ODB=$(1) SPARE_LIST=$(LP_FLOW)/spares.txt FLOORPLAN_DEF
 	check-read-registers-lp clock-groups-lp signoff-lp-layout signoff-lp
 
 # Continuous integration: the spares on the level's global placement, the two checks and the early sign-off
-check-floorplan-lp-placed: lp-spares final
-	$(call check_floorplan_lp,$(LP_FLOW)/3_global_place.def)
+check-floorplan-lp-placed: lp-spares
+	$(call check_floorplan_lp,$(LP_FLOW)/3_global_place.def,$(G133_PIN_REFERENCE))
 
 check-spares-lp-placed: lp-spares
 	$(call check_spares_lp,$(LP_FLOW)/3_global_place.odb)
@@ -111,14 +116,14 @@ ci-lp: check-floorplan-lp-placed check-spares-lp-placed lp-early
 
 # Own checks on the final layout
 check-floorplan-lp: layout-lp final
-	$(call check_floorplan_lp,$(LP_FLOW)/final.def)
+	$(call check_floorplan_lp,$(LP_FLOW)/final.def,$(FLOW_BUILD)/final.def)
 
 # The check must still refuse a layout with a turned macro and a pin on the north edge
 check-floorplan-lp-bad: layout-lp final
 	@mkdir -p $(LP_CHECKS)
 	BAD_DEF_IN=$(LP_FLOW)/final.def BAD_DEF_OUT=$(LP_CHECKS)/bad_placement.def \
 		openroad -no_init -exit tests/cases/floorplan/make_bad_placement.tcl
-	@if $(call check_floorplan_lp,$(LP_CHECKS)/bad_placement.def) > $(LP_CHECKS)/bad_floorplan.log 2>&1; then \
+	@if $(call check_floorplan_lp,$(LP_CHECKS)/bad_placement.def,$(FLOW_BUILD)/final.def) > $(LP_CHECKS)/bad_floorplan.log 2>&1; then \
 		tail -5 $(LP_CHECKS)/bad_floorplan.log; echo "check-floorplan-lp-bad: the check passed a bad layout"; exit 1; fi
 	@grep "FAIL" $(LP_CHECKS)/bad_floorplan.log
 	@echo "check-floorplan-lp-bad: the check refused the bad layout, as it must"
@@ -169,8 +174,9 @@ clock-groups-lp: layout-lp
 signoff-lp-layout: layout-lp
 	signoff run $(LP_CONFIG)
 	$(MAKE) check-floorplan-lp check-floorplan-lp-bad check-spares-lp check-spares-lp-bad scan-shift-lp \
-		check-abstract-lp check-macro-lead-lp check-macro-lead-lp-bad check-read-registers-lp clock-groups-lp
+		check-abstract-lp check-macro-lead-lp check-macro-lead-lp-bad check-read-registers-lp clock-groups-lp \
+		power-lp power-lp-bad clock-split-bad
 
-# With release 1.5's own function checks
+# With release 1.5's own function checks and the proof of the root gate rule
 signoff-lp: signoff-lp-layout
-	$(MAKE) units-lp xcheck-lp cell-checks-lp
+	$(MAKE) units-lp xcheck-lp cell-checks-lp prove-root-rule prove-root-rule-bad
