@@ -64,6 +64,7 @@ include grade/spare.mk
 include grade/eco2.mk
 include grade/eco2_bench.mk
 include grade/lp.mk
+include grade/lp_bench.mk
 include grade/lp_proof.mk
 include grade/lp_power.mk
 include scripts/eco2_checks.mk

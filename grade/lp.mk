@@ -179,4 +179,4 @@ signoff-lp-layout: layout-lp
 
 # With release 1.5's own function checks and the proof of the root gate rule
 signoff-lp: signoff-lp-layout
-	$(MAKE) units-lp xcheck-lp cell-checks-lp prove-root-rule prove-root-rule-bad
+	$(MAKE) units-lp xcheck-lp cell-checks-lp bench-lp bench-lp-bad mutant112-lp prove-root-rule prove-root-rule-bad

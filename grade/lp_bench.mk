@@ -1,0 +1,72 @@
+# Vicuna-SMA release 1.5 bench
+
+LP_BENCH := $(LP_DIR)/bench
+LP_BAD := $(LP_CHECKS)/bench_bad
+LP_MUTANT112 := $(LP_CHECKS)/mutant112
+LP_ROOT_RUN := test=root,period_ns=7.5
+LP_ROOT_LOG := test_root,period_ns_7.5.log
+LP_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(p.replace("+", "").replace(" ", ",") \
+	for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(LP_DESIGN))
+
+# Each bad case and the check that must refuse it
+LP_BAD_CASES := next_alone:root_window present_alone:root_window product_behind_root:free_clock
+
+.PHONY: vectors-lp bench-lp bench-lp-bad mutant112-lp
+
+# Vectors of the root run, with the other generated files
+vectors: vectors-lp
+
+vectors-lp:
+	python3 tests/cases/lp/generate.py
+
+# The root run in the simulator and in Verilator, with its cases and the root gate's open cycles
+bench-lp: lp-source
+	python3 tools/run_bench.py --design $(LP_DESIGN) --out $(LP_BENCH) $(LP_ROOT_RUN)
+	@grep -h "^CASE \|^ROOT " $(LP_BENCH)/$(LP_ROOT_LOG)
+	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
+	@grep -h "^CASE \|^ROOT " $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
+
+# Print the first fault of log $(1) with the case in which it came
+lp_first_fault = awk '/ ns  case [a-z_0-9]+$$/ { name = $$NF } /ERROR:|BENCH FAIL/ && !shown { sub(/^ *[0-9.]+ ns  /, ""); print "first fault" (name == "" ? "" : ", case " name) ": " $$0; shown = 1 }' $(1)
+
+# The root run must refuse each bad case of tests/cases/lp/bad/, on the check named for it
+bench-lp-bad: lp-source
+	@rm -rf $(LP_BAD)
+	@status=0; \
+	for entry in $(LP_BAD_CASES); do \
+		name=$${entry%%:*}; check=$$(echo $${entry#*:} | tr _ ' '); folder=$(LP_BAD)/$$name; \
+		mkdir -p $$folder/copy/$(LP_SRC) && cp -r $(LP_SRC)/rtl $$folder/copy/$(LP_SRC)/ || exit 1; \
+		patch -s -p1 -d $$folder/copy/$(LP_SRC) < tests/cases/lp/bad/$$name.patch || exit 1; \
+		echo "bench-lp-bad: running the root run on $$name"; \
+		python3 tools/run_bench.py --design $(LP_DESIGN) --root $$folder/copy --out $$folder $(LP_ROOT_RUN) \
+			> $$folder/runner.log 2>&1; code=$$?; log=$$folder/$(LP_ROOT_LOG); \
+		grep -h "^CASE " $$log; \
+		$(call lp_first_fault,$$log); \
+		if [ $$code -eq 0 ]; then echo "bench-lp-bad: $$name passed the root run"; status=1; \
+		elif ! grep -q "ERROR: root check $$check " $$log; then \
+			echo "bench-lp-bad: $$name failed, but not on the $$check check"; status=1; \
+		else echo "bench-lp-bad: $$name refused by the $$check check, as it must"; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "bench-lp-bad: every bad case failed" || exit 1
+
+# Mutant 112 of release 1.0's draw holds lane 0's gate enable at 1. Every record stays exact, so only the root
+# checks can refuse it. The runs go on in the design file's order until one fails.
+mutant112-lp: lp-source
+	@rm -rf $(LP_MUTANT112)
+	@mkdir -p $(LP_MUTANT112)/copy/$(LP_SRC)
+	@cp -r $(LP_SRC)/rtl $(LP_MUTANT112)/copy/$(LP_SRC)/
+	@patch -s -p1 -d $(LP_MUTANT112)/copy/$(LP_SRC) < tests/cases/lp/mutant112.patch
+	@caught=""; \
+	for run in $(LP_RUNS); do \
+		echo "mutant112-lp: running $$run"; \
+		python3 tools/run_bench.py --design $(LP_DESIGN) --root $(LP_MUTANT112)/copy --out $(LP_MUTANT112) $$run \
+			> $(LP_MUTANT112)/runner.log 2>&1 && continue; \
+		log=$(LP_MUTANT112)/$$(echo $$run | tr = _).log; \
+		if ! grep -q "^run " $$log; then echo "mutant112-lp: $$run did not start, see $$log"; exit 1; fi; \
+		$(call lp_first_fault,$$log); \
+		caught=$$run; break; \
+	done; \
+	if [ -z "$$caught" ]; then echo "mutant112-lp: mutant 112 survived every run"; exit 1; fi; \
+	if ! grep -q "ERROR: root check .*u_lane.u_gate" $(LP_MUTANT112)/$$(echo $$caught | tr = _).log; then \
+		echo "mutant112-lp: $$caught failed, but not on the lane's gate"; exit 1; fi; \
+	echo "mutant112-lp: mutant 112 caught by $$caught, on the lane's gate"
