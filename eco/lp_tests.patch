@@ -1,7 +1,33 @@
+diff -ruN a/tb/root_binds.svh b/tb/root_binds.svh
+--- a/tb/root_binds.svh
++++ b/tb/root_binds.svh
+@@ -0,0 +1,22 @@
++// Bindings of the root clock gate probes
++
++// Gate cells keep their instance names in the RTL and in a flat netlist, so their probes serve both
++bind sg13g2_slgcp_1 root_gate_probe u_root_gate_probe (.CLK(CLK), .GATE(GATE));
++
++// The units are gone from a flat netlist, so these probes exist only in the RTL, and the checks that need them
++// are left out on a netlist
++bind sma_fft root_enable_probe #(.NAME("gate")) u_root_enable_probe (.d(gate_en), .q(gate));
++bind sma_sample_ram root_enable_probe #(.PROBE("u_root_enable_probe_a"), .NAME("gate_a")) u_root_enable_probe_a (
++  .d(gate_a_en), .q(gate_a));
++bind sma_sample_ram root_enable_probe #(.PROBE("u_root_enable_probe_b"), .NAME("gate_b")) u_root_enable_probe_b (
++  .d(gate_b_en), .q(gate_b));
++bind sma_accumulate root_enable_probe #(.NAME("control_enable")) u_root_enable_probe (.d(gate_en), .q(control_enable));
++bind sma_accum_ram root_enable_probe #(.NAME("gate_enable")) u_root_enable_probe (.d(gate_en), .q(gate_enable));
++bind sma_band_average root_enable_probe #(.NAME("gate_en_q")) u_root_enable_probe (.d(gate_en), .q(gate_en_q));
++bind sma_svd root_enable_probe #(.NAME("gate_en_q")) u_root_enable_probe (.d(gate_en), .q(gate_en_q));
++bind sma_formatter root_enable_probe #(.NAME("gate_en_q")) u_root_enable_probe (.d(gate_en), .q(gate_en_q));
++bind sma_accum_ram root_memory_probe u_root_memory_probe (.request(request));
++bind sma_fft root_fft_probe u_root_fft_probe (.start(start), .rd_req(rd_req));
++bind sma_accumulate root_accumulate_probe u_root_accumulate_probe (.bin_req(bin_req));
++bind sma_lane root_lane_probe u_root_lane_probe (.issue(issue));
++bind sma_svd root_svd_probe u_root_svd_probe (.start(start), .skip(skip_q), .turn(turn));
 diff -ruN a/tb/root_checks.svh b/tb/root_checks.svh
 --- a/tb/root_checks.svh
 +++ b/tb/root_checks.svh
-@@ -0,0 +1,418 @@
+@@ -0,0 +1,432 @@
 +// Root clock gate checks
 +
 +  import root_probes::*;
@@ -66,6 +92,7 @@ diff -ruN a/tb/root_checks.svh b/tb/root_checks.svh
 +  // State of the checks
 +  bit root_rtl = 1'b0;
 +  bit root_ready = 1'b0;
++  bit root_cells = 1'b1;
 +  int root_cycles = 0;
 +  int root_open_cycles = 0;
 +  int root_last_open = -1;
@@ -156,12 +183,25 @@ diff -ruN a/tb/root_checks.svh b/tb/root_checks.svh
 +
 +  // Find every probe before the first judgement
 +  task automatic start_root_checks();
++    int probes = 0;
++
 +    build();
 +    if (names.size() > MOST_GATES)
 +      fail($sformatf("%0d clock gates listed, the checks hold %0d", names.size(), MOST_GATES));
 +    root_gate = index_of("u_root_gate");
 +    foreach (children[g])
 +      children[g] = '0;
++
++    // Sign-off's gate-level runs model the gate cells from their Liberty views, which take no probe, so
++    // there the checks stand down; wherever one gate cell has a probe, every listed gate must have one.
++    foreach (names[g])
++      probes += found[g];
++    if (probes == 0) begin
++      $display("note: no clock gate cell carries a probe, so the root checks are not judged in this run");
++      root_cells = 1'b0;
++      root_ready = 1'b1;
++      return;
++    end
 +    foreach (names[g]) begin
 +      if (found[g] != 1)
 +        fail($sformatf("clock gate %s found %0d times in the design", names[g], found[g]));
@@ -408,13 +448,13 @@ diff -ruN a/tb/root_checks.svh b/tb/root_checks.svh
 +    if (cycle > 0) begin
 +      if (!root_ready)
 +        start_root_checks();
-+      else
++      else if (root_cells)
 +        judge_root_gates();
 +    end
 +
 +  // Print the share of cycles in which the root gate passed the clock
 +  task automatic root_report();
-+    string mode = root_rtl ? "RTL checks on" : "RTL checks off, no unit found";
++    string mode = !root_cells ? "not judged, no gate cell probe" : root_rtl ? "RTL checks on" : "RTL checks off, no unit found";
 +
 +    $display("ROOT open %0d of %0d cycles", root_open_cycles, root_cycles);
 +    $display("%12.1f ns  root checks: %0d gates, %0d enable registers, %0d inner gate cycles open, %s", $realtime,
@@ -423,7 +463,7 @@ diff -ruN a/tb/root_checks.svh b/tb/root_checks.svh
 diff -ruN a/tb/root_probes.svh b/tb/root_probes.svh
 --- a/tb/root_probes.svh
 +++ b/tb/root_probes.svh
-@@ -0,0 +1,329 @@
+@@ -0,0 +1,308 @@
 +// Probes of the root clock gate checks
 +
 +package root_probes;
@@ -732,41 +772,24 @@ diff -ruN a/tb/root_probes.svh b/tb/root_probes.svh
 +  end
 +
 +endmodule
-+
-+// Gate cells keep their instance names in the RTL and in a flat netlist, so their probes serve both
-+bind sg13g2_slgcp_1 root_gate_probe u_root_gate_probe (.CLK(CLK), .GATE(GATE));
-+
-+// The units are gone from a flat netlist, so these probes exist only in the RTL, and the checks that need them
-+// are left out on a netlist
-+bind sma_fft root_enable_probe #(.NAME("gate")) u_root_enable_probe (.d(gate_en), .q(gate));
-+bind sma_sample_ram root_enable_probe #(.PROBE("u_root_enable_probe_a"), .NAME("gate_a")) u_root_enable_probe_a (
-+  .d(gate_a_en), .q(gate_a));
-+bind sma_sample_ram root_enable_probe #(.PROBE("u_root_enable_probe_b"), .NAME("gate_b")) u_root_enable_probe_b (
-+  .d(gate_b_en), .q(gate_b));
-+bind sma_accumulate root_enable_probe #(.NAME("control_enable")) u_root_enable_probe (.d(gate_en), .q(control_enable));
-+bind sma_accum_ram root_enable_probe #(.NAME("gate_enable")) u_root_enable_probe (.d(gate_en), .q(gate_enable));
-+bind sma_band_average root_enable_probe #(.NAME("gate_en_q")) u_root_enable_probe (.d(gate_en), .q(gate_en_q));
-+bind sma_svd root_enable_probe #(.NAME("gate_en_q")) u_root_enable_probe (.d(gate_en), .q(gate_en_q));
-+bind sma_formatter root_enable_probe #(.NAME("gate_en_q")) u_root_enable_probe (.d(gate_en), .q(gate_en_q));
-+bind sma_accum_ram root_memory_probe u_root_memory_probe (.request(request));
-+bind sma_fft root_fft_probe u_root_fft_probe (.start(start), .rd_req(rd_req));
-+bind sma_accumulate root_accumulate_probe u_root_accumulate_probe (.bin_req(bin_req));
-+bind sma_lane root_lane_probe u_root_lane_probe (.issue(issue));
-+bind sma_svd root_svd_probe u_root_svd_probe (.start(start), .skip(skip_q), .turn(turn));
 diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
 --- a/tb/vicuna_sma_tb.sv
 +++ b/tb/vicuna_sma_tb.sv
-@@ -7,6 +7,9 @@
+@@ -7,6 +7,13 @@
  `include "cell_checks.svh"
  `endif
  
-+// The root clock gate checks bind to cells and units inside the design in every run
++// The root clock gate checks bind to cells and units inside the design, which sign-off allows only in an
++// extra bench, so their bindings come with CELL_CHECKS. Without them the checks print a note and stand down.
 +`include "root_probes.svh"
++`ifdef CELL_CHECKS
++`include "root_binds.svh"
++`endif
 +
  module vicuna_sma_tb;
  
    localparam int POINTS = 256;
-@@ -25,6 +28,7 @@
+@@ -25,6 +32,7 @@
    localparam int HEADER_WINDOW_BIT = 19;
    localparam int HEADER_LARGE_BIT = 18;
    localparam string LARGE_FOLDER = "tests/cases/eco2/";
@@ -774,7 +797,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
  
    // The window select must add no cycle, so the window run holds the figures measured on release 1.0
    localparam int RELEASE_SNAPSHOT_CYCLES = 11259;
-@@ -150,6 +154,8 @@
+@@ -150,6 +158,8 @@
    int stream_next = 0;
    int stream_limit = 0;
    int gap_percent = 0;
@@ -783,7 +806,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
    bit interval_end [MAX_SNAPSHOTS * POINTS];
    int last_sample_cycles [$];
    bit interval_windows [$];
-@@ -172,6 +178,7 @@
+@@ -172,6 +182,7 @@
    int record_latency = -1;
    int word_offsets [RECORD_WORDS];
    bit offsets_known = 1'b0;
@@ -791,7 +814,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
    logic [15:0] header_sequence = '0;
  
    // Track the APB driver
-@@ -200,6 +207,8 @@
+@@ -200,6 +211,8 @@
      return $sformatf("%016h", value);
    endfunction
  
@@ -800,7 +823,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
    // Sample the ports mid-cycle, where every registered output is stable
    always @(negedge clk) begin
      if (cycle > 0) begin
-@@ -235,7 +244,9 @@
+@@ -235,7 +248,9 @@
      bit present;
      int position;
  
@@ -811,7 +834,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
      if (present)
        s_data = samples[stream_next];
      else if (gap_percent != 0)
-@@ -246,6 +257,7 @@
+@@ -246,6 +261,7 @@
      if (!(present && s_ready && rst_n))
        return;
  
@@ -819,7 +842,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
      position = stream_next % POINTS;
      if (position == 0) begin
        if (sustained && snapshot_start >= 0) begin
-@@ -368,6 +380,7 @@
+@@ -368,6 +384,7 @@
        status_records++;
        status_sequence = int'(header_sequence);
        last_completion = $realtime;
@@ -827,7 +850,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
        if (record_errors != 0)
          fail($sformatf("record %0d has %0d wrong values", records_started - 1, record_errors));
        $display("%12.1f ns  record %0d complete, %0d words compared, last word at offset %0d",
-@@ -1141,6 +1154,213 @@
+@@ -1141,6 +1158,219 @@
      $display("FIGURE snapshot_cycles %0d", snapshot_period);
    endtask
  
@@ -854,6 +877,12 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
 +    int deadline = cycle + limit;
 +    int closed = 0;
 +
++    // Without gate probes, wait as long as the root gate may take to close
++    if (!root_cells) begin
++      repeat (limit)
++        tick();
++      return;
++    end
 +    while (closed < ROOT_CLOSED_CYCLES) begin
 +      if (cycle > deadline) begin
 +        flag($sformatf("case %s: the root gate did not close within %0d cycles %s", case_name, limit, reason));
@@ -866,7 +895,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
 +
 +  task automatic begin_root_case(input string name);
 +    begin_case(name);
-+    if (open[root_gate] !== 1'b0)
++    if (root_cells && open[root_gate] !== 1'b0)
 +      flag($sformatf("case %s: the root gate is not closed at the start (%b)", name, open[root_gate]));
 +    case_open_from = root_open_cycles;
 +    case_cycles_from = root_cycles;
@@ -977,7 +1006,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
 +    send_interval(7, 2);
 +    wait_records(8, 2 * RECORD_LIMIT);
 +    wait_root_closed(ROOT_CLOSE_LIMIT, "after the record");
-+    if (root_last_open != last_word_cycle + LAST_OPEN_AFTER_RECORD)
++    if (root_cells && root_last_open != last_word_cycle + LAST_OPEN_AFTER_RECORD)
 +      flag($sformatf("case %s: the root gate was last open %0d cycles after the record's last word, not %0d",
 +                     case_name, root_last_open - last_word_cycle, LAST_OPEN_AFTER_RECORD));
 +    $display("%12.1f ns  root gate last open %0d cycles after the record's last word", $realtime,
@@ -1041,7 +1070,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
    // Load the vectors and run
    initial begin : main
      void'($value$plusargs("test=%s", test));
-@@ -1151,6 +1371,8 @@
+@@ -1151,6 +1381,8 @@
        folder = "tests/cases/eco1/";
      if (test == "large")
        folder = LARGE_FOLDER;
@@ -1050,7 +1079,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
      case_name = vectors;
      void'($urandom(seed));
      foreach (interval_end[i])
-@@ -1170,7 +1392,7 @@
+@@ -1170,7 +1402,7 @@
        $readmemh({folder, vectors, ".records.hex"}, expected);
  
      // Give the headers of the earlier runs the LARGE that the model finds in their samples
@@ -1059,15 +1088,15 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
        foreach (large_flags[r])
          large_flags[r] = 4'hF;
        $readmemh({LARGE_FOLDER, vectors, ".large.hex"}, large_flags);
-@@ -1204,6 +1426,7 @@
+@@ -1204,6 +1436,7 @@
        "quarter_rate": watchdog_cycles = average == 0 ? 200000 : 800000;
        "window": watchdog_cycles = 700000;
        "large": watchdog_cycles = 1600000;
-+      "root": watchdog_cycles = 400000;
++      "root": watchdog_cycles = 700000;
        default: fail($sformatf("unknown run %s", test));
      endcase
  
-@@ -1221,6 +1444,7 @@
+@@ -1221,6 +1454,7 @@
        "quarter_rate": if (average == 0) run_quarter_rate(); else run_quarter_interval();
        "window": run_window();
        "large": run_large();
@@ -1075,7 +1104,7 @@ diff -ruN a/tb/vicuna_sma_tb.sv b/tb/vicuna_sma_tb.sv
        default: ;
      endcase
  
-@@ -1233,6 +1457,7 @@
+@@ -1233,6 +1467,7 @@
        fail("an interval ended without its record");
      if (record_latency >= 0)
        $display("FIGURE record_latency_cycles %0d", record_latency);

@@ -21,9 +21,9 @@ vectors-lp:
 
 # The root run in the simulator and in Verilator, with its cases and the root gate's open cycles
 bench-lp: lp-source
-	python3 tools/run_bench.py --design $(LP_DESIGN) --out $(LP_BENCH) $(LP_ROOT_RUN)
+	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_BENCH) $(LP_ROOT_RUN)
 	@grep -h "^CASE \|^ROOT " $(LP_BENCH)/$(LP_ROOT_LOG)
-	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
+	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --cell-checks --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
 	@grep -h "^CASE \|^ROOT " $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
 
 # Print the first fault of log $(1) with the case in which it came
@@ -38,7 +38,7 @@ bench-lp-bad: lp-source
 		mkdir -p $$folder/copy/$(LP_SRC) && cp -r $(LP_SRC)/rtl $$folder/copy/$(LP_SRC)/ || exit 1; \
 		patch -s -p1 -d $$folder/copy/$(LP_SRC) < tests/cases/lp/bad/$$name.patch || exit 1; \
 		echo "bench-lp-bad: running the root run on $$name"; \
-		python3 tools/run_bench.py --design $(LP_DESIGN) --root $$folder/copy --out $$folder $(LP_ROOT_RUN) \
+		python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --root $$folder/copy --out $$folder $(LP_ROOT_RUN) \
 			> $$folder/runner.log 2>&1; code=$$?; log=$$folder/$(LP_ROOT_LOG); \
 		grep -h "^CASE " $$log; \
 		$(call lp_first_fault,$$log); \
@@ -59,7 +59,7 @@ mutant112-lp: lp-source
 	@caught=""; \
 	for run in $(LP_RUNS); do \
 		echo "mutant112-lp: running $$run"; \
-		python3 tools/run_bench.py --design $(LP_DESIGN) --root $(LP_MUTANT112)/copy --out $(LP_MUTANT112) $$run \
+		python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --root $(LP_MUTANT112)/copy --out $(LP_MUTANT112) $$run \
 			> $(LP_MUTANT112)/runner.log 2>&1 && continue; \
 		log=$(LP_MUTANT112)/$$(echo $$run | tr = _).log; \
 		if ! grep -q "^run " $$log; then echo "mutant112-lp: $$run did not start, see $$log"; exit 1; fi; \

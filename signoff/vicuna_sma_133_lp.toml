@@ -240,12 +240,13 @@ sources.VSS = [
     ["TopMetal1", 2298.0, 1184.0],
 ]
 
-# the cell checks bind to clock gates and macros inside the design, which only an extra bench may do
+# the cell checks and the root gate checks bind to clock gates, units and macros inside the design, which only an
+# extra bench may do
 [[extra_bench]]
 top = "vicuna_sma_tb"
 files = ["build/lp/src/tb/vicuna_sma_tb.sv"]
 defines = ["CELL_CHECKS"]
-plusargs = ["+test=core_reset +period_ns=7.5", "+test=control +period_ns=7.5", "+test=edge_bins +seed=7 +period_ns=7.5", "+test=reconfigure +period_ns=7.5"]
+plusargs = ["+test=core_reset +period_ns=7.5", "+test=control +period_ns=7.5", "+test=edge_bins +seed=7 +period_ns=7.5", "+test=reconfigure +period_ns=7.5", "+test=root +period_ns=7.5", "+test=workload +period_ns=7.5"]
 
 [[coverage.exclude]]
 module = "sma_accumulate"
