@@ -90,6 +90,7 @@ $(LP_TARGETS:%=lp-%): lp-%: lp-base
 # The layout to GDS, views and picture, in one make so that no two stages run at once
 layout-lp: lp-base
 	$(MAKE) --no-print-directory $(LP_VARS) final gds views layout-image
+	$(MAKE) --no-print-directory lp-root-image
 
 # Floorplan and scan check on the layout in $(1), with release 1.5's own floorplan and release 1.0's macro places
 # in $(2): its final layout, or its placed one in CI, since its macros are fixed at its floorplan
@@ -180,3 +181,17 @@ signoff-lp-layout: layout-lp
 # With release 1.5's own function checks and the proof of the root gate rule
 signoff-lp: signoff-lp-layout
 	$(MAKE) units-lp xcheck-lp cell-checks-lp bench-lp bench-lp-bad mutant112-lp prove-root-rule prove-root-rule-bad
+
+# Picture of the layout with the root gate in black, the always-on clock trunks in orange and their sinks in red
+LP_ROOT_IMAGE := doc/images/lp_root.png
+
+.PHONY: lp-root-image
+lp-root-image: $(LP_ROOT_IMAGE)
+
+$(LP_FLOW)/root_image.hash: $(LP_FLOW)/final.def flow/lp_image.py FORCE
+	$(hash_inputs)
+
+$(LP_ROOT_IMAGE): $(LP_FLOW)/root_image.hash
+	@mkdir -p $(@D)
+	@DEF_FILE=$(LP_FLOW)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=900 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+		$(KLAYOUT) -zz -r flow/lp_image.py 2>&1 | grep -v "No mapping for"
