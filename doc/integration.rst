@@ -11,9 +11,10 @@ Views
 -----
 
 ``make handoff`` rebuilds the layouts where their inputs changed and collects
-the views of each release in ``build/handoff/1.0/`` to ``build/handoff/1.4/``
+the views of each release in ``build/handoff/1.0/`` to ``build/handoff/1.5/``
 (see `Release 1.1`_, `Release 1.2: 133 MHz grade`_, `Release 1.3: spare
-cells`_ and `Release 1.4: input-range flag`_ for what differs):
+cells`_, `Release 1.4: input-range flag`_ and `Release 1.5: root clock
+gate`_ for what differs):
 
 ============================== =========================================================
 File                           View
@@ -547,3 +548,85 @@ Instance                     Cell (``sg13g2_``) Role
 46 ``buf_2``, 116 ``inv_1``, 48 ``inv_2``, 32 ``nand2_1``, 23 ``nand3_1``,
 32 ``nor2_1``, 24 ``a21oi_1``, 24 ``a22oi_1``, 23 ``o21ai_1``, 21
 ``mux2_1``, 22 ``xor2_1``, 21 ``xnor2_1`` and 56 ``sdfrbp_1``.
+
+Release 1.5: root clock gate
+----------------------------
+
+Release 1.5 is release 1.4's function on new base layers, with a root clock
+gate that stops every unit's clock while the block awaits samples
+(specification, Release 1.5: root clock gate). It takes release 1.4's place
+in the chip. The layout is new, so every mask differs from release 1.4's,
+and the chip sees the same block at its pins:
+
+============================== ===============================================
+Item                           Release 1.5
+============================== ===============================================
+Outline                        2,391.04 x 1,195.58 um (`Outline and layers`_)
+Pins and pin order             Release 1.0's, on the same edges and layers
+Supply pins and straps         Release 1.0's TopMetal1 straps (`Power`_)
+Abstract                       Release 1.3's, shape for shape: size, 252
+                               signal pins and 2 supply pins
+Macros                         Release 1.0's places and orientations
+Port budgets                   The grade's, with ``clk`` at 7.5 ns
+Register map and record format Release 1.4's, with ID 0x56534D03 and LARGE in
+                               header bit 18
+Record latency                 11,005 cycles
+Snapshot period                11,259 cycles, sustained
+============================== ===============================================
+
+The hand-off folder ``build/handoff/1.5`` holds the views of the `Views`_
+table and ``vicuna_sma_spares.txt``, the spare list in release 1.3's format.
+Release 1.5 has 776 spares in release 1.3's plan, placed anew.
+
+Timing
+~~~~~~
+
+The clock passes one more gate on its way to every unit, and the tree is
+balanced around it, so the insertion that the chip balances against hardly
+moves. Sign-off's extraction of the final layout gives (run 024):
+
+========================================== ================ ================
+Figure                                     Release 1.4      Release 1.5
+========================================== ================ ================
+Mean ``clk`` register insertion, slow      1.947 ns         1.902 ns
+Mean ``clk`` register insertion, fast      0.819 ns         0.839 ns
+``clk`` register skew, slow                0.465 ns         0.525 ns
+Worst port skew                            0.306 ns         0.108 ns
+Worst setup, slow                          +0.469 ns        +0.270 ns
+Worst hold, fast                           +0.071 ns        +0.051 ns
+Static drop per rail                       0.151%           0.137%
+========================================== ================ ================
+
+The timing views are new, so read them again at the top. Every macro keeps
+at least release 1.0's clock lead over its read registers at both corners.
+No multicycle or false path is added, and the hand-off SDC files are the
+grade's with release 1.5's own means in their headers.
+
+Power at each load
+~~~~~~~~~~~~~~~~~~
+
+Power is measured for both releases in one run, by the same script, cases
+and windows, on each release's routed parasitics with the bench clock at
+7.5 ns (power report, Release 1.5). Idle falls to 41% of
+release 1.4's, and full load stays within 1% of it (run 024):
+
+======================== ============== ============== ==============
+Standard cells (mW)      Release 1.4    Release 1.5    Ratio
+======================== ============== ============== ==============
+Full load, N = 1          17.849         17.615         98.7%
+Quarter rate, N = 1       5.768          5.157          89.4%
+Idle, N = 1               1.569          0.649          41.4%
+Full load, N = 16         12.098         11.870         98.1%
+Quarter rate, N = 16      4.159          3.409          82.0%
+Idle, N = 16              1.569          0.649          41.4%
+Orbit at 3% busy, N = 1   2.057          1.158          56.3%
+Orbit at 3% busy, N = 16  1.885          0.986          52.3%
+======================== ============== ============== ==============
+
+Scan
+~~~~
+
+Full scan is unchanged in its ports and modes. The root gate's test enable
+is ``scan_en``, so every clock passes in shift. The chains hold 534 or 535
+flops on ``clk`` and 89 on ``pclk``, and the 58 spare flops stay off them.
+

@@ -331,12 +331,60 @@ Target                      What it does
 
 It prints both releases' cases side by side, one table of targets with the
 value of each release and the verdict on release 1.5, the orbit averages and
-the two idle splits, and keeps them in ``build/lp/power/against_1_4.txt``.
+the two idle splits, and keeps them in ``build/lp/power/routed.txt``.
 The run ends with ``POWER PASS`` or ``POWER FAIL``, and every missed target
 is named on a ``fault:`` line and gives exit status 1. Without
 ``--reference-design-file`` the script prints and judges one release as
 before. The split runs alone as ``scripts/clock_power_split.py``, given the
 case folders of a power run.
+
+Results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.5's routed layout (commit 6c4618b, the layout that sign-off
+passed in run 024) and release 1.4's (run 020), with the options of ``make
+power-lp`` (run 024), every target is met:
+
+======================== ============== ============== ======= =========
+Case                     Release 1.4    Release 1.5    Ratio   Limit
+                         (mW)           (mW)
+======================== ============== ============== ======= =========
+Full load, N = 1         17.849         17.615         98.7%   101%
+Quarter rate, N = 1      5.768          5.157          89.4%
+Idle, N = 1              1.569          0.649          41.4%   50%
+Full load, N = 16        12.098         11.870         98.1%   101%
+Quarter rate, N = 16     4.159          3.409          82.0%
+Idle, N = 16             1.569          0.649          41.4%   50%
+======================== ============== ============== ======= =========
+
+Release 1.5's idle is 3.7% of full load at N = 1 and 5.5% at N = 16, and
+quarter rate 29.3% and 28.7% (limits 15% and 40%). At 3% busy the orbit
+average falls from 2.057 to 1.158 mW at N = 1 and from 1.885 to 0.986 mW at
+N = 16.
+
+Idle power by part, N = 1 (N = 16 differs by 0.0001 mW at most):
+
+============================================ ================== ==================
+Part                                         Release 1.4        Release 1.5
+                                             cells, um, mW      cells, um, mW
+============================================ ================== ==================
+a  Tree to the gates, toward always-on        22, 12,615, 0.642  9, 2,146, 0.118
+a  Tree to the gates, the rest                13, 2,031, 0.192   0
+b  Gate clock pins, always-on                 4, 0.008           5, 0.010
+b  Gate clock pins, the rest                  26, 0.053          0
+c  Sink subtree, feeds always-on              35, 3,957, 0.278   16, 2,578, 0.241
+c  Sink subtree, the rest                     5, 425, 0.033      0
+d  Register clock pins, always-on             57, 0.166          59, 0.172
+d  Register clock pins, the rest              22, 0.064          0
+e  Other clocks (``pclk``)                    0.124              0.099
+e  Leakage                                    0.009              0.009
+Total                                        1.569              0.649
+============================================ ================== ==================
+
+In release 1.5 the root gate is the fifth always-on gate, and nothing
+behind it clocks while the block awaits samples. The always-on tree still
+reaches the west strip and the centre, so its wire (parts a and c, 4.7 mm)
+and its 59 registers make up most of what is left.
 
 What is estimated
 -----------------

@@ -700,11 +700,13 @@ Notes
   over the clear. ``tests/cases/mutants/eco2/equivalent.txt`` gives the
   reason that no port can show each of them. No tool has proved it.
 - Mutant 112 of release 1.0's draw (lane 0's clock-gate enable held at 1)
-  cannot be killed by any simulation test of release 1.4's bench. The lane's
-  registers take the same values on the extra clock edges, so every port
-  carries the same value in every cycle, and the cell checks judge 23 named
-  gates, of which the lane's gate is not one. Only sign-off's proof settles
-  it. That proof has a CPU limit of 14 s and took 8.4 to 11.5 s in three CI
+  is not killed by release 1.4's bench. The lane's registers take the same
+  values on the extra clock edges, so every port carries the same value in
+  every cycle, and the cell checks judge 23 named gates, of which the lane's
+  gate is not one. A window check of the lane's gate does kill it: release
+  1.5's bench catches it in the workload run (``make mutant112-lp``, run
+  024). So a simulation test can kill it, but release 1.4's bench has none,
+  and for release 1.4 only sign-off's proof settles it. That proof has a CPU limit of 14 s and took 8.4 to 11.5 s in three CI
   runs. In a fourth, on a busy machine, it ran out, and 112 was counted as a
   survivor, which the bars still allowed.
 - Sign-off allows twelve bench runs. Release 1.4's list replaces the grade's

@@ -1309,3 +1309,165 @@ driver that leaves the least distance to the flag.
 The change uses 20 spares and leaves 756, of which 164 are tie cells. It was
 made in run 020, and the integration notes give its results and the spares
 used (Integration notes, Release 1.4: input-range flag).
+
+Release 1.5: root clock gate
+----------------------------
+
+Release 1.5 is the next set of base layers of the 133 MHz grade. Its
+function is release 1.4's, cycle for cycle at every port and in the window
+of every named unit clock gate, with LARGE and the ID 0x56534D03 as ordinary
+logic. It adds one clock gate, the root gate, in front of every unit that
+has nothing to do while the block awaits samples, so that almost nothing on
+``clk`` toggles then. It is laid out anew with spare cells in release 1.0's
+outline, pins and macro places, and signed off as the level
+``vicuna_sma_133_lp`` in the modes ``func`` and ``shift``.
+
+The RTL is release 1.4's patched copy with a patch of its own. ``rtl/`` and
+the patches of releases 1.1 and 1.4 stay as they are, so the repository
+still builds releases 1.0 to 1.4 exactly as before. No multicycle or false
+path is added, and the constraints are the grade's.
+
+Always-on part of the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word can be accepted in any cycle, and the capture stages clock on the
+accept itself and in the two cycles after it. The root gate's enable cannot
+know of a word before it is accepted, so the capture stays on ``clk`` whole.
+The sequencer, which decides every unit's enable, stays there too. These
+register groups are on ``clk`` without the root gate:
+
+================================================ =============================== =========
+Group                                            Clock                           Registers
+================================================ =============================== =========
+Sequencer: snapshot schedule, interval registers ``clk``                         37
+and unit enables (``snap_state`` to
+``record_launch``)
+Sequencer: ``u_enable_sync`` (ENABLE)            ``clk``                         2
+Root gate's enable register ``unit_enable_q``    ``clk``                         1
+Core reset synchronizer ``u_core_reset_sync``    ``clk``                         2
+Capture: handshake, counters, ``word_valid`` and ``clk``                         17
+the write pipeline's valid bits
+Sequencer: record schedule                       ``u_sequencer.u_record_gate``   59
+Capture: word, window and address registers      ``u_capture.u_gate_word``       104
+Capture: products                                ``u_capture.u_gate_product``    93
+Capture: rounded samples and write address       ``u_capture.u_gate_round``      88
+================================================ =============================== =========
+
+Every other register, clock gate and macro clock pin of ``clk`` is behind
+the root gate. The three capture gates and the record gate are always-on
+sinks themselves, but they stay closed while the block awaits samples, so
+only 59 registers and the four gates' clock pins clock in every cycle then.
+The layout keeps these 63 sinks in two small regions at the ends of the
+always-on trunks: the capture's in the west strip beside ``s_valid``, the
+sequencer's and the synchronizers' in the centre, north of the ``clk`` pin.
+
+Root gate
+~~~~~~~~~
+
+The root gate ``u_root_gate`` is a new instance of the clock-gate wrapper
+with its SCE on ``scan_en``, so that full scan and the shift mode are
+unchanged. It is placed in the first row above the ``clk`` pin. Each unit
+registers its gate enable beside its gate (the enable registers, E), and
+these registers are behind the root gate, so the root gate must pass every
+edge at which an enable register is high or takes a new value. For a unit
+gate enable S of the sequencer and its enable register E, with E(n) =
+S(n-1), the root gate passes edge n+1 exactly when
+
+    R(n) = OR over every S of ( S(n) or S(n-1) )
+
+is 1, where the OR runs over ``fft_gate_en``, ``sample_a_gate_en[4:0]``,
+``sample_b_gate_en[4:0]``, ``accumulate_gate_en``, ``accum_gate_en``,
+``average_gate_en``, ``svd_gate_en`` and ``format_gate_en``. The sequencer
+forms the OR of the present enables (``unit_enable``), keeps it one cycle in
+``unit_enable_q`` and drives ``root_enable = unit_enable or
+unit_enable_q`` into the gate's latch. The S(n) term lets an enable register
+take its rising value and the S(n-1) term lets it take its falling value
+while its unit takes its last edge. With either term alone, a window opens
+a cycle late or the formatter loses its last edge. No register behind the
+root gate other than the enable registers sits outside a unit gate, so the
+rule has no other terms.
+
+While the root gate is closed, R(n) = 0, so every S was low in cycles n and
+n-1, every enable register is low and its D equals its Q. The unit gate
+windows of `Clock gating`_ therefore do not move by a cycle.
+
+Nested gates
+~~~~~~~~~~~~
+
+Where an inner gate's enable can be high only while its unit's gate is
+open, the inner gate takes the unit's gated clock, so that it does not
+clock while the unit stands still:
+
+============================================== ===============================
+Inner gate                                     Parent
+============================================== ===============================
+Every unit gate of `Clock gating`_             ``u_root_gate``
+``u_fft``: operand, twiddle, twiddle hold,     ``u_fft.u_gate_control``
+product, hold and output gates
+``u_accumulate.u_gate`` (pipeline), with its   ``u_accumulate.u_control_gate``
+enable register ``pipe_enable``
+``u_accumulate`` lane gate, with the lane's    ``u_accumulate.u_control_gate``
+enable registers
+``u_svd`` stage gates (unchanged)              ``u_svd.u_clock_gate``
+============================================== ===============================
+
+The fft's stage enables come from its read and write delays, which are
+clocked by the control gate and are empty when its enable falls. The
+pipeline and lane enables come from the accumulation's pass control, which
+the control gate clocks, and ``pipe_enable`` is high only in a cycle after
+``gate_en`` was high, which is the control gate's own enable.
+
+First word from a closed root gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows one word accepted in cycle k-1 while every unit is idle.
+S is the OR of the unit gate enables, which ``capture_active``
+(``product_valid`` or ``wr_req``) drives through ``sample_b_gate_en``.
+
+===== ====================================== ===== ===== ======================= ============================
+Cycle Capture                                S     R     Root gate passes edge   Sample memory port B
+===== ====================================== ===== ===== ======================= ============================
+k-1   ``s_valid`` and ``s_ready``: accept     0     0     no (k)
+k     ``word_valid``, word register loaded    0     0     no (k+1)
+k+1   ``product_valid``, products loaded      1     1     yes (k+2)               enable register takes 1
+k+2   ``wr_req``, rounded sample loaded       1     1     yes (k+3)               gate open, pin registers
+                                                                                  take the request at edge k+3
+k+3                                          0     1     yes (k+4)               enable register takes 0, gate
+                                                                                  open, macro takes the write
+                                                                                  at edge k+4
+k+4                                          0     0     no (k+5)                closed
+===== ====================================== ===== ===== ======================= ============================
+
+Nothing that the word needs in its first three cycles is behind the root
+gate, which opens on ``product_valid``, one cycle before the enable register
+of port B must rise.
+
+Checks of the root gate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's test patch adds these checks, judged in the middle of every
+``clk`` cycle of every run compiled with the cell checks:
+
+==================== ==========================================================
+Check                Rule
+==================== ==========================================================
+Root window          The root gate's enable equals R(n) of `Root gate`_
+Root hold            While the root gate is closed, every unit gate's enable is
+                     low and every enable register has D equal to Q
+Nested enable        An inner gate's enable is high only while its parent's
+                     and the root gate's are
+Inner window         Each inner gate is open exactly in the cycles that its
+                     stage's rule gives (a lane's gate: the cycle before an
+                     issue, the issue and the cycle after it)
+Memory window        A request keeps its accumulator memory's gate open in its
+                     cycle and the next two
+Free clock           The capture and record gates take every ``clk`` edge while
+                     the root gate is closed
+==================== ==========================================================
+
+The root run starts each case from a closed root gate and compares every
+record with the reference model. The checks bind probes to the gate cells
+and the units, which sign-off allows only in an extra bench, so they are
+compiled in with the cell checks. The root window, the enable registers and
+the inner and memory windows need the RTL's units and are left out on a
+netlist.

@@ -139,6 +139,10 @@ and the lane's registers then take the values that they already hold on the
 extra edges, so no port ever differs. The cell checks judge 23 named gates,
 and the lane's gate is not among them. No simulation test can kill it.
 
+Correction (run 024): the last sentence holds for release 1.4's bench
+alone. A window check of the lane's gate kills mutant 112, and release 1.5's
+bench, which has one, catches it in the workload run.
+
 Sign-off
 --------
 
