@@ -19,11 +19,12 @@ vectors: vectors-lp
 vectors-lp:
 	python3 tests/cases/lp/generate.py
 
-# The root run in the simulator and in Verilator, with its cases and the root gate's open cycles
+# The root run with the root gate checks in the simulator, and its cases alone in Verilator, which the runner
+# refuses with the cell checks
 bench-lp: lp-source
 	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_BENCH) $(LP_ROOT_RUN)
 	@grep -h "^CASE \|^ROOT " $(LP_BENCH)/$(LP_ROOT_LOG)
-	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --cell-checks --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
+	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
 	@grep -h "^CASE \|^ROOT " $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
 
 # Print the first fault of log $(1) with the case in which it came
