@@ -12,7 +12,8 @@ review of the 133 MHz grade (release 1.2), in which G2 was checked and needed
 no change. S1 to S5 come from the review of the spare plan of release 1.3.
 M1 to M8 come from the review of release 1.4's plan, the
 input-range flag made as a metal-only change on release 1.3, in which M4 was
-checked and needed no change.
+checked and needed no change. P1 to P8 come from the review of release 1.5's
+plan, the root clock gate on new base layers, in which P4 needed no change.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +357,90 @@ checked and needed no change.
        taken from the list of spares used.
      - The floorplan and scan check's bad case, in which a used spare flop
        is taken off its chain and refused (passes, run 020)
+   * - P1
+     - The block awaits samples with the root gate closed, and a word is
+       accepted in cycle k-1. The word register loads at edge k, but a root
+       gate that learns of the word from ``word_valid`` in cycle k passes
+       edge k+2 at the earliest, after the window multiply stage needed edge
+       k+1. The first word after every idle period is lost.
+     - High
+     - The whole capture with its three gates stays on ``clk``, in front of
+       the root gate. Nothing that a word needs in its first three cycles is
+       behind it (specification, Release 1.5: root clock gate).
+     - Release 1.5's root run from a closed root gate (words with gaps of 1,
+       2, 3 and 1,000 cycles, a word in the first cycle of ``s_ready`` after
+       ENABLE and after each reset) against the model, on the RTL and the
+       final netlist, and its bad case with the window multiply gate behind
+       the root gate (passes, run 024)
+   * - P2
+     - The root gate's enable register takes the unit enables' next value
+       alone. When the formatter's enable falls after cycle 9, the root gate
+       blocks edge 11, at which the formatter's enable register takes its
+       falling value and the formatter its last edge. Taking the present
+       value alone opens every window a cycle late.
+     - High
+     - The root gate passes edge n+1 when any unit gate enable S is high in
+       cycle n or n-1: its enable is ``unit_enable`` or ``unit_enable_q``,
+       given once as a formula in the specification.
+     - The root gate's window check and the hold assertion in every bench
+       run, the cases of a record's last word with nothing else running and
+       of a disable and an APB reset in mid-transform, the two bad RTLs with
+       one term alone, and the proof of the rule from reset with every input
+       free (``make prove-root-rule``, passes, run 024)
+   * - P3
+     - An inner gate enabled while its parent unit gate is closed loses an
+       edge that neither the hold assertion nor the inner window check sees.
+     - Low
+     - For each nested pair, an assertion that the inner enable is high only
+       in cycles in which its parent passes the next edge.
+     - That assertion in every bench run, and mutant 112 of release 1.0's
+       draw (lane 0's gate enable held at 1) killed by it (passes, run 024, with the cell checks compiled in)
+   * - P4
+     - ``s_valid`` drives the input word's gate enable through the accept
+       AND as well as its input register.
+     - Low, no change
+     - None beyond P1. The input budget of 3.3 ns is timed at the word
+       gate's clock pin as before.
+     - Sign-off's port budget and setup at slow (passes, run 024)
+   * - P5
+     - Every register behind the root gate gains its enable, so no
+       combinational proof relates release 1.5's RTL to release 1.4's, and the
+       bench covers only the arrival patterns that it drives.
+     - Low
+     - The root rule's invariant is proved on the sequencer and enable logic
+       from reset with ``s_valid`` free where a tool can decide it.
+     - The equivalence tool proves release 1.5's sequencer equal to release
+       1.4's on every output but ``root_enable`` and gives no answer on the
+       whole, and the formal tool proves the rule by induction
+       (``make prove-root-rule``, proved by the formal tool, run 024)
+   * - P6
+     - The allowance of 1% at full load (0.178 mW at N = 1) counts only the
+       root gate, but the split trunks and the always-on subtree's balancing
+       buffers run at full load too.
+     - Low
+     - The plan estimates the structure's full-load cost part by part before
+       layout, and the tree's skew bound is set so that balancing the root
+       gate's stage does not take delay buffers on every gated branch.
+     - Plan record (run 022), trials (run 023), and the power script on both
+       releases in one run (met, 17.615 against 17.849 mW at N = 1, run 024)
+   * - P7
+     - A fifth function group in CI, with its own synthesis, flow and early
+       sign-off, passes 20 minutes unless it runs beside the others.
+     - Low
+     - Release 1.5's group runs whole. Where CI cannot fit on an idle
+       machine, the README says which part of a frozen release's group CI
+       leaves out, and ``make signoff`` still runs it.
+     - CI's step times: 32 steps passed beside release 1.5's build, not on
+       an idle machine; release 1.1's function sign-off left out of CI from
+       then on by estimate, and run in ``make signoff`` (open, run 025)
+   * - P8
+     - The utilization band leaves about 1,400 um2 for LARGE, the root gate
+       and resynthesis.
+     - Low
+     - If the band is missed, the spare clusters give way, evenly and by the
+       fewest cells.
+     - The floorplan check and the spare check: 53.50% with every spare
+       cluster, so none gave way (passes, run 024)
 
 Notes that are not faults:
 

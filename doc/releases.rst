@@ -37,6 +37,11 @@ started from, and its release run built it from a fresh clone of that commit:
      - 021 (plan in run 019, change and sign-off in run 020)
      - Header bit 18 LARGE and ID 0x56534D03, as a metal-only change on
        release 1.3 with 20 of its spares
+   * - 1.5
+     - 900fcc5
+     - 025, open (plan in run 022, trial in run 023, closure in run 024)
+     - A root clock gate that stops every unit while the block awaits
+       samples, on new base layers with release 1.3's spare plan
 
 Every figure below names the run or commit that made it. You find each
 run's reports and sign-off lines in its record in ``runs/``.
@@ -717,6 +722,21 @@ Notes
   and the equivalence proof cover it.
 - Chain 3 has 536 flops in release 1.4 against 534 at least on ``clk``, the
   most that the floorplan and scan check's balance rule allows.
+
+Release 1.5: root clock gate
+----------------------------
+
+.. image:: images/lp_root.png
+   :width: 600
+
+Release 1.5 is release 1.4's function on new base layers, with a root
+clock gate above the ``clk`` pin in front of every unit but the sequencer
+and the capture. The picture (run 024) marks the root gate in black and the
+always-on clock trunks to the west strip and the centre in orange, with
+their 63 sinks in red. Idle power falls from 1.569 to 0.649 mW and full load
+from 17.849 to 17.615 mW at N = 1 (run 024). The README gives its targets
+against the measured figures, and the specification, the integration notes
+and the power report each have a section Release 1.5.
 
 Open in every release
 ---------------------

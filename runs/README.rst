@@ -32,6 +32,10 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 019_eco2_plan                   change plan                                                        20 spares of 776 chosen, 65 nets to route
 020_eco2_closure                whole sign-off    +0.469   0       +0.071                0         48,724 cells, none added, 20 spares used
 021_release_1_4                 release           +0.469   0       +0.071                0         layouts of 012, 015, 017 and 020
+022_lp_plan                     power plan                                                         release 1.4's idle split, 1.569 mW
+023_lp_trial                    routed trials     +0.180   0       +0.038   57 (0 real)  0         six trials, 49,517 cells in trial G
+024_lp_closure                  whole sign-off    +0.270   0       +0.051   57 (0 real)  0         49,517 cells, 59.7% of core
+025_release_1_5                 release, open     +0.270   0       +0.051                0         1.3 and the bars not run
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -100,3 +104,12 @@ Release Commit   Run
 1.3     b540bd3  018: ``make signoff``, ``make handoff``, release bars
 1.4     7db42eb  021: ``make signoff``, ``make handoff``, release bars
 ======= ======== ===================================================
+
+Run 022 is the power plan of release 1.5: release 1.4's idle power split by
+part on its routed layout, and release 1.5's estimate. Run 023 is release
+1.5's six routed trials of the always-on placement and the tree's skew
+bound. Run 024 is release 1.5's closure, the whole sign-off with
+``--record`` on commit 1310f29, with its lines in ``024_signoff.txt``. Run
+025 is release 1.5's release build from a fresh clone, which did not finish
+(its record says what ran).
+

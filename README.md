@@ -11,37 +11,41 @@ on its east edge. The processor controls it over APB from the south edge.
 Releases 1.0 and 1.1 run at 120 MHz. From release 1.2 on the block is a
 133 MHz grade (7.5 ns at the slow corner) in release 1.0's outline and pins.
 
-## Release 1.4
+## Release 1.5
 
-<img src="doc/images/eco2_change.png" width="480" alt="Release 1.4's change over release 1.3's layout">
+<img src="doc/images/lp_root.png" width="480" alt="Release 1.5's layout with the root gate and the always-on clock trunks">
 
-Release 1.4's change over release 1.3's layout, with the 20 spares used in
-red, the new nets in orange and the 39 rerouted nets of release 1.3 in blue
-(`make eco2-image`, run 020).
+Release 1.5's layout with the root clock gate in black above the `clk`
+pin, the always-on clock trunks in orange and their 63 sinks in red
+(`make lp-root-image`, run 024).
 
-Release 1.4 adds header bit 18 LARGE, set when a component of a sample
-accepted in the interval lies outside -16384 to 16383, and ID 0x56534D03.
-It is a metal-only change on release 1.3 made with 20 of its spares, and is
-release 1.3 in every other respect, cycle for cycle at 7.5 ns. Run 020 made
-and signed off the change, and run 021 rebuilt its layout byte for byte
-from commit 7db42eb and passed the same checks.
+Release 1.5 is release 1.4's function on new base layers, with a root clock
+gate in front of every unit but the sequencer and the capture. It closes
+while the block awaits samples, so idle power falls to 41% of release
+1.4's. LARGE and the ID 0x56534D03 are ordinary logic, and the layout has
+release 1.3's spare plan in release 1.0's outline, pins and macro places.
+Run 022 planned it, run 023 tried the placement and clock tree, run 024
+signed it off and run 025 built it from a fresh clone.
 
-| Target | Specification | Measured on release 1.4 | Run |
+| Target | Specification | Measured on release 1.5 | Run |
 |---|---|---|---|
-| LARGE and ID | header bit 18 per interval, ID 0x56534D03 | every case of the large run against the model, and bit 18 of every record of the other 11 runs, on the RTL and the final netlist | `make bench-eco2`, run 020 |
-| New cases fail on release 1.3 | every new case | all nine | `make bench-eco2-bad`, run 020 |
-| Mutants of the changed lines | every one caught | 30 of 33, the 3 that no port can show listed with reasons | `make mutants-eco2`, run 020 |
-| Cycles | release 1.3's | snapshot period 11,259, record latency 11,005 cycles | bench, run 020 |
-| Metal-only | no cell added, removed, moved or resized, only Metal1 to Metal5 and Via1 to Via4 change | 0, 0, 0 and 0, 69 nets routed anew, only those layers differ | sign-off frozen, `make check-masks-eco2`, run 020 |
-| Base | release 1.3 as run 017 made it | final DEF, GDS and both SPEFs equal | `make check-rebuild`, run 020 |
-| Core clock | 133 MHz (7.5 ns) at slow | setup slack +0.469 ns in both modes, +0.721 ns on the new logic | sign-off slack, run 020 |
-| Hold | at slow and fast | +0.071 ns at fast, +0.198 ns at slow | sign-off slack, run 020 |
-| Spares | used ones wired, the rest tied and open | 20 used, 756 left | `make check-spares-eco2`, run 020 |
-| Scan | full scan, only unused spare flops off the chains | chains 3 and 4 at 536 and 535 flops, each shifted | `make scan-shift-eco2`, run 020 |
-| Equivalence | final netlist equal to the patched RTL | proved | sign-off equiv, `make eco2-equivalence`, run 020 |
-| Abstract, pins, macro lead | release 1.3's | abstract equal shape for shape, lead within 2 ps | `make check-abstract-eco2`, `make check-macro-lead-eco2`, run 020 |
-| DRC, LVS, IR drop | kit decks, no waiver, 3% per rail | 0 markers, LVS clean, 0.151% | sign-off drc, lvs and ir, run 020 |
-| Power | idle at most 15%, quarter rate at most 40% of full load | 8.8% and 32.3% at N = 1, 13.0% and 34.4% at N = 16 | `make power-eco2`, run 020 |
+| Function | release 1.4's, cycle for cycle, ID 0x56534D03 | the locked bench's 11 runs and the root run pass on the RTL, synthesized and final netlists, with the cell checks | sign-off bench and gatesim, `make cell-checks-lp`, run 024 |
+| Cycles | release 1.4's | snapshot period 11,259, record latency 11,005 cycles | bench, run 024 |
+| Root gate rule | passes edge n+1 when a unit gate enable is high in cycle n or n-1 | window and hold checked in every run with the cell checks, proved from reset with every input free | `make prove-root-rule`, run 024 |
+| First word from a closed root gate | bit-exact records | gaps of 1, 2, 3 and 1,000 cycles, first word after ENABLE and each reset, last word alone, disable and APB reset in mid-transform, ENABLE toggled: 11 of 11 cases | `make bench-lp`, run 024 |
+| Bad RTL | refused | root enable of one term (two cases) and the window multiply gate behind the root gate, each refused | `make bench-lp-bad`, run 024 |
+| Mutant 112 (lane 0's gate held open) | caught | caught by the lane's window check in the workload run | `make mutant112-lp`, run 024 |
+| Idle power | at most 50% of release 1.4's, N = 1 and 16 | 0.649 against 1.569 mW (41.4%) at both | `make power-lp`, run 024 |
+| Full-load power | at most 101% of release 1.4's | 17.615 against 17.849 mW (98.7%) at N = 1, 11.870 against 12.098 mW (98.1%) at N = 16 | `make power-lp`, run 024 |
+| Power ratios | idle at most 15%, quarter rate at most 40% of full load | 3.7% and 29.3% at N = 1, 5.5% and 28.7% at N = 16 | `make power-lp`, run 024 |
+| Core clock | 133 MHz (7.5 ns) at slow, both modes | setup slack +0.270 ns | sign-off slack, run 024 |
+| Hold | at slow and fast | +0.051 ns at fast, +0.190 ns at slow | sign-off slack, run 024 |
+| Clock | skew at the grade's figures | register skew 0.525 ns (release 1.4: 0.465 ns), mean insertion 1.902 ns, always-on and gated registers within 0.042 ns on average | sign-off clocks, `make clock-groups-lp`, run 024 |
+| Outline, pins, macros | release 1.0's; abstract equal to release 1.3's | frozen items pass, macros at release 1.0's places, abstract equal shape for shape, lead at least release 1.0's | sign-off frozen, `make check-floorplan-lp`, `check-abstract-lp`, `check-macro-lead-lp`, run 024 |
+| Spares | release 1.3's plan | 776 spares, 9,913.9 um2, 53.50% starting utilization, none given way | `make check-spares-lp`, run 024 |
+| Scan | full scan, only spare flops off the chains | 9 chains of 534 to 535 and 89 flops, each shifted | `make scan-shift-lp`, run 024 |
+| Equivalence | final netlist equal to release 1.5's RTL | proved (363 of 15,604 points of the RTL check by random cycles) | sign-off equiv and rtl, run 024 |
+| DRC, LVS, IR drop | kit decks, no waiver, 3% per rail | 0 markers, LVS clean, 0.137%; stricter antenna deck 0 markers | sign-off drc, lvs and ir, `make antenna-1.5`, run 024 |
 
 ## Releases
 
@@ -52,29 +56,35 @@ from commit 7db42eb and passed the same checks.
 | 1.2 | bbe4a56 | 015 (trial in run 013, closure in run 014) | 133 MHz grade of release 1.1, laid out anew in the same outline |
 | 1.3 | b540bd3 | 018 (plan in run 016, closure in run 017) | the grade laid out again with 776 spare cells for metal-only changes |
 | 1.4 | 7db42eb | 021 (plan in run 019, change and sign-off in run 020) | header bit 18 LARGE and ID 0x56534D03, as a metal-only change on release 1.3 with 20 of its spares |
+| 1.5 | 900fcc5 | 025, open (plan in run 022, trial in run 023, closure in run 024) | root clock gate, idle power at 41% of release 1.4's, on new base layers with release 1.3's spare plan |
 
 Each release, with its targets, layout pictures and notes, is described in
 the document *Releases* in `doc/` ([doc/releases.rst](doc/releases.rst)).
 
 ## Closed and open
 
-Release 1.4 passed its sign-off and every own check (run 020) and its
-release build (run 021). No open item stands in `tb/pending`. These stay
-open:
+Release 1.5 passed its sign-off and every own check (run 024). No open item
+stands in `tb/pending`. These stay open or unchecked:
 
-- Three mutants of the changed lines survive every run. Why no port can
-  show them is written down, but no tool has proved it.
-- Only sign-off's proof settles mutant 112, and a busy machine can make it
-  run out of its CPU limit.
+- The root gate checks bind probes inside the design, which sign-off allows
+  only in an extra bench, so they run with the cell checks (`make
+  cell-checks-lp`, `bench-lp` and sign-off's extra bench of six runs), and
+  the plain bench runs leave them out with a note.
+- Four of them need the RTL's units (root window, enable registers, inner
+  and memory windows), so on a netlist only the gate pins are judged. The
+  inner windows read some RTL signals of their units.
+- The accumulator memory's own assertion now checks a request's cycle and
+  the next, since its clock stops in the core reset and Verilator takes no
+  sequence; the bench's memory window check covers the third cycle.
+- The equivalence tool gave no answer on the whole root rule; the formal
+  tool proved it on the sequencer and enable registers, with the units
+  behind the root gate cut away.
+- Register skew is 0.525 ns against release 1.4's 0.465 ns.
+- Starting utilization stands 0.0003 points inside the band.
 - Mutant 98 survives every release. `make prove-mutant98` rests on an
   argument that no tool checks.
-- The change stage finds the three load enables that it taps by
-  simulation, and only the equivalence proofs show that they are right.
-- The capture's unit bench does not check `word_large`.
-- Chain 3 holds 536 flops, the most that the scan balance rule allows.
-- The kit's density rules, the SRAMs' insides, glitch power and the
-  macros' own power are not checked.
-- The stricter antenna deck runs in neither `make signoff` nor CI.
+- The kit's density rules, the SRAMs' insides, glitch power and the macros'
+  own power are not checked.
 
 ## Contents
 
@@ -84,13 +94,13 @@ open:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and vector generators |
 | `tb/` | top-level testbench and unit testbenches |
-| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, mutants of release 1.4's changed lines, the layout checksums of runs 012, 015 and 017 |
+| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, mutants of release 1.4's changed lines, release 1.5's root run, bad RTL and proof harness, the layout checksums of runs 012, 015, 017 and 020 |
 | `constraints/` | SDC of the modes `func` and `shift`, at 120 MHz and for the 133 MHz grade |
 | `flow/` | layout stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and limits of each release |
-| `eco/` | the RTL and bench patches of releases 1.1 and 1.4, and release 1.1's design file |
-| `grade/` | the design files and make rules of the 133 MHz grade and of release 1.4, and the make rules of release 1.3 |
+| `eco/` | the RTL and bench patches of releases 1.1, 1.4 and 1.5, and release 1.1's design file |
+| `grade/` | the design files and make rules of the 133 MHz grade and of releases 1.4 and 1.5, and the make rules of release 1.3 |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -105,7 +115,7 @@ make sim              # bench runs in the simulator
 make units            # unit testbenches
 make ci-flow          # synthesis to global placement, with the equivalence proof
 make final            # clock tree, routing, final layout and GDS
-make signoff          # sign-off of releases 1.0 to 1.4 with their own checks, three then two at a time
+make signoff          # sign-off of releases 1.0 to 1.5 with their own checks, three at a time
 make signoff-eco1     # release 1.1 alone
 make signoff-g133     # release 1.2 alone
 make signoff-g133s    # release 1.3 alone
@@ -115,9 +125,12 @@ make g133s-spares     # the spare stage on the grade's placement; g133s-final an
 make layout-eco2      # release 1.3's layout, then release 1.4's change, GDS, views and picture
 make bench-eco2       # release 1.4's large run in the simulator and Verilator; bench-eco2-bad on release 1.3's RTL
 make mutants-eco2     # mutants of release 1.4's changed lines
-make check-rebuild    # releases 1.0 to 1.3 against the layout checksums of runs 012, 015 and 017
-make handoff          # after make signoff: views in build/handoff/1.0 to 1.4
-make release          # signoff, handoff and the release bars of release 1.4
+make layout-lp        # release 1.5's layout to GDS, views and pictures
+make signoff-lp       # release 1.5 alone, with its own checks, power against release 1.4 and the root rule proof
+make bench-lp         # release 1.5's root run; bench-lp-bad, mutant112-lp and prove-root-rule beside it
+make check-rebuild    # releases 1.0 to 1.4 against the layout checksums of runs 012, 015, 017 and 020
+make handoff          # after make signoff: views in build/handoff/1.0 to 1.5
+make release          # signoff, handoff and the release bars of release 1.5
 make antenna          # after make signoff: the stricter antenna deck on each GDS
 make prove-mutant98   # proof that mutant 98 changes nothing reachable
 .ci/run               # continuous integration
@@ -125,8 +138,20 @@ make prove-mutant98   # proof that mutant 98 changes nothing reachable
 
 CI runs the function group of each release, the flows to global placement
 with the equivalence proofs and early sign-offs, release 1.3's spare stage
-with its checks, and release 1.4's unit benches, reset check, reference
+with its checks, release 1.4's unit benches, reset check, reference
 synthesis, mask check bad case, new cases on release 1.3's RTL and function
-sign-off. Release 1.4's change stage needs release 1.3's routed layout, which
-CI does not build, so the stage and its checks run in `make signoff` alone.
-CI prints each step's time, and *Releases* gives the times measured so far.
+sign-off, and release 1.5's unit benches, reset check, flow to global
+placement with its spare stage checks and early sign-off, root rule proof,
+bad RTLs and function sign-off (32 steps). Release 1.4's change stage needs
+release 1.3's routed layout, which CI does not build, so the stage and its
+checks run in `make signoff` alone.
+
+CI passed 32 of 32 steps on a clean clone of commit 900fcc5 in 53 min 42 s,
+beside three sign-offs of release 1.5's build, so not on an idle machine
+(release 1.5's function sign-off took 686 s there). Release 1.4's 25 steps
+took 16 min 22 s on an idle machine, and release 1.5's group adds a function
+sign-off of about 5 minutes to the longer lane, so from commit ad03d9e on CI
+leaves release 1.1's function sign-off out (31 steps). Release 1.1's RTL and
+bench are frozen, its unit benches and reset check stay in CI, and `make
+signoff` runs its whole sign-off. CI's time on an idle machine was not
+measured for release 1.5, and the 31-step CI of ad03d9e was not run by itself.
