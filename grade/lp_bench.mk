@@ -25,7 +25,7 @@ bench-lp: lp-source
 	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_BENCH) $(LP_ROOT_RUN)
 	@grep -h "^CASE \|^ROOT " $(LP_BENCH)/$(LP_ROOT_LOG)
 	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
-	@grep -h "^CASE \|^ROOT " $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
+	@grep -h "^CASE " $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
 
 # Print the first fault of log $(1) with the case in which it came
 lp_first_fault = awk '/ ns  case [a-z_0-9]+$$/ { name = $$NF } /ERROR:|BENCH FAIL/ && !shown { sub(/^ *[0-9.]+ ns  /, ""); print "first fault" (name == "" ? "" : ", case " name) ": " $$0; shown = 1 }' $(1)
