@@ -61,14 +61,14 @@ Not done
 ``bench-lp`` passed its root run with the root gate checks in the simulator
 (11 of 11 cases), then stopped: the bench runner refuses Verilator with the
 cell checks, which its Verilator half asked for. Commit 3830dd5 runs that
-half without them. The clone was fast-forwarded to it and release 1.5's
-remaining function checks started again, but did not end in this session.
+half without them. The clone was fast-forwarded to it, and ``make bench-lp
+bench-lp-bad mutant112-lp prove-root-rule prove-root-rule-bad units-lp
+xcheck-lp`` then passed in 762 s: the root run's cases in both simulators,
+the three bad RTLs refused, mutant 112 caught in the workload run and the
+root rule proved with both bad roots refused.
 
-Release 1.3's sign-off and own checks, release 1.4's power run, release
-1.5's remaining function checks (Verilator half of ``bench-lp``,
-``bench-lp-bad``, ``mutant112-lp``, the root rule proof, which passed in run
-024),
-``make handoff`` and the release bars of release 1.5 (``signoff run
+Release 1.3's sign-off and own checks, release 1.4's power run, ``make
+handoff`` and the release bars of release 1.5 (``signoff run
 signoff/vicuna_sma_133_lp.toml --release``) did not run to their end in
 this session. The
 release build of release 1.5 is therefore open. Release 1.5's own sign-off

@@ -63,8 +63,13 @@ the document *Releases* in `doc/` ([doc/releases.rst](doc/releases.rst)).
 
 ## Closed and open
 
-Release 1.5 passed its sign-off and every own check (run 024). No open item
-stands in `tb/pending`. These stay open or unchecked:
+Release 1.5 passed its sign-off and every own check (run 024). Its release
+build from a fresh clone (run 025) signed off releases 1.0, 1.1, 1.2, 1.4 and
+1.5 and rebuilt releases 1.0 to 1.4 byte for byte, but release 1.3's lane was
+stopped by the out-of-memory killer, and the hand-off and the release bars
+of release 1.5 did not run, so the release itself is open. No row is added
+to `tb/pending`, whose locked row `*` covers the grade while it is closed.
+These stay open or unchecked:
 
 - The root gate checks bind probes inside the design, which sign-off allows
   only in an extra bench, so they run with the cell checks (`make
