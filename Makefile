@@ -44,7 +44,7 @@ help:
 	@echo "                macro lead, read registers, clock groups, power against release 1.4) and its function checks"
 	@echo "bench-lp, bench-lp-bad, mutant112-lp, prove-root-rule   release 1.5's root run, its bad RTL, mutant 112 and the root rule"
 	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums, release 1.2 against run 015's, release 1.3 against"
-	@echo "                run 017's, release 1.4 against run 020's"
+	@echo "                run 017's, release 1.4 against run 020's, release 1.5 against run 026's"
 	@echo "antenna         the kit's antenna deck, crediting a diode only at the layers that join it, on each release's GDS"
 	@echo "                (antenna-bad: its bad case)"
 	@echo "ci              what continuous integration runs"
@@ -290,21 +290,22 @@ signoff: final views
 
 # Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, release 1.2 as run 015 did
 # (final DEF and both SPEFs of each), release 1.3 as run 017 did (final DEF, GDS and both SPEFs),
-# since release 1.4's metal layers are drawn on release 1.3's base layers, and release 1.4 as run 020 did
+# since release 1.4's metal layers are drawn on release 1.3's base layers, release 1.4 as run 020 did
+# and release 1.5 as its release build, run 026, did (final DEF, GDS and both SPEFs)
 REBUILD_SUMS := tests/cases/rebuild/run012.sha256 tests/cases/rebuild/run015.sha256 tests/cases/rebuild/run017.sha256 \
-	tests/cases/rebuild/run020.sha256
+	tests/cases/rebuild/run020.sha256 tests/cases/rebuild/run026.sha256
 REBUILD_FILES := $(foreach layout,$(FLOW_BUILD) $(ECO1_FLOW),$(layout)/final.def $(layout)/final_slow.spef $(layout)/final_fast.spef)
 
 .PHONY: check-rebuild check-rebuild-bad
 
-check-rebuild: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2
-	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's, release 1.4 run 020's"
+check-rebuild: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2 layout-lp
+	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's, release 1.4 run 020's, release 1.5 run 026's"
 
 # The check must refuse a checksum list in which one figure of a sum differs: release 1.1's DEF,
-# release 1.2's DEF, release 1.3's GDS and release 1.4's GDS
-check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2
+# release 1.2's DEF, release 1.3's GDS, release 1.4's GDS and release 1.5's GDS
+check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2 layout-lp
 	@mkdir -p build/checks
-	@for case in "4 $(ECO1_FLOW)/final.def" "7 $(G133_FLOW)/final.def" "11 $(G133S_FLOW)/final.gds" "15 $(ECO2_FLOW)/final.gds"; do \
+	@for case in "4 $(ECO1_FLOW)/final.def" "7 $(G133_FLOW)/final.def" "11 $(G133S_FLOW)/final.gds" "15 $(ECO2_FLOW)/final.gds" "19 $(LP_FLOW)/final.gds"; do \
 		set -- $$case; \
 		cat $(REBUILD_SUMS) | awk -v line=$$1 'NR == line { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' OFS='  ' \
 			> build/checks/bad_rebuild.sha256; \
@@ -314,7 +315,7 @@ check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2
 		grep -q "^$$2: FAILED$$" build/checks/bad_rebuild.log \
 			|| { echo "check-rebuild-bad: the check failed, but not on $$2"; exit 1; }; \
 	done
-	@echo "check-rebuild-bad: the check refused the four wrong checksums, as it must"
+	@echo "check-rebuild-bad: the check refused the five wrong checksums, as it must"
 
 # Release 1.5: the whole sign-off of every release with the own checks, the
 # hand-off views, then the release bars of release 1.5's configuration

@@ -133,7 +133,7 @@ make mutants-eco2     # mutants of release 1.4's changed lines
 make layout-lp        # release 1.5's layout to GDS, views and pictures
 make signoff-lp       # release 1.5 alone, with its own checks, power against release 1.4 and the root rule proof
 make bench-lp         # release 1.5's root run; bench-lp-bad, mutant112-lp and prove-root-rule beside it
-make check-rebuild    # releases 1.0 to 1.4 against the layout checksums of runs 012, 015, 017 and 020
+make check-rebuild    # releases 1.0 to 1.5 against the layout checksums of runs 012, 015, 017, 020 and 026
 make handoff          # after make signoff: views in build/handoff/1.0 to 1.5
 make release          # signoff, handoff and the release bars of release 1.5
 make antenna          # after make signoff: the stricter antenna deck on each GDS
