@@ -430,9 +430,8 @@ plan, the root clock gate on new base layers, in which P4 needed no change.
      - Release 1.5's group runs whole. Where CI cannot fit on an idle
        machine, the README says which part of a frozen release's group CI
        leaves out, and ``make signoff`` still runs it.
-     - CI's step times: 32 steps passed beside release 1.5's build, not on
-       an idle machine; release 1.1's function sign-off left out of CI from
-       then on by estimate, and run in ``make signoff`` (open, run 025)
+     - CI's step times: 32 steps, every release's group whole, passed in
+       709 s on an idle machine (run 026)
    * - P8
      - The utilization band leaves about 1,400 um2 for LARGE, the root gate
        and resynthesis.

@@ -38,8 +38,8 @@ started from, and its release run built it from a fresh clone of that commit:
      - Header bit 18 LARGE and ID 0x56534D03, as a metal-only change on
        release 1.3 with 20 of its spares
    * - 1.5
-     - 900fcc5
-     - 025, open (plan in run 022, trial in run 023, closure in run 024)
+     - 8f1c9cd
+     - 026 (plan in run 022, trial in run 023, closure in run 024)
      - A root clock gate that stops every unit while the block awaits
        samples, on new base layers with release 1.3's spare plan
 
@@ -736,7 +736,19 @@ always-on clock trunks to the west strip and the centre in orange, with
 their 63 sinks in red. Idle power falls from 1.569 to 0.649 mW and full load
 from 17.849 to 17.615 mW at N = 1 (run 024). The README gives its targets
 against the measured figures, and the specification, the integration notes
-and the power report each have a section Release 1.5.
+and the power report each have a section Release 1.5. Run 026 built the
+release from commit 8f1c9cd with ``make release`` on an idle machine, and
+its layout equals run 024's. Release 1.5's draw at the release bars, which
+count the design's own bench alone, leaves mutants 104 (the root enable of
+the present value alone) and 107 (a sample memory's gate enable without
+reset) alive besides 99. The extra bench's cell and root gate checks catch
+both in ``make signoff``.
+
+CI runs release 1.5's function group whole with the others. With release
+1.5's group added, the 32 steps took 709 s on an idle machine (run 026).
+From commit ad03d9e to 8f1c9cd, CI had left release 1.1's function
+sign-off out by an estimate made beside release 1.5's first release build
+(run 025), where the 32 steps took 53 min 42 s.
 
 Open in every release
 ---------------------

@@ -35,7 +35,8 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 022_lp_plan                     power plan                                                         release 1.4's idle split, 1.569 mW
 023_lp_trial                    routed trials     +0.180   0       +0.038   57 (0 real)  0         six trials, 49,517 cells in trial G
 024_lp_closure                  whole sign-off    +0.270   0       +0.051   57 (0 real)  0         49,517 cells, 59.7% of core
-025_release_1_5                 release, open     +0.270   0       +0.051                0         1.3 and the bars not run
+025_release_1_5                 release, cut      +0.270   0       +0.051                0         1.3 and the bars not run
+026_release_1_5                 release           +0.270   0       +0.051                0         layouts of 012, 015, 017, 020 and 024
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -103,6 +104,7 @@ Release Commit   Run
 1.2     bbe4a56  015: ``make signoff``, ``make handoff``, release bars
 1.3     b540bd3  018: ``make signoff``, ``make handoff``, release bars
 1.4     7db42eb  021: ``make signoff``, ``make handoff``, release bars
+1.5     8f1c9cd  026: ``make signoff``, ``make handoff``, release bars
 ======= ======== ===================================================
 
 Run 022 is the power plan of release 1.5: release 1.4's idle power split by
@@ -110,6 +112,8 @@ part on its routed layout, and release 1.5's estimate. Run 023 is release
 1.5's six routed trials of the always-on placement and the tree's skew
 bound. Run 024 is release 1.5's closure, the whole sign-off with
 ``--record`` on commit 1310f29, with its lines in ``024_signoff.txt``. Run
-025 is release 1.5's release build from a fresh clone, which did not finish
-(its record says what ran).
+025 is release 1.5's first release build from a fresh clone, which did not
+finish (its record says what ran). Run 026 is release 1.5, built from a
+fresh clone of commit 8f1c9cd by ``make release`` on an idle machine. Its
+sign-off lines are in ``026_make_signoff.txt`` and ``026_release.txt``.
 

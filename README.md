@@ -25,7 +25,7 @@ while the block awaits samples, so idle power falls to 41% of release
 1.4's. LARGE and the ID 0x56534D03 are ordinary logic, and the layout has
 release 1.3's spare plan in release 1.0's outline, pins and macro places.
 Run 022 planned it, run 023 tried the placement and clock tree, run 024
-signed it off and run 025 built it from a fresh clone.
+signed it off and run 026 built the release from a fresh clone.
 
 | Target | Specification | Measured on release 1.5 | Run |
 |---|---|---|---|
@@ -46,6 +46,7 @@ signed it off and run 025 built it from a fresh clone.
 | Scan | full scan, only spare flops off the chains | 9 chains of 534 to 535 and 89 flops, each shifted | `make scan-shift-lp`, run 024 |
 | Equivalence | final netlist equal to release 1.5's RTL | proved (363 of 15,604 points of the RTL check by random cycles) | sign-off equiv and rtl, run 024 |
 | DRC, LVS, IR drop | kit decks, no waiver, 3% per rail | 0 markers, LVS clean, 0.137%; stricter antenna deck 0 markers | sign-off drc, lvs and ir, `make antenna-1.5`, run 024 |
+| Release | `make signoff`, `make handoff` and the release bars from a fresh clone | SIGNOFF PASS at all six levels and with the release bars (31 checks), releases 1.0 to 1.4 byte for byte, release 1.5's DEF equal to run 024's | `make release`, run 026 |
 
 ## Releases
 
@@ -56,20 +57,20 @@ signed it off and run 025 built it from a fresh clone.
 | 1.2 | bbe4a56 | 015 (trial in run 013, closure in run 014) | 133 MHz grade of release 1.1, laid out anew in the same outline |
 | 1.3 | b540bd3 | 018 (plan in run 016, closure in run 017) | the grade laid out again with 776 spare cells for metal-only changes |
 | 1.4 | 7db42eb | 021 (plan in run 019, change and sign-off in run 020) | header bit 18 LARGE and ID 0x56534D03, as a metal-only change on release 1.3 with 20 of its spares |
-| 1.5 | 900fcc5 | 025, open (plan in run 022, trial in run 023, closure in run 024) | root clock gate, idle power at 41% of release 1.4's, on new base layers with release 1.3's spare plan |
+| 1.5 | 8f1c9cd | 026 (plan in run 022, trial in run 023, closure in run 024, first release build cut short in run 025) | root clock gate, idle power at 41% of release 1.4's, on new base layers with release 1.3's spare plan |
 
 Each release, with its targets, layout pictures and notes, is described in
 the document *Releases* in `doc/` ([doc/releases.rst](doc/releases.rst)).
 
 ## Closed and open
 
-Release 1.5 passed its sign-off and every own check (run 024). Its release
-build from a fresh clone (run 025) signed off releases 1.0, 1.1, 1.2, 1.4 and
-1.5 and rebuilt releases 1.0 to 1.4 byte for byte, but release 1.3's lane was
-stopped by the out-of-memory killer, and the hand-off and the release bars
-of release 1.5 did not run, so the release itself is open. No row is added
-to `tb/pending`, whose locked row `*` covers the grade while it is closed.
-These stay open or unchecked:
+Release 1.5 is signed off. Its release build from a fresh clone of commit
+8f1c9cd (run 026) gave SIGNOFF PASS at every level from release 1.0 to 1.5
+with every own check, rebuilt releases 1.0 to 1.4 byte for byte and release
+1.5 with run 024's layout, wrote the hand-off views and passed the release
+bars. An earlier attempt (run 025) ran beside other sign-offs and lost two
+lanes to the out-of-memory killer. No row is added to `tb/pending`, whose
+locked row `*` covers the grade. These stay open or unchecked:
 
 - The root gate checks bind probes inside the design, which sign-off allows
   only in an extra bench, so they run with the cell checks (`make
@@ -84,6 +85,10 @@ These stay open or unchecked:
 - The equivalence tool gave no answer on the whole root rule; the formal
   tool proved it on the sequencer and enable registers, with the units
   behind the root gate cut away.
+- At the release bars, which count the design's own bench alone, mutants
+  104 and 107 of release 1.5's control draw survive besides 99 (mutant 98
+  of earlier draws), as do 23, 27 and 32 of the whole draw. The extra bench's
+  cell and root gate checks catch all but 99 in `make signoff`.
 - Register skew is 0.525 ns against release 1.4's 0.465 ns.
 - Starting utilization stands 0.0003 points inside the band.
 - Mutant 98 survives every release. `make prove-mutant98` rests on an
@@ -151,12 +156,7 @@ bad RTLs and function sign-off (32 steps). Release 1.4's change stage needs
 release 1.3's routed layout, which CI does not build, so the stage and its
 checks run in `make signoff` alone.
 
-CI passed 32 of 32 steps on a clean clone of commit 900fcc5 in 53 min 42 s,
-beside three sign-offs of release 1.5's build, so not on an idle machine
-(release 1.5's function sign-off took 686 s there). Release 1.4's 25 steps
-took 16 min 22 s on an idle machine, and release 1.5's group adds a function
-sign-off of about 5 minutes to the longer lane, so from commit ad03d9e on CI
-leaves release 1.1's function sign-off out (31 steps). Release 1.1's RTL and
-bench are frozen, its unit benches and reset check stay in CI, and `make
-signoff` runs its whole sign-off. CI's time on an idle machine was not
-measured for release 1.5, and the 31-step CI of ad03d9e was not run by itself.
+CI passed 32 of 32 steps in 709 s on an idle machine, with the CI script of
+commit 512dbd4 on a clone of 8f1c9cd (run 026). From commit ad03d9e to 8f1c9cd it had left release 1.1's function
+sign-off out, by an estimate made beside release 1.5's first build, and the
+landing of 8f1c9cd took 985 s with 31 steps.
