@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import hashlib
 import inspect
 import json
@@ -574,6 +575,22 @@ def print_pair(candidate, reference, arguments, faults):
         say(f"{f'N = {average}':38} {shown[0]:>{width}} {shown[1]:>{width}} {change:>8}")
 
 
+def hold_folders(releases):
+    # Runs that share a case folder wait for each other, taking the folders in one order
+    handles = []
+    for folder in sorted({os.path.abspath(release.out) for release in releases}):
+        os.makedirs(folder, exist_ok=True)
+        handle = open(os.path.join(folder, ".lock"), "w")
+        try:
+            fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+        except BlockingIOError:
+            say(f"waiting for another power run on {folder}")
+            fcntl.flock(handle, fcntl.LOCK_EX)
+            say(f"took {folder}")
+        handles.append(handle)
+    return handles
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", choices=list(STAGES), default="routed")
@@ -630,6 +647,7 @@ def main():
                 reference = candidate
             else:
                 releases.append(reference)
+        held = hold_folders(releases)
         for release in releases:
             release.prepare(arguments)
         measure(releases, arguments, faults)
