@@ -766,12 +766,13 @@ These items hold for every release.
   no tool checks (Tools, Mutant 98).
 - The DRC of the release bars leaves out the kit's extra rules for a block of
   this size. The whole deck ran in ``make signoff`` before it, with 0
-  markers, as runs 010, 018 and 021 record.
+  markers, as runs 010, 018, 021 and 026 record.
 - Flat timing across a hierarchy does not apply, because the block is flat.
 - The kit's antenna deck credits a net with a diode even at the metal layers
   below the one that joins it. Crediting a diode only at the layers that
   join it (``make antenna``), the deck found 0 markers on the GDS of
   releases 1.0, 1.1 and 1.2 built in run 015, on release 1.3's GDS of run
-  017 and on release 1.4's of run 020. Its bad case has no diode, so it
-  shows that the check can fail, not that the diode credit changed. It takes
-  about 21 minutes a layout, so it is neither in ``make signoff`` nor in CI.
+  017, on release 1.4's of run 020 and on release 1.5's of run 026. Its bad
+  case has no diode, so it shows that the check can fail, not that the diode
+  credit changed. It takes 11 to 21 minutes a layout, so it is neither in
+  ``make signoff`` nor in CI.

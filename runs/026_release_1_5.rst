@@ -133,7 +133,15 @@ What failed or went unchecked
 
 Nothing failed. The release's DRC leaves out the kit's extra rules; the
 whole deck ran in ``make signoff`` before it, with 0 markers. The stricter
-antenna deck ran on this build's GDS after it (see below). The commits
-after 8f1c9cd change CI, add release 1.5's checksums to ``make
-check-rebuild`` and add this record and the README's lines. None of them
-changes a layout input.
+antenna deck (``make antenna-1.5``) ran on this build's GDS after it and
+found 0 markers in 11 minutes::
+
+    ANTENNA CHECK PASS: 0 markers in build/antenna/1.5/antenna.lyrdb
+
+The commits after 8f1c9cd change CI, add release 1.5's checksums to ``make
+check-rebuild``, add this record and the README's lines, and make the power
+script lock each case folder that it writes. Run 025's resumed lanes had
+run ``power-eco2`` and ``power-lp`` at once on release 1.4's cases, and each
+overwrote the other's logs. With the lock, ``power-lp`` started beside
+``power-eco2`` in the clone waited for it, and both gave POWER PASS. None of
+these commits changes a layout input or a measured case.
