@@ -45,7 +45,7 @@ signed it off and run 026 built the release from a fresh clone.
 | Spares | release 1.3's plan | 776 spares, 9,913.9 um2, 53.50% starting utilization, none given way | `make check-spares-lp`, run 024 |
 | Scan | full scan, only spare flops off the chains | 9 chains of 534 to 535 and 89 flops, each shifted | `make scan-shift-lp`, run 024 |
 | Equivalence | final netlist equal to release 1.5's RTL | proved (363 of 15,604 points of the RTL check by random cycles) | sign-off equiv and rtl, run 024 |
-| DRC, LVS, IR drop | kit decks, no waiver, 3% per rail | 0 markers, LVS clean, 0.137%; stricter antenna deck 0 markers | sign-off drc, lvs and ir, `make antenna-1.5`, run 024 |
+| DRC, LVS, IR drop | kit decks, no waiver, 3% per rail | 0 markers, LVS clean, 0.137%; stricter antenna deck 0 markers | sign-off drc, lvs and ir, run 024; `make antenna-1.5`, runs 024 and 026 |
 | Release | `make signoff`, `make handoff` and the release bars from a fresh clone | SIGNOFF PASS at all six levels and with the release bars (31 checks), releases 1.0 to 1.4 byte for byte, release 1.5's DEF equal to run 024's | `make release`, run 026 |
 
 ## Releases
