@@ -25,10 +25,10 @@ The first group's sign-offs (releases 1.0, 1.1 and 1.4) ended 26 to 28
 minutes in, and release 1.4's lane ran its own and function checks until 42
 minutes in. The second group's sign-offs (releases 1.2, 1.3 and 1.5) ended
 67 to 69 minutes in, and release 1.5's lane then ran its own checks, the
-power of both releases, the cell checks and its function checks until 86
+power of both releases, the cell checks and its function checks until 85
 minutes in. No process was killed. Run 025 had lost two lanes to the
-out-of-memory killer on the same 47 GB, with other sign-offs and CI beside
-it.
+out-of-memory killer on a machine with as much memory, where other
+sign-offs and CI ran beside the build.
 
 Releases 1.0 and 1.1 came out byte for byte as in run 012, release 1.2 as in
 run 015, release 1.3 as in run 017 and release 1.4 as in run 020 (``make
