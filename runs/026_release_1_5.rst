@@ -73,12 +73,12 @@ control draw survive it (27 of 30 and 17 of 20 caught, 90% and 85%, against
 bars of 85% and 70%), and 96 was set aside by rule and redrawn. With the
 extra bench, in ``make signoff``, only 99 survives (30 of 30 and 19 of 20):
 the edge-bin run with the cell checks and the root gate checks catches the
-other five. 99 is mutant 98 of the earlier draws. 104 holds
+other five, and 96 as well. 99 is mutant 98 of the earlier draws. 104 holds
 ``unit_enable_q`` at 0, so that the root enable takes the present value
 alone, which is the second bad RTL of ``make bench-lp-bad``. 107 leaves a
-sample memory's gate enable without reset. Neither changes a record, so
-only checks inside the design see them, and sign-off admits those only in
-an extra bench.
+sample memory's gate enable without reset. Neither changed a record in the
+own bench's twelve runs. The checks that catch them look inside the design,
+and sign-off admits those only in an extra bench.
 
 Release 1.5's lane in ``make signoff`` repeated run 024's power figures with
 ``power-lp`` (POWER PASS), reusing release 1.4's cases that ``power-eco2``
