@@ -431,7 +431,7 @@ plan, the root clock gate on new base layers, in which P4 needed no change.
        machine, the README says which part of a frozen release's group CI
        leaves out, and ``make signoff`` still runs it.
      - CI's step times: 32 steps, every release's group whole, passed in
-       709 s on an idle machine (run 026)
+       709 s and 847 s on an idle machine (run 026)
    * - P8
      - The utilization band leaves about 1,400 um2 for LARGE, the root gate
        and resynthesis.

@@ -119,12 +119,16 @@ lane: clone of 8f1c9cd with the CI script that
 commit 512dbd4 committed
 Release 1.1's function sign-off in the layout lane: 32, passed   751 s
 clone of commit 9e68d79 (CI script of 5a90f85)
+As the first, on a clean clone of commit b9548d7    32, passed   847 s
 =================================================== ============ ==========
 
 In the layout lane it shared the cores with release 1.4's mutants, which
 slowed every function sign-off (release 1.5's from 188 to 236 s), so it
 went back to the function lane, as before commit ad03d9e. CI thus runs
-every release's function group whole again. The landing of commit 8f1c9cd,
+every release's function group whole again. The same script took 709 and
+847 s on the same idle machine, since the function sign-offs' mutant runs
+meet release 1.4's in the layout lane at different times (release 1.1's
+took 164 and 203 s), so CI's time varies by about a fifth from run to run. The landing of commit 8f1c9cd,
 without release 1.1's function sign-off (31 steps), took 985 s on the
 landing machine, which is not this one.
 

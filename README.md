@@ -157,7 +157,8 @@ release 1.3's routed layout, which CI does not build, so the stage and its
 checks run in `make signoff` alone.
 
 CI passed 32 of 32 steps in 709 s on an idle machine, with the CI script of
-commit 512dbd4 on a clone of 8f1c9cd (run 026). From commit ad03d9e to
+commit 512dbd4 on a clone of 8f1c9cd, and in 847 s on a clean clone of
+commit b9548d7 on the same machine (run 026). From commit ad03d9e to
 8f1c9cd it had left release 1.1's function sign-off out, by an estimate
 made beside release 1.5's first build, and the landing of 8f1c9cd took
 985 s with 31 steps.
