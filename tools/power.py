@@ -647,6 +647,7 @@ def main():
                 reference = candidate
             else:
                 releases.append(reference)
+        # Hold the folder locks until the run ends
         held = hold_folders(releases)
         for release in releases:
             release.prepare(arguments)
