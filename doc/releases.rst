@@ -746,10 +746,9 @@ both in ``make signoff``.
 
 CI runs release 1.5's function group whole with the others. With release
 1.5's group added, the 32 steps took 709 s and 847 s in two runs on an idle
-machine (run 026).
-From commit ad03d9e to 8f1c9cd, CI had left release 1.1's function
-sign-off out by an estimate made beside release 1.5's first release build
-(run 025), where the 32 steps took 53 min 42 s.
+machine (run 026). From commit ad03d9e to 8f1c9cd, CI had left release
+1.1's function sign-off out by an estimate made beside release 1.5's first
+release build (run 025), where the 32 steps took 53 min 42 s.
 
 Open in every release
 ---------------------
