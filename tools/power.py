@@ -579,7 +579,6 @@ def hold_folders(releases):
     # Runs that share a case folder wait for each other, taking the folders in one order
     handles = []
     for folder in sorted({os.path.abspath(release.out) for release in releases}):
-        os.makedirs(folder, exist_ok=True)
         handle = open(os.path.join(folder, ".lock"), "w")
         try:
             fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
