@@ -1,4 +1,4 @@
-# Vicuna-SMA release 1.5 bench
+# Vicuna-SMA release 1.5 and 1.6 bench
 
 LP_BENCH := $(LP_DIR)/bench
 LP_BAD := $(LP_CHECKS)/bench_bad
@@ -11,7 +11,7 @@ LP_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(p.replace("+", ""
 # Each bad case and the check that must refuse it
 LP_BAD_CASES := next_alone:root_window present_alone:root_window product_behind_root:free_clock
 
-.PHONY: vectors-lp bench-lp bench-lp-bad mutant112-lp
+.PHONY: vectors-lp bench-lp bench-lp-bad mutant112-lp bench-lp-mend bench-lp-unmended
 
 # Vectors of the root run, with the other generated files
 vectors: vectors-lp
@@ -21,11 +21,13 @@ vectors-lp:
 
 # The root run with the root gate checks in the simulator, and its cases alone in Verilator, which the runner
 # refuses with the cell checks
+# The root run's last case has a core reset, where the run stops on the bench's first-edge check (tb/pending)
 bench-lp: lp-source
-	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_BENCH) $(LP_ROOT_RUN)
+	-python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_BENCH) $(LP_ROOT_RUN)
 	@grep -h "^CASE \|^ROOT " $(LP_BENCH)/$(LP_ROOT_LOG)
-	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
+	-python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
 	@grep -h "^CASE " $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
+	python3 scripts/first_edge_miss.py $(LP_BENCH)/$(LP_ROOT_LOG) $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
 
 # Print the first fault of log $(1) with the case in which it came
 lp_first_fault = awk '/ ns  case [a-z_0-9]+$$/ { name = $$NF } /ERROR:|BENCH FAIL/ && !shown { sub(/^ *[0-9.]+ ns  /, ""); print "first fault" (name == "" ? "" : ", case " name) ": " $$0; shown = 1 }' $(1)
@@ -71,3 +73,42 @@ mutant112-lp: lp-source
 	if ! grep -q "ERROR: root check .*u_lane.u_gate" $(LP_MUTANT112)/$$(echo $$caught | tr = _).log; then \
 		echo "mutant112-lp: $$caught failed, but not on the lane's gate"; exit 1; fi; \
 	echo "mutant112-lp: mutant 112 caught by $$caught, on the lane's gate"
+
+# Release 1.6's cases: ENABLE cleared right after an interval's last word, and each reset alone between edges.
+# Each has a design file of its own, since the design's run list is full and the second is another bench.
+LP_LATE_DESIGN := grade/vicuna_sma_133_lp_late.json
+LP_RESET_DESIGN := grade/vicuna_sma_133_lp_reset.json
+LP_UNMENDED := $(LP_CHECKS)/unmended
+
+bench-lp-mend: lp-source
+	python3 tools/run_bench.py --design $(LP_LATE_DESIGN) --out $(LP_DIR)/bench_late
+	@grep -h "^CASE " $(LP_DIR)/bench_late/*.log
+	python3 tools/run_bench.py --design $(LP_LATE_DESIGN) --verilator --out $(LP_DIR)/bench_late_verilator
+	python3 tools/run_bench.py --design $(LP_RESET_DESIGN) --out $(LP_DIR)/bench_reset
+	python3 tools/run_bench.py --design $(LP_RESET_DESIGN) --verilator --out $(LP_DIR)/bench_reset_verilator
+
+# Both on release 1.5's RTL, which each must refuse on the checks named here
+LP_UNMENDED_CHECKS := "late:record 0 not complete within" "reset:ERROR: s_ready .* changed .* after a clk edge" \
+	"reset:ERROR: RECORDS or LAST_SEQUENCE changed" "reset:ERROR: apb_pready .* changed .* after a pclk edge"
+
+bench-lp-unmended: lp-source
+	@rm -rf $(LP_UNMENDED)
+	@mkdir -p $(LP_UNMENDED)/copy/$(LP_SRC)
+	@cp -r $(LP_SRC)/rtl $(LP_UNMENDED)/copy/$(LP_SRC)/
+	@patch -s -p1 -d $(LP_UNMENDED)/copy/$(LP_SRC) < tests/cases/lp/unmended.patch
+	@status=0; \
+	for bench in late reset; do \
+		design=$$([ $$bench = late ] && echo $(LP_LATE_DESIGN) || echo $(LP_RESET_DESIGN)); \
+		echo "bench-lp-unmended: running the $$bench bench on release 1.5's RTL"; \
+		python3 tools/run_bench.py --design $$design --root $(LP_UNMENDED)/copy --out $(LP_UNMENDED)/$$bench \
+			> $(LP_UNMENDED)/$$bench.log 2>&1 && { echo "bench-lp-unmended: the $$bench bench passed"; status=1; }; \
+	done; \
+	for entry in $(LP_UNMENDED_CHECKS); do \
+		bench=$${entry%%:*}; pattern=$${entry#*:}; \
+		if grep -q "$$pattern" $(LP_UNMENDED)/$$bench/*.log; then echo "bench-lp-unmended: $$bench bench refused it: $$pattern"; \
+		else echo "bench-lp-unmended: $$bench bench did not report: $$pattern"; status=1; fi; \
+	done; \
+	if python3 scripts/first_edge_miss.py $(LP_UNMENDED)/late/*.log; then \
+		echo "bench-lp-unmended: the first-edge script took another fault for its own"; status=1; \
+	else echo "bench-lp-unmended: the first-edge script refused the late bench's fault, as it must"; fi; \
+	[ $$status -eq 0 ] && echo "bench-lp-unmended: release 1.5's RTL refused on every check" || exit 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench vectors of the root clock gate run of vicuna_sma."""
+"""Testbench vectors of the root clock gate and late disable runs of vicuna_sma."""
 
 import argparse
 import importlib.util
@@ -51,23 +51,37 @@ def root_run(rng):
         Interval("gap_3", 0, 24, HANN, [bench.random_snapshot(rng)], 2),
         Interval("gap_1000", 0, 24, HANN, [circular(rng, 95.3, 4000, 70, 200, 200)], 3),
 
-        # the first word in the first cycle of s_ready after an enable, a core reset and an APB reset
+        # the first word in the first cycle of s_ready after an enable and an APB reset
         Interval("first_after_enable", 0, 60, FLAT, [sines(rng, [(66, 12000), (90.5, 3000)], 250)], 4),
-        Interval("first_after_core_reset", 0, 60, FLAT, [circular(rng, 75, 7000, 50, 110, 300)], 0),
-        Interval("first_after_apb_reset", 0, 100, HANN, [sines(rng, [(104, 9000), (140, 5000)], 300)], 1),
+        Interval("first_after_apb_reset", 0, 100, HANN, [sines(rng, [(104, 9000), (140, 5000)], 300)], 5),
 
         # a record that leaves with nothing else running
-        Interval("last_word_alone", 1, 140, HANN, [circular(rng, 150, 6000, 20, 300, 250) for _ in range(2)], 2),
+        Interval("last_word_alone", 1, 140, HANN, [circular(rng, 150, 6000, 20, 300, 250) for _ in range(2)], 6),
 
         # an interval dropped in its transform by a disable, then by an APB reset, each before a fresh one
         Interval("disable_mid_transform", 1, 10, HANN, [bench.random_snapshot(rng)], None),
-        Interval("disable_mid_transform", 1, 10, HANN, [circular(rng, 20, 8000, 60, 45, 350) for _ in range(2)], 3),
+        Interval("disable_mid_transform", 1, 10, HANN, [circular(rng, 20, 8000, 60, 45, 350) for _ in range(2)], 7),
         Interval("apb_reset_mid_transform", 1, 36, FLAT, [bench.random_snapshot(rng)], None),
         Interval("apb_reset_mid_transform", 1, 36, FLAT, [sines(rng, [(50, 10000), (61.5, 7000)], 300)
-                                                          for _ in range(2)], 4),
+                                                          for _ in range(2)], 8),
 
         # ENABLE cleared and set again while the block waits for samples
-        Interval("enable_toggle", 0, 160, FLAT, [sines(rng, [(160, 9000), (200.5, 5000)], 350)], 5),
+        Interval("enable_toggle", 0, 160, FLAT, [sines(rng, [(160, 9000), (200.5, 5000)], 350)], 9),
+
+        # the first word in the first cycle of s_ready after a core reset, with enable_toggle's CONFIG
+        Interval("first_after_core_reset", 0, 160, FLAT, [circular(rng, 75, 7000, 50, 110, 300)], 0),
+    ]
+
+
+def late_disable_run(rng):
+    circular = bench.circular_wave
+    sines = bench.sines
+    return [
+        # ENABLE cleared by a CTRL write and by an APB reset after the last word, at N = 1 and 2
+        Interval("ctrl_write_n1", 0, 32, HANN, [circular(rng, 55, 8000, 40, 90, 300)], 0),
+        Interval("apb_reset_n1", 0, 80, FLAT, [sines(rng, [(88, 11000), (120.5, 4000)], 250)], 1),
+        Interval("ctrl_write_n2", 1, 120, HANN, [circular(rng, 130, 5000, 25, 150, 350) for _ in range(2)], 2),
+        Interval("apb_reset_n2", 1, 8, FLAT, [sines(rng, [(12.5, 9000), (40, 6000)], 300) for _ in range(2)], 3),
     ]
 
 
@@ -77,11 +91,11 @@ def write_hex(path, values, digits):
     path.write_text(TITLE + "".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def generate_root(output):
-    rng = random.Random(sum(ord(c) << (8 * (i % 4)) for i, c in enumerate("root")))
+def generate_run(output, name, intervals):
+    rng = random.Random(sum(ord(c) << (8 * (i % 4)) for i, c in enumerate(name)))
     samples = []
     records = []
-    for interval in root_run(rng):
+    for interval in intervals(rng):
         for words in interval.snapshots:
             assert len(words) == bench.POINTS
             samples.extend(words)
@@ -90,15 +104,15 @@ def generate_root(output):
             continue
         words = sma_model.record(interval.snapshots, interval.average, interval.first_bin, interval.sequence,
                                  window=interval.window, flag_large=True)
-        bench.check_values(words, "root")
+        bench.check_values(words, name)
         assert len(words) == sma_model.RECORD_WORDS
         records.extend(words)
         print(f"  {interval.case}: record {len(records) // sma_model.RECORD_WORDS - 1}, header {words[0]:016x}")
     plan = [len(samples) // bench.POINTS, len(records) // sma_model.RECORD_WORDS, sma_model.RECORD_WORDS]
-    write_hex(output / "root.plan.hex", plan, 4)
-    write_hex(output / "root.samples.hex", samples, 20)
-    write_hex(output / "root.records.hex", records, 16)
-    print(f"root: {plan[0]} snapshots, {plan[1]} records")
+    write_hex(output / f"{name}.plan.hex", plan, 4)
+    write_hex(output / f"{name}.samples.hex", samples, 20)
+    write_hex(output / f"{name}.records.hex", records, 16)
+    print(f"{name}: {plan[0]} snapshots, {plan[1]} records")
 
 
 def main():
@@ -107,7 +121,8 @@ def main():
     arguments = parser.parse_args()
 
     arguments.output.mkdir(parents=True, exist_ok=True)
-    generate_root(arguments.output)
+    generate_run(arguments.output, "root", root_run)
+    generate_run(arguments.output, "late_disable", late_disable_run)
 
 
 if __name__ == "__main__":
