@@ -28,10 +28,12 @@ module root_rule_check (
   assign test_mode = 1'b0;
 
   logic         core_rst_n;
+  logic         core_port_rst_n;
   logic         capture_open;
   logic         window_flat;
   logic         capture_active;
   logic         capture_done;
+  logic         capture_complete;
   logic         word_large;
   logic         fft_gate_en;
   logic [4:0]   sample_a_gate_en;
@@ -50,11 +52,14 @@ module root_rule_check (
   logic [UNITS-1:0] free_clock;
 
   // synchronize the core reset
+  // The chip reset takes rst_n too, so that the proof starts from reset at once
   sma_reset_sync u_core_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .chip_rst_n  (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (core_port_rst_n),
+    .rst_n_sync  (core_rst_n)
   );
 
   // schedule the units
@@ -70,6 +75,7 @@ module root_rule_check (
     .window_flat        (window_flat),
     .capture_active     (capture_active),
     .capture_done       (capture_done),
+    .capture_complete   (capture_complete),
     .word_large         (word_large),
     .fft_gate_en        (fft_gate_en),
     .fft_start          (),
@@ -105,6 +111,7 @@ module root_rule_check (
   sma_capture u_capture (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (core_port_rst_n),
     .scan_en      (scan_en),
     .s_valid      (s_valid),
     .s_ready      (),
@@ -116,6 +123,7 @@ module root_rule_check (
     .wr_data      (),
     .write_active (capture_active),
     .done         (capture_done),
+    .complete     (capture_complete),
     .word_large   (word_large)
   );
 

@@ -46,10 +46,12 @@ module root_rule (
 );
 
   logic         core_rst_n;
+  logic         core_port_rst_n;
   logic         capture_open;
   logic         window_flat;
   logic         capture_active;
   logic         capture_done;
+  logic         capture_complete;
   logic         word_large;
   logic         fft_gate_en;
   logic [4:0]   sample_a_gate_en;
@@ -82,11 +84,14 @@ module root_rule (
   logic [159:0] capture_wr_data;
 
   // synchronize the core reset
+  // The chip reset takes rst_n too, so that the proof starts from reset at once
   sma_reset_sync u_core_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .chip_rst_n  (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (core_port_rst_n),
+    .rst_n_sync  (core_rst_n)
   );
 
   // schedule the units
@@ -99,6 +104,7 @@ module root_rule (
   sma_capture u_capture (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (core_port_rst_n),
     .scan_en      (scan_en),
     .s_valid      (s_valid),
     .s_ready      (s_ready),
@@ -110,6 +116,7 @@ module root_rule (
     .wr_data      (capture_wr_data),
     .write_active (capture_active),
     .done         (capture_done),
+    .complete     (capture_complete),
     .word_large   (word_large)
   );
 
