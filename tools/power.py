@@ -171,8 +171,8 @@ def simulate(files, plusargs, log, design):
     command += [f"+incdir+{folder}" for folder in folders]
     code = run(command, log, SIMULATION_HOURS * 3600, cwd=run_bench.run_root(folders, os.path.dirname(log)))
     lines = lines_of(log)
-    # Poppy counts repeated warnings in a line of its own after the bench's verdict: release 1.5's
-    # testbench binds probes to RTL units, which a flat netlist lacks.
+    # Poppy counts repeated warnings in a line of its own after the bench's verdict: the testbench of
+    # releases 1.5 and 1.6 binds probes to RTL units, which a flat netlist lacks.
     last = next((line.strip() for line in reversed(lines)
                  if line.strip() and not line.startswith("poppy: warning: ")), "")
     if code != 0 or last != "BENCH PASS":

@@ -21,7 +21,7 @@ seconds() {
     echo $((SECONDS - start))
 }
 
-# Copy release 1.5's RTL into $out_dir/$1/rtl with the patch $2 applied
+# Copy the release's RTL into $out_dir/$1/rtl with the patch $2 applied
 patched_copy() {
     local dir=$out_dir/$1
     rm -rf "$dir/rtl"
@@ -47,7 +47,7 @@ reference() {
     fi
 }
 
-# Compare top $2 of release 1.4's RTL with that of the RTL folder $3, in $out_dir/$1, and return the exit code
+# Compare top $2 of the reference RTL with that of the RTL folder $3, in $out_dir/$1, and return the exit code
 compare() {
     local name=$1 top=$2 candidate_rtl=$3
     local dir=$out_dir/$name
@@ -104,13 +104,13 @@ kept_storage() {
 case $kind in
 prove)
     start=$SECONDS
-    echo "Comparing release 1.4's sequencer and unit enable registers on clk with release 1.5's behind the root gate"
+    echo "Comparing the reference's sequencer and unit enable registers on clk with the release's behind the root gate"
     status=0
     compare whole root_rule "$release_rtl" || status=$?
     echo "  done in $(seconds) s"
     if [ "$status" -eq 0 ]; then
         echo "ROOT RULE PROVED by eqcheck: every enable register and unit clock behind the root gate"
-        echo "equals release 1.4's from reset"
+        echo "equals the reference's from reset"
         exit 0
     fi
     if [ "$status" -ne 2 ]; then
@@ -121,15 +121,15 @@ prove)
     echo "  eqcheck gave no answer, so the rule is proved in two parts"
 
     start=$SECONDS
-    echo "Comparing release 1.4's sequencer with release 1.5's on every output but root_enable"
+    echo "Comparing the reference's sequencer with the release's on every output but root_enable"
     if ! compare sequencer sma_sequencer "$release_rtl"; then
-        echo "ROOT RULE FAIL: release 1.5's sequencer is not proved equal to release 1.4's"
+        echo "ROOT RULE FAIL: the release's sequencer is not proved equal to the reference's"
         exit 1
     fi
     echo "  done in $(seconds) s"
 
     start=$SECONDS
-    echo "Proving with SymbiYosys that, on release 1.5's sequencer, the enable registers behind the root gate"
+    echo "Proving with SymbiYosys that, on the release's sequencer, the enable registers behind the root gate"
     echo "hold 0 with D equal to Q while it is closed, and equal those on clk, with every input free from reset"
     if ! prove_rule rule prove "$release_rtl"; then
         echo "ROOT RULE FAIL: the root rule is not proved"
@@ -147,7 +147,7 @@ prove)
         exit 1
     fi
     echo "  done in $(seconds) s"
-    echo "ROOT RULE PROVED by eqcheck and SymbiYosys together: release 1.5's sequencer equals release 1.4's,"
+    echo "ROOT RULE PROVED by eqcheck and SymbiYosys together: the release's sequencer equals the reference's,"
     echo "and behind its root gate every enable register and unit clock equals the same on clk from reset"
     ;;
 
@@ -173,7 +173,7 @@ bad)
         fi
         echo "  done in $(seconds) s"
     done
-    echo "ROOT RULE BAD REFUSED: both root gates differ from release 1.4 and break the rule, as they must"
+    echo "ROOT RULE BAD REFUSED: both root gates differ from the reference and break the rule, as they must"
     ;;
 
 *)
