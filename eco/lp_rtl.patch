@@ -59,7 +59,7 @@ diff -ruN a/rtl/sma_apb_regs.sv b/rtl/sma_apb_regs.sv
      input  logic        core_reset_n,
  
      input  logic [11:0] apb_paddr,
-@@ -70,12 +71,14 @@
+@@ -70,12 +71,20 @@
  
      // Response, registered in the setup phase or in a waiting access phase
      // The first cycle after presetn_sync releases gives no response, so a
@@ -72,7 +72,13 @@ diff -ruN a/rtl/sma_apb_regs.sv b/rtl/sma_apb_regs.sv
      logic complete;
  
 -    assign respond  = apb_active_q & apb_psel & !(apb_penable & apb_pready);
-+    assign respond  = apb_active_q & port_rst_n & apb_psel & !(apb_penable & apb_pready);
++    always_comb begin
++        respond = apb_active_q & apb_psel & !(apb_penable & apb_pready);
++        if (!port_rst_n) begin
++            respond = 1'b0;
++        end
++    end
++
      assign complete = apb_psel & apb_penable & apb_pready;
  
      always_ff @(posedge pclk or negedge presetn_sync) begin
@@ -95,7 +101,7 @@ diff -ruN a/rtl/sma_capture.sv b/rtl/sma_capture.sv
    output logic         word_large
  );
  
-@@ -51,13 +53,14 @@
+@@ -51,13 +53,18 @@
    assign accept      = s_valid && s_ready && capture_open;
    assign last_accept = accept && count == 8'd255;
  
@@ -107,11 +113,15 @@ diff -ruN a/rtl/sma_capture.sv b/rtl/sma_capture.sv
        full    <= 1'b0;
      end else begin
 -      s_ready <= capture_open && !full && !last_accept;
-+      s_ready <= capture_open && !full && !last_accept && port_rst_n;
++      if (!port_rst_n) begin
++        s_ready <= 1'b0;
++      end else begin
++        s_ready <= capture_open && !full && !last_accept;
++      end
        if (!capture_open) begin
          count <= '0;
          full  <= 1'b0;
-@@ -70,6 +73,9 @@
+@@ -70,6 +77,9 @@
      end
    end
  
@@ -199,7 +209,7 @@ diff -ruN a/rtl/sma_formatter.sv b/rtl/sma_formatter.sv
      input  logic        scan_en,
      input  logic        gate_en,
      input  logic        header_valid,
-@@ -69,17 +70,27 @@
+@@ -69,17 +70,33 @@
      end
  
      // Send words
@@ -210,8 +220,14 @@ diff -ruN a/rtl/sma_formatter.sv b/rtl/sma_formatter.sv
 +    logic header_send;
 +    logic word_send;
 +
-+    assign header_send = header_valid && port_rst_n;
-+    assign word_send   = word_ready && port_rst_n;
++    always_comb begin
++        header_send = header_valid;
++        word_send   = word_ready;
++        if (!port_rst_n) begin
++            header_send = 1'b0;
++            word_send   = 1'b0;
++        end
++    end
 +
      always_ff @(posedge gclk or negedge rst_n) begin
          if (!rst_n) begin
