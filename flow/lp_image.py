@@ -1,4 +1,4 @@
-# Picture of release 1.5 with its root gate and always-on clock trunks
+# Picture of release 1.6 with its root gate and always-on clock trunks
 
 import os
 import re

@@ -1,7 +1,17 @@
-# Vicuna-SMA release 1.5 settings: release 1.3's with a root clock gate
+# Vicuna-SMA release 1.5 and 1.6 settings: release 1.3's with a root clock gate
 
 # Everything of release 1.3 stays: pins, outline, macro columns, read registers, macro clock lead and spares
 source flow/settings_133_spare.tcl
+
+# Release 1.6's synthesis leaves the starting utilization 0.04 points over the band of 53% plus or minus half
+# a point, so the spare clusters give way evenly and by the fewest cells: one spare flop each, 1,655 um2
+set spare_cluster_mix {
+    sg13g2_sdfrbp_1 1
+    sg13g2_inv_1 4 sg13g2_inv_2 2 sg13g2_buf_1 4 sg13g2_buf_2 2
+    sg13g2_nand2_1 1 sg13g2_nand3_1 1 sg13g2_nor2_1 1
+    sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1
+    sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1
+}
 
 # Root clock gate, fixed above the clk pin
 set root_gate_instance u_root_gate.u_cell

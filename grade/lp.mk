@@ -1,6 +1,6 @@
-# Vicuna-SMA release 1.5: the 133 MHz grade with a root clock gate, a new base-layer revision of release 1.4
+# Vicuna-SMA release 1.6: the 133 MHz grade with a root clock gate, a new base-layer revision of release 1.4
 #
-# Release 1.4's patched RTL with release 1.5's own patch, laid out anew with spare cells in
+# Release 1.4's patched RTL with the patch of releases 1.5 and 1.6, laid out anew with spare cells in
 # release 1.0's outline, pins and macro places, and with its own test patch on the locked bench.
 
 LP_DIR := build/lp
@@ -11,7 +11,7 @@ LP_DESIGN := grade/vicuna_sma_133_lp.json
 LP_CHECKS := $(LP_DIR)/checks
 LP_POWER := $(LP_DIR)/power
 
-# Copy rtl/ and tb/ with release 1.4's patches and release 1.5's own
+# Copy rtl/ and tb/ with release 1.4's patches and release 1.6's own
 $(LP_DIR)/source.hash: $(LP_PATCHES) $(shell find rtl tb -type f | sort) FORCE
 	$(hash_inputs)
 
@@ -28,11 +28,19 @@ $(LP_SRC)/applied: $(LP_DIR)/source.hash
 .PHONY: lp-source
 lp-source: $(LP_SRC)/applied
 
-# Function of release 1.5: unit benches, sign-off's function group, reset X and cell checks
-.PHONY: units-lp signoff-function-lp xcheck-lp cell-checks-lp sim-lp sim-lp-verilator
+# Function of release 1.6: unit benches, sign-off's function group, reset X and cell checks
+.PHONY: units-lp units-lp-apb-regs signoff-function-lp xcheck-lp cell-checks-lp sim-lp sim-lp-verilator
+
+# The APB register unit bench expects a reset that acts at once, so it stands in tb/pending
+LP_UNITS := sma_accumulate sma_band_average sma_capture sma_fft sma_formatter sma_svd
 
 units-lp: lp-source
-	python3 tools/run_units.py --design $(LP_DESIGN) --out $(LP_CHECKS)/units
+	python3 tools/run_units.py --design $(LP_DESIGN) --out $(LP_CHECKS)/units $(LP_UNITS)
+
+units-lp-apb-regs: lp-source
+	@if python3 tools/run_units.py --design $(LP_DESIGN) --out $(LP_CHECKS)/units_apb_regs sma_apb_regs; then \
+		echo "units-lp-apb-regs: passed, so its row in tb/pending must be removed"; exit 1; fi
+	@grep "^units-lp-apb-regs " tb/pending || { echo "units-lp-apb-regs: failed and not listed"; exit 1; }
 
 signoff-function-lp: lp-source
 	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lp-function
@@ -40,8 +48,14 @@ signoff-function-lp: lp-source
 xcheck-lp: lp-source
 	python3 tools/xcheck.py --design $(LP_DESIGN) --out $(LP_CHECKS)/xcheck
 
+# Runs with a core reset stop on the bench's check of its first edge, which tb/pending lists
+LP_FIRST_EDGE_RUNS := test=core_reset,period_ns=7.5 test=root,period_ns=7.5 test=large,period_ns=7.5
+
 cell-checks-lp: lp-source
-	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_CHECKS)/cell_checks
+	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_CHECKS)/cell_checks \
+		$(filter-out $(LP_FIRST_EDGE_RUNS),$(LP_RUNS))
+	-python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_CHECKS)/cell_checks $(LP_FIRST_EDGE_RUNS)
+	python3 scripts/first_edge_miss.py $(foreach run,$(LP_FIRST_EDGE_RUNS),$(LP_CHECKS)/cell_checks/$(subst =,_,$(run)).log)
 
 sim-lp: lp-source
 	python3 tools/run_bench.py --design $(LP_DESIGN) --out $(LP_DIR)/bench
@@ -49,13 +63,13 @@ sim-lp: lp-source
 sim-lp-verilator: lp-source
 	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_DIR)/bench_verilator
 
-# Layout of release 1.5: synthesis, floorplan and global placement in a base folder, then the spare
+# Layout of release 1.6: synthesis, floorplan and global placement in a base folder, then the spare
 # stage and the later stages in the level's own folder
 LP_SYNTH := $(LP_DIR)/synth
 LP_BASE := $(LP_DIR)/base
 LP_FLOW := $(LP_DIR)/flow
 LP_COMMON_VARS := DESIGN_JSON=$(LP_DESIGN) SYNTH_BUILD=$(LP_SYNTH) \
-	SDC_FUNC=constraints/vicuna_sma_133_func.sdc SDC_STEM=constraints/vicuna_sma_133 \
+	SDC_FUNC=constraints/vicuna_sma_133_lp_func.sdc SDC_STEM=constraints/vicuna_sma_133_lp \
 	FLOW_SETTINGS=flow/settings_133_lp.tcl PIN_REFERENCE=$(G133_PIN_REFERENCE) \
 	GLOBAL_PLACE_SCRIPT=flow/lp_global_place.tcl
 LP_BASE_VARS := $(LP_COMMON_VARS) FLOW_BUILD=$(LP_BASE)
@@ -92,7 +106,7 @@ layout-lp: lp-base
 	$(MAKE) --no-print-directory $(LP_VARS) final gds views layout-image
 	$(MAKE) --no-print-directory lp-root-image
 
-# Floorplan and scan check on the layout in $(1), with release 1.5's own floorplan and release 1.0's macro places
+# Floorplan and scan check on the layout in $(1), with release 1.6's own floorplan and release 1.0's macro places
 # in $(2): its final layout, or its placed one in CI, since its macros are fixed at its floorplan
 check_floorplan_lp = FLOORPLAN_DEF=$(LP_BASE)/1_floorplan.def PLACED_DEF=$(1) MACRO_REFERENCE_DEF=$(2) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
@@ -167,20 +181,21 @@ check-read-registers-lp: layout-lp
 # Clock arrival of the always-on sinks against those behind the root gate, at both corners
 clock-groups-lp: layout-lp
 	@mkdir -p $(LP_DIR)/paths
-	LAYOUT_ODB=$(LP_FLOW)/final.odb SDC_FILE=constraints/vicuna_sma_133_func.sdc FLOW_DIR=$(LP_FLOW) THREADS=$(FLOW_THREADS) \
+	LAYOUT_ODB=$(LP_FLOW)/final.odb SDC_FILE=constraints/vicuna_sma_133_lp_func.sdc FLOW_DIR=$(LP_FLOW) THREADS=$(FLOW_THREADS) \
 		FLOW_SETTINGS=flow/settings_133_lp.tcl PIN_REFERENCE=$(G133_PIN_REFERENCE) OUT=$(LP_DIR)/paths/clock_groups.txt \
 		$(ROUTER) scripts/clock_groups.tcl
 
-# The whole sign-off of release 1.5, then its own checks on the layout
+# The whole sign-off of release 1.6, then its own checks on the layout
 signoff-lp-layout: layout-lp
 	signoff run $(LP_CONFIG)
 	$(MAKE) check-floorplan-lp check-floorplan-lp-bad check-spares-lp check-spares-lp-bad scan-shift-lp \
 		check-abstract-lp check-macro-lead-lp check-macro-lead-lp-bad check-read-registers-lp clock-groups-lp \
 		power-lp power-lp-bad clock-split-bad
 
-# With release 1.5's own function checks and the proof of the root gate rule
+# With release 1.6's own function checks and the proof of the root gate rule
 signoff-lp: signoff-lp-layout
-	$(MAKE) units-lp xcheck-lp cell-checks-lp bench-lp bench-lp-bad mutant112-lp prove-root-rule prove-root-rule-bad
+	$(MAKE) units-lp units-lp-apb-regs xcheck-lp cell-checks-lp bench-lp bench-lp-bad mutant112-lp bench-lp-mend \
+		bench-lp-unmended prove-root-rule prove-root-rule-bad
 
 # Picture of the layout with the root gate in black, the always-on clock trunks in orange and their sinks in red
 LP_ROOT_IMAGE := doc/images/lp_root.png

@@ -1,4 +1,4 @@
-# Power of release 1.5 against release 1.4
+# Power of release 1.6 against release 1.4
 
 LP_POWER_CHECKS := $(LP_POWER)/checks
 
@@ -7,12 +7,12 @@ LP_REFERENCE := --reference-design $(ECO2_FLOW)/final.odb --reference-design-fil
 
 .PHONY: power-lp power-lp-bad clock-split-eco2 clock-split-lp clock-split-bad
 
-# Both releases in one run, judged on release 1.5's targets, with the idle clock split of each
+# Both releases in one run, judged on release 1.6's targets, with the idle clock split of each
 # Release 1.4's cases are measured in its own folder, so that power-eco2 and this target share them.
 power-lp: lp-source eco2-source
 	@mkdir -p $(LP_POWER)
 	set -o pipefail; python3 tools/power.py --design-file $(LP_DESIGN) --design $(LP_FLOW)/final.odb --out $(LP_POWER) \
-		--label "release 1.5" $(LP_REFERENCE) --targets lp --clock-split --summary $(LP_POWER)/against_1_4.json \
+		--label "release 1.6" $(LP_REFERENCE) --targets lp --clock-split --summary $(LP_POWER)/against_1_4.json \
 		--jobs $(POWER_JOBS) --reuse --stage routed 2>&1 | tee $(LP_POWER)/routed.txt
 
 # Release 1.4 against itself must miss the idle targets and meet the full-load ones
@@ -28,7 +28,7 @@ power-lp-bad: eco2-source
 			|| { echo "power-lp-bad: the targets did not fail on idle alone at N = $$average"; exit 1; }; \
 	done; \
 	grep -q "^POWER FAIL$$" $(LP_POWER_CHECKS)/bad.log || { echo "power-lp-bad: no POWER FAIL"; exit 1; }; \
-	echo "power-lp-bad: the targets refused release 1.4's idle as release 1.5's, as they must"
+	echo "power-lp-bad: the targets refused release 1.4's idle as release 1.6's, as they must"
 
 # The split alone, from the idle dumps that the power runs keep
 clock-split-eco2:

@@ -1,26 +1,26 @@
 include = "signoff/vicuna_sma_133_lp.limits.toml"
 design = "grade/vicuna_sma_133_lp.json"
 
-# Release 1.5: release 1.4 with a root clock gate, laid out anew with spare cells
+# Release 1.6: release 1.4 with a root clock gate and the reset edges mended, laid out anew with spare cells
 
 [files]
 synth = "build/lp/synth/vicuna_sma.v"
 def = "build/lp/flow/final.def"
 gds = "build/lp/flow/final.gds"
 
-# Release 1.5 takes the grade's place in the chip
+# Release 1.6 takes the grade's place in the chip
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 takes the grade's place in the chip, whose outline, ports, pins and pin order are release 1.0's; its cells, spare cells, clock tree with the root gate and wires are laid out anew, with the macros at release 1.0's places"
+reason = "release 1.6 takes the grade's place in the chip, whose outline, ports, pins and pin order are release 1.0's; its cells, spare cells, clock tree with the root gate and wires are laid out anew, with the macros at release 1.0's places"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vicuna_sma_133_func.sdc"]
+sdc = ["constraints/vicuna_sma_133_lp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vicuna_sma_133_shift.sdc"]
+sdc = ["constraints/vicuna_sma_133_lp_shift.sdc"]
 
 # ports outside the specification's budgets: scan in both modes, every port in shift
 [[timing.port]]
@@ -88,16 +88,16 @@ reason = "the record sequence is held around each toggle and taken into LAST_SEQ
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.sync_stage1_q", "u_core_reset_sync.sync_stage2_q", "u_core_reset_pclk_sync.sync_stage1_q", "u_core_reset_pclk_sync.sync_stage2_q"]
+to = ["u_core_reset_sync.sync_stage1_q", "u_core_reset_sync.sync_stage2_q", "u_core_reset_sync.sync_stage3_q", "u_core_reset_pclk_sync.sync_stage1_q", "u_core_reset_pclk_sync.sync_stage2_q", "u_apb_reset_sync.sync_stage1_q", "u_apb_reset_sync.sync_stage2_q", "u_apb_reset_sync.sync_stage3_q"]
 modes = ["func"]
-reason = "rst_n is released through the core reset synchronizer in clk, and through u_core_reset_pclk_sync in pclk for the status receiver"
+reason = "rst_n is sampled by the core reset synchronizer in clk and by u_core_reset_pclk_sync in pclk for the status receiver; with presetn it clears every stage of the three synchronizers as the chip reset (specification, Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_sync.sync_stage1_q", "u_apb_reset_sync.sync_stage2_q"]
+to = ["u_apb_reset_sync.sync_stage1_q", "u_apb_reset_sync.sync_stage2_q", "u_apb_reset_sync.sync_stage3_q", "u_core_reset_sync.sync_stage1_q", "u_core_reset_sync.sync_stage2_q", "u_core_reset_sync.sync_stage3_q", "u_core_reset_pclk_sync.sync_stage1_q", "u_core_reset_pclk_sync.sync_stage2_q", "u_sequencer.u_enable_sync.sync_stage1_q"]
 modes = ["func"]
-reason = "presetn is released through the APB reset synchronizer in pclk"
+reason = "presetn is sampled by the APB reset synchronizer in pclk and gates ENABLE into its synchronizer in clk; with rst_n it clears every stage of the three synchronizers as the chip reset (specification, Clocks, resets and modes)"
 
 # scan chains and their ports are stitched after placement
 [[inserted]]
@@ -247,6 +247,19 @@ top = "vicuna_sma_tb"
 files = ["build/lp/src/tb/vicuna_sma_tb.sv"]
 defines = ["CELL_CHECKS"]
 plusargs = ["+test=core_reset +period_ns=7.5", "+test=control +period_ns=7.5", "+test=edge_bins +seed=7 +period_ns=7.5", "+test=reconfigure +period_ns=7.5", "+test=root +period_ns=7.5", "+test=workload +period_ns=7.5"]
+
+# ENABLE cleared right after an interval's last word, which the design's run list has no room for
+[[extra_bench]]
+top = "vicuna_sma_tb"
+files = ["build/lp/src/tb/vicuna_sma_tb.sv"]
+plusargs = ["+test=late_disable +period_ns=7.5"]
+
+# each reset alone between edges: ports and status change only at their clock's edges, and bind probes inside the
+# design check the logic behind each port
+[[extra_bench]]
+top = "reset_edges_tb"
+files = ["build/lp/src/tb/reset_edges_tb.sv"]
+plusargs = ["+period_ns=7.5"]
 
 [[coverage.exclude]]
 module = "sma_accumulate"
