@@ -18,7 +18,7 @@ help:
 	@echo "handoff-sdc, check-handoff-sdc   stand-alone SDC of each mode and its check against sign-off"
 	@echo "timing-record   worst paths, hold budget and clock trees of the final layout"
 	@echo "signoff         the whole sign-off of every release with its own checks, two levels side by side"
-	@echo "release         signoff, handoff, then the release bars of release 1.5 (release-1.1 to release-1.4: earlier bars)"
+	@echo "release         signoff, handoff, then the release bars of release 1.6 (release-1.1 to release-1.4: earlier bars)"
 	@echo "scan-shift, xcheck, power   the project's own checks"
 	@echo "eco1-source, eco1-synth   the patched copy of release 1.1 and its synthesis"
 	@echo "eco1-layout, eco1-gds, eco1-views, eco1-image   the ECO of release 1.1 on the release 1.0 layout"
@@ -38,13 +38,14 @@ help:
 	@echo "layout-eco2     release 1.3's layout, then release 1.4's change, GDS, views and picture"
 	@echo "signoff-eco2    the sign-off of release 1.4, then its own checks (masks, spares, floorplan and scan, scan shift,"
 	@echo "                power, abstract, macro lead, read registers, equivalence) and its function checks"
-	@echo "lp-source, lp-synth, lp-base, lp-spares, lp-place, lp-cts, lp-final and the flow's later targets   release 1.5's layout"
-	@echo "layout-lp       release 1.5's layout to GDS, views and picture"
-	@echo "signoff-lp      the sign-off of release 1.5, then its own checks (floorplan and scan, spares, scan shift, abstract,"
+	@echo "lp-source, lp-synth, lp-base, lp-spares, lp-place, lp-cts, lp-final and the flow's later targets   release 1.6's layout"
+	@echo "layout-lp       release 1.6's layout to GDS, views and picture"
+	@echo "signoff-lp      the sign-off of release 1.6, then its own checks (floorplan and scan, spares, scan shift, abstract,"
 	@echo "                macro lead, read registers, clock groups, power against release 1.4) and its function checks"
-	@echo "bench-lp, bench-lp-bad, mutant112-lp, prove-root-rule   release 1.5's root run, its bad RTL, mutant 112 and the root rule"
+	@echo "bench-lp, bench-lp-bad, mutant112-lp, prove-root-rule   release 1.6's root run, its bad RTL, mutant 112 and the root rule"
+	@echo "bench-lp-mend, bench-lp-unmended   release 1.6's late disable run and reset edge bench, and both on release 1.5's RTL"
 	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums, release 1.2 against run 015's, release 1.3 against"
-	@echo "                run 017's, release 1.4 against run 020's, release 1.5 against run 026's"
+	@echo "                run 017's, release 1.4 against run 020's, release 1.6 against run 027's"
 	@echo "antenna         the kit's antenna deck, crediting a diode only at the layers that join it, on each release's GDS"
 	@echo "                (antenna-bad: its bad case)"
 	@echo "ci              what continuous integration runs"
@@ -220,9 +221,9 @@ $(foreach extra,$(4),cp $(word 1,$(subst =, ,$(extra))) $(3)/$(word 2,$(subst =,
 @cat $(3)/MANIFEST.txt
 endef
 
-.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 check-handoff-sdc-eco1
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.6 check-handoff-sdc-eco1
 
-handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5
+handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.6
 	@ls -lR $(HANDOFF)
 
 handoff-1.0: final views power check-handoff-sdc
@@ -248,9 +249,10 @@ handoff-1.4: layout-eco2 power-eco2 check-handoff-sdc-eco2 check-abstract-eco2 c
 	$(call collect_views,$(ECO2_FLOW),$(ECO2_POWER),$(HANDOFF)/1.4,$(ECO2_FLOW)/spares_used.txt=vicuna_sma_spares_used.txt \
 		$(ECO2_FLOW)/spares_left.txt=vicuna_sma_spares_left.txt $(ECO2_MASK_REPORT)=vicuna_sma_masks.txt)
 
-# Release 1.5, the root clock gate on new base layers, with its abstract compared with release 1.3's and its spare list
-handoff-1.5: layout-lp power-lp lp-check-handoff-sdc check-abstract-lp handoff-1.0
-	$(call collect_views,$(LP_FLOW),$(LP_POWER),$(HANDOFF)/1.5,$(LP_FLOW)/spares.txt=vicuna_sma_spares.txt)
+# Release 1.6, the root clock gate on new base layers with the reset edges mended, with its abstract compared with
+# release 1.3's and its spare list
+handoff-1.6: layout-lp power-lp lp-check-handoff-sdc check-abstract-lp handoff-1.0
+	$(call collect_views,$(LP_FLOW),$(LP_POWER),$(HANDOFF)/1.6,$(LP_FLOW)/spares.txt=vicuna_sma_spares.txt)
 
 # The hand-off constraints of release 1.1 against its own sign-off
 check-handoff-sdc-eco1: HANDOFF_LAYOUT := $(ECO1_FLOW)
@@ -277,32 +279,33 @@ status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 endef
 
 # The whole sign-off rebuilds release 1.0's layout first, which every other level starts from,
-# and what the levels share. Releases 1.0, 1.1 and 1.4 then run side by side, then 1.2, 1.3 and 1.5.
+# and what the levels share. Releases 1.0, 1.1 and 1.4 then run side by side, then 1.2, 1.3 and 1.6.
 # Release 1.4's lane lays out release 1.3 first, and its change stage holds that to run 017's
-# checksums, as check-rebuild does at the end. Release 1.5 compares its abstract with release 1.3's,
+# checksums, as check-rebuild does at the end. Release 1.6 compares its abstract with release 1.3's,
 # which is built by then.
 # Release 1.3's function checks are the grade's, since it has the same source, bench and design file.
 signoff: final views
 	$(MAKE) macro-lead eco1-source g133s-base eco2-source lp-source
 	$(call in_lanes,signoff-1.0:1.0 signoff-eco1:1.1 signoff-eco2:1.4)
-	$(call in_lanes,signoff-g133:1.2 signoff-g133s-layout:1.3 signoff-lp:1.5)
+	$(call in_lanes,signoff-g133:1.2 signoff-g133s-layout:1.3 signoff-lp:1.6)
 	$(MAKE) check-rebuild check-rebuild-bad
 
 # Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, release 1.2 as run 015 did
 # (final DEF and both SPEFs of each), release 1.3 as run 017 did (final DEF, GDS and both SPEFs),
 # since release 1.4's metal layers are drawn on release 1.3's base layers, release 1.4 as run 020 did
-# and release 1.5 as its release build, run 026, did (final DEF, GDS and both SPEFs)
+# and release 1.6 as run 027 did (final DEF, GDS and both SPEFs). Release 1.5's layout is built at commit
+# 8f1c9cd, where run026.sha256 holds it.
 REBUILD_SUMS := tests/cases/rebuild/run012.sha256 tests/cases/rebuild/run015.sha256 tests/cases/rebuild/run017.sha256 \
-	tests/cases/rebuild/run020.sha256 tests/cases/rebuild/run026.sha256
+	tests/cases/rebuild/run020.sha256 tests/cases/rebuild/run027.sha256
 REBUILD_FILES := $(foreach layout,$(FLOW_BUILD) $(ECO1_FLOW),$(layout)/final.def $(layout)/final_slow.spef $(layout)/final_fast.spef)
 
 .PHONY: check-rebuild check-rebuild-bad
 
 check-rebuild: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2 layout-lp
-	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's, release 1.4 run 020's, release 1.5 run 026's"
+	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's, release 1.4 run 020's, release 1.6 run 027's"
 
 # The check must refuse a checksum list in which one figure of a sum differs: release 1.1's DEF,
-# release 1.2's DEF, release 1.3's GDS, release 1.4's GDS and release 1.5's GDS
+# release 1.2's DEF, release 1.3's GDS, release 1.4's GDS and release 1.6's GDS
 check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2 layout-lp
 	@mkdir -p build/checks
 	@for case in "4 $(ECO1_FLOW)/final.def" "7 $(G133_FLOW)/final.def" "11 $(G133S_FLOW)/final.gds" "15 $(ECO2_FLOW)/final.gds" "19 $(LP_FLOW)/final.gds"; do \
@@ -317,10 +320,10 @@ check-rebuild-bad: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2 layout-
 	done
 	@echo "check-rebuild-bad: the check refused the five wrong checksums, as it must"
 
-# Release 1.5: the whole sign-off of every release with the own checks, the
-# hand-off views, then the release bars of release 1.5's configuration
+# Release 1.6: the whole sign-off of every release with the own checks, the
+# hand-off views, then the release bars of release 1.6's configuration
 release: signoff handoff
-	signoff run $(LP_CONFIG) --release --out build/signoff/release-1.5
+	signoff run $(LP_CONFIG) --release --out build/signoff/release-1.6
 
 # The release bars of release 1.4, as run 021 ran them
 release-1.4:

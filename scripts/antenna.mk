@@ -13,9 +13,9 @@ ANTENNA_GDS.1.1 = $(ECO1_FLOW)/final.gds
 ANTENNA_GDS.1.2 = $(G133_FLOW)/final.gds
 ANTENNA_GDS.1.3 = $(G133S_FLOW)/final.gds
 ANTENNA_GDS.1.4 = $(ECO2_FLOW)/final.gds
-ANTENNA_GDS.1.5 = $(LP_FLOW)/final.gds
+ANTENNA_GDS.1.6 = $(LP_FLOW)/final.gds
 
-ANTENNA_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
+ANTENNA_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.6
 
 .PHONY: antenna $(ANTENNA_RELEASES:%=antenna-%) antenna-bad
 
