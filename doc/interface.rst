@@ -13,9 +13,9 @@ Ports
 Port                    Dir   Width   Clock   Function
 ======================= ===== ======= ======= =====================================================
 ``clk``                 in    1               Core clock, 120 MHz
-``rst_n``               in    1               Core reset, active low, asynchronous assertion
+``rst_n``               in    1               Core reset, active low, taken at clk edges (Resets)
 ``pclk``                in    1               APB clock, 25 MHz, asynchronous to ``clk``
-``presetn``             in    1               APB reset, active low, asynchronous assertion
+``presetn``             in    1               APB reset, active low, taken at pclk edges (Resets)
 ``s_valid``             in    1       clk     Sample word valid
 ``s_ready``             out   1       clk     Sample word accepted when high with ``s_valid``
 ``s_data``              in    80      clk     Five 16-bit samples, component k in [16k+15:16k]
@@ -49,8 +49,12 @@ snapshot is accepted. It rises again when the block can capture the next
 snapshot. The filter bank may hold ``s_valid`` low for any number of cycles
 between words. ``s_data`` is ignored unless the word is accepted.
 
-``s_ready`` is low while the core is in reset and in the first cycle after
-the reset ends.
+After the pclk edge that sets ENABLE, ``s_ready`` is high from the fifth
+rising edge of ``clk``, or from the edge at which a pending snapshot frees the
+capture, as with ENABLE left at 1, if that is later. It is low while the core
+is in reset and in the first cycle after the reset ends. With ENABLE at 1 it
+is high from the seventh rising edge of ``clk`` after ``rst_n`` rises, and
+from the fifth with ``test_mode`` at 1.
 
 Record stream
 -------------
@@ -103,20 +107,30 @@ Record timing
 ~~~~~~~~~~~~~
 
 Every word of a record leaves at a fixed number of clk cycles after the
-interval's last sample is accepted. The header leaves RECORD_LATENCY cycles
-after that acceptance edge, and the other words follow on a fixed pattern
-that is the same for every N and every interval. RECORD_LATENCY is given in
-the table of measured figures in the README and is at most 12,000.
+interval's last sample is accepted, the same for every N and every interval.
+RECORD_LATENCY counts clk edges from the edge that accepts the last word to
+the edge after which the header is on ``r_data``. It is given in the table of
+measured figures in the README and is at most 12,000.
+
+Counted from the cycle in which the header is on ``r_data``, the word whose
+fourth value is matrix value v of band b (v = 0 to 24 in record order)
+follows 21 + 104 b + 8 floor(v / 2) + (v mod 2) cycles later, and the word
+whose fourth value is parameter k of band b (k = 0 to 4) follows
+1,895 + 640 b + k cycles later. Word 1 thus follows the header by 30 cycles
+and the first parameter word by 1,898.
 
 APB registers
 -------------
 
 Transfers follow APB3. ``apb_pready`` is high in the access phase of every
-transfer, so there are no wait states, except around an APB reset. While
-``presetn`` is low, and until the fourth rising edge of ``pclk`` after it
-rises, ``apb_pready`` stays low (two synchronizer stages and one cycle in which
-the slave arms). A transfer that starts in that time is extended by wait
-states and then completes normally.
+transfer, so there are no wait states, except around an APB reset. From the
+third rising edge of ``pclk`` after ``presetn`` falls until the fourth after
+it rises, ``apb_pready`` stays low (two synchronizer stages and one cycle in
+which the slave arms). A transfer that completes by the third edge after the
+fall completes normally, and the registers then return to their reset
+values. A transfer still in progress at that edge, or one that starts later,
+is extended by wait states and completes when the reset has ended, on the
+registers' reset values.
 
 ======== ========= ====== ================================================================
 Offset   Name      Access Fields
@@ -125,7 +139,7 @@ Offset   Name      Access Fields
 0x004    CONFIG    RW     [3:0] AVERAGE (N - 1), [4] WINDOW (release 1.1),
                           [15:8] FIRST_BIN (0 to 160). Other bits read 0.
 0x008    STATUS    RO     [15:0] RECORDS, [31:16] LAST_SEQUENCE
-0x00C    ID        RO     0x56534D03 (release 1.4), 0x56534D02 (releases 1.1 to 1.3),
+0x00C    ID        RO     0x56534D03 (release 1.4 on), 0x56534D02 (releases 1.1 to 1.3),
                           0x56534D01 (release 1.0)
 ======== ========= ====== ================================================================
 
@@ -143,12 +157,38 @@ All registers reset to 0 on ``presetn``, except ID.
   header carries it in bit 19. In release 1.0 bit 4 reads 0 and is ignored
   on write.
 - RECORDS counts the records whose last word has been sent, modulo 2^16, since
-  the later of the two resets. LAST_SEQUENCE is the SEQUENCE of the last record
-  counted, or 0 if none.
+  the later of the two resets. A record is counted within four pclk cycles
+  after its last word is on ``r_data``. LAST_SEQUENCE is the SEQUENCE of the
+  last record counted, or 0 if none.
 - A read of an address that is not in the table, or of any address with a
   write to a read-only register (STATUS, ID or an unmapped address), completes
   with ``apb_pslverr`` high. Reads with an error return 0, and writes with an
   error change nothing.
+
+Resets
+------
+
+Each reset is taken at edges of its own clock. Two synchronizer stages
+sample it like any asynchronous input, so that the ports and the logic behind
+them take it together at a fixed edge:
+
+=========== ============================================================ ===============================
+Reset       Taken when it falls alone                                    Released
+=========== ============================================================ ===============================
+``rst_n``   ``s_ready``, ``r_valid`` and ``r_data`` are 0 and the core   Second rising edge of ``clk``
+            is reset from the third rising edge of ``clk``. RECORDS and  after ``rst_n`` rises
+            LAST_SEQUENCE clear at the second rising edge of ``pclk``.
+``presetn`` ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and Second rising edge of ``pclk``
+            the registers are reset from the third rising edge of        after ``presetn`` rises
+            ``pclk``. The core sees ENABLE fall at once, through its
+            synchronizer.
+=========== ============================================================ ===============================
+
+Every port therefore changes only after an edge of its own clock, and no
+port takes a transfer while the logic behind it is in reset. Both resets low
+together are the chip reset, which resets the block at once with no clock
+running, as at power-on. Hold each reset low for at least three cycles of its
+clock, and keep that clock running while it is low alone.
 
 Conflicts and special cases
 ---------------------------
@@ -160,31 +200,41 @@ CONFIG written while ENABLE is 1           PSLVERR, CONFIG unchanged
 CONFIG written with FIRST_BIN above 160    PSLVERR, CONFIG unchanged
 Write to STATUS, ID or an unmapped address PSLVERR, nothing changes
 Read of an unmapped address                PSLVERR, PRDATA 0
-ENABLE cleared during a capture            ``s_ready`` is low from the fifth rising edge of ``clk`` after the pclk
+ENABLE cleared during a capture            No word is accepted from the fifth rising edge of ``clk`` after the pclk
                                            edge that clears ENABLE (two synchronizer stages, the sequencer and the
                                            ``s_ready`` register, plus one edge of phase). The partial snapshot and
                                            its interval are dropped and give no record, including words accepted
-                                           before ``s_ready`` fell.
+                                           before ``s_ready`` fell. If the word that completes the interval is
+                                           accepted after that pclk edge, the record is either sent whole or not
+                                           sent.
 ENABLE cleared after an interval's last    The record is sent whole, with the interval's own N, FIRST_BIN and
 sample was accepted                        WINDOW and at its normal time.
 Disable, new CONFIG and enable while a     The pending record uses the old CONFIG, and its header bit 19 gives the
-record is being computed                   old WINDOW. The next interval, whose first capture starts after the
-                                           pending snapshot has been accumulated, uses the new one.
+record is being computed                   old WINDOW. The next interval uses the new one. Its first capture
+                                           starts when the pending snapshot frees the capture, and ``s_ready``
+                                           rises then (Sample stream).
 CONFIG written with a new WINDOW while     PSLVERR, CONFIG unchanged, the interval keeps its window (release 1.1)
 ENABLE is 1
 ENABLE set again after a disable           A new interval starts at the next capture. Its first snapshot writes its
                                            products without adding the old sums.
-Core reset (``rst_n``) alone               Any record in progress is cut (``r_valid`` low from the cycle after
-                                           ``rst_n`` falls), ``s_ready`` is low, SEQUENCE restarts at 0. RECORDS and
+Core reset (``rst_n``) alone               From the third rising edge of ``clk`` after ``rst_n`` falls, ``s_ready``,
+                                           ``r_valid`` and ``r_data`` are 0 and the core is in reset (Resets): any
+                                           record in progress is cut, and SEQUENCE restarts at 0. RECORDS and
                                            LAST_SEQUENCE read 0 from at most three pclk cycles after ``rst_n``
-                                           falls until the next record. The APB registers keep their values
+                                           falls until the next record. Until then a read returns either the count
+                                           or 0, never a mix of the two. The APB registers keep their values
                                            (WINDOW too), and the core restarts from them when the reset ends. A
-                                           record that completes in the last three pclk cycles before a core
-                                           reset may be lost from RECORDS.
-APB reset (``presetn``) alone              CTRL and CONFIG return to 0 (WINDOW to Hann), so the core stops as for
-                                           a disable. RECORDS and LAST_SEQUENCE read 0 until the next record
-                                           completes. No record is counted twice or counted without having been
-                                           sent.
+                                           record that completes in the last three pclk cycles before RECORDS
+                                           clears may be lost from RECORDS.
+APB reset (``presetn``) alone              The core sees ENABLE fall as ``presetn`` falls and stops as for a
+                                           disable. From the third rising edge of ``pclk`` after the fall, CTRL and
+                                           CONFIG are 0 (WINDOW Hann) and RECORDS and LAST_SEQUENCE read 0. A
+                                           record that completes before the first rising edge of ``pclk`` after
+                                           ``presetn`` rises is not counted, and every later one is (one that
+                                           completes within two clk cycles before that edge may be counted). No
+                                           record is counted twice or counted without having been sent.
+Both resets low together                   The chip reset: the whole block is reset at once, without a clock, and
+                                           every output is 0 while both are low.
 Access in the first pclk cycle after a     After ``presetn``, the transfer waits as the APB registers section
 reset ends                                 says, then completes normally. After ``rst_n`` alone it has no wait
                                            state, and a STATUS read returns 0 for RECORDS.
@@ -199,9 +249,9 @@ record is being computed                   interval's first capture comes after 
 LARGE over a core reset (``rst_n``) alone  The reset clears the interval's flag and the record's copy. The core
                                            restarts with a new interval, whose record carries only its own words.
 LARGE over an APB reset (``presetn``)      The reset clears neither flag. The core stops as for a disable, so an
-alone                                      interval whose last sample was accepted is sent whole with its LARGE,
-                                           and the interval that a later enable starts is cleared at its first
-                                           capture.
+alone                                      interval whose last sample was accepted before ``presetn`` fell is sent
+                                           whole with its LARGE, and the interval that a later enable starts is
+                                           cleared at its first capture.
 ========================================== ======================================================================
 
 Changes in release 1.1
@@ -262,3 +312,31 @@ ID                       0x56534D02                   0x56534D03
 
 Record timing, the register map and the outcomes of the other cases are
 those of release 1.3, cycle for cycle.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 takes each reset at edges of its own clock and sends the record
+of an interval whose last word is accepted in the cycles before a disable
+takes effect. Register map, record format and record timing are those of
+release 1.4, and ID still reads 0x56534D03. The differences are:
+
+============================================ ============================================ ============================================
+Item                                         Releases 1.0 to 1.5                          Release 1.6
+============================================ ============================================ ============================================
+``rst_n`` falling alone                      Ports and core cleared as it falls,          Ports and core cleared at the third rising
+                                             between clock edges                          edge of ``clk`` (Resets)
+``presetn`` falling alone                    APB outputs and registers cleared as it      Cleared at the third rising edge of
+                                             falls                                        ``pclk``, and the core sees ENABLE fall at
+                                                                                          once
+RECORDS and LAST_SEQUENCE at a core          Cleared as ``rst_n`` falls, so that a read   Cleared at the second rising edge of
+reset                                        across it can return a mix of the count      ``pclk``, so that a read returns the count
+                                             and 0                                        or 0
+ENABLE cleared, or ``presetn`` low, in the   The record can be lost, and ``s_ready``      The record is sent whole at its normal
+cycles after an interval's last word         rises soon after the next enable             time, and ``s_ready`` rises when the
+                                                                                          snapshot frees the capture
+============================================ ============================================ ============================================
+
+Releases 1.0 to 1.5 keep every behaviour of the middle column. Software sees
+the difference only in the outcome of a disable right after an interval's
+last word and in a STATUS read across a core reset.

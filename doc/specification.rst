@@ -238,12 +238,10 @@ request, plus one. The period stays within 11,500 cycles for L up to 13 with
 one lane and up to 17 with two.
 
 The header leaves three cycles after the last snapshot's pass 2 ends, together
-with the averager's start. Matrix value v of band b, in record order, leaves
-from the averager 21 + 104 b + 8 w + h cycles after that start (w the
-accumulator word and h the half of the value), and a record word leaves in the
-cycle after its fourth value. Parameter value k of band b leaves 630 + 640 b + k
-cycles after the SVD engine starts, which is three cycles after the averager
-ends. Every offset is the same in every interval and for every N.
+with the averager's start, and the SVD engine starts three cycles after the
+averager ends. The other words follow the header at the offsets of the
+interface specification (Record timing), the same in every interval and for
+every N.
 
 The averager starts after the last pass 2 of an interval and reads the
 accumulators before the next interval's pass 1 can write them (the next
@@ -578,7 +576,7 @@ computed change only the next interval.
 A disable stops capture at once. A partial snapshot is dropped, and an
 interval whose last sample has not been accepted gives no record. Snapshots
 already being transformed finish, and an interval whose last sample was
-accepted is always sent whole.
+accepted before ENABLE was cleared is always sent whole.
 
 SVD engine
 ----------
@@ -700,9 +698,10 @@ Results
    ellipticity = min(32767, isqrt((l2 << 30) / l1))
    planarity   = clamp(32768 - isqrt(isqrt(((l3 << 30) / l1) << 26) << 2), 0, 32767)
 
-The divisions are floors. The vector is negated if kz < 0, or kz = 0 and
-kx < 0, or kz = kx = 0 and ky < 0, so that the first non-zero of kz, kx and
-ky is positive. The clamp to +-32767 keeps the negation in range.
+If l1 = 0, all five values are 0. The divisions are floors. The vector is
+negated if kz < 0, or kz = 0 and kx < 0, or kz = kx = 0 and ky < 0, so that
+the first non-zero of kz, kx and ky is positive. The clamp to +-32767 keeps
+the negation in range.
 
 Special cases follow from these rules:
 
@@ -811,7 +810,9 @@ The two clocks are asynchronous. ``rst_n`` resets the clk domain and
 ``presetn`` the pclk domain. Both are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. With ``test_mode`` high
 the synchronizers are bypassed. The modes are ``func`` and ``shift``. Shift
-holds ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` at 1.
+holds ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` at 1. Release 1.6
+takes each reset at edges of its own clock instead (`Release 1.6: reset edges
+and late disable`_).
 
 Crossings:
 
@@ -1471,3 +1472,119 @@ and the units, which sign-off allows only in an extra bench, so they are
 compiled in with the cell checks. The root window, the enable registers and
 the inner and memory windows need the RTL's units and are left out on a
 netlist.
+
+Release 1.6: reset edges and late disable
+-----------------------------------------
+
+Release 1.6 is release 1.5 with three faults mended, laid out anew as the
+level ``vicuna_sma_133_lp``. An interval whose last word is accepted just
+before a disable takes effect is now sent, each reset is taken at edges of
+its own clock, and RECORDS and LAST_SEQUENCE change only after ``pclk``
+edges. Its function is otherwise release 1.5's, cycle for cycle, and ID
+still reads 0x56534D03 (interface, Changes in release 1.6). The mend is in
+the RTL patch that holds release 1.5's root gate, and releases 1.0 to 1.5
+keep the faults.
+
+Late disable
+~~~~~~~~~~~~
+
+The capture's ``complete`` is high from the cycle in which it accepts a
+snapshot's 256th word until the capture closes (``last_accept`` or
+``full``). In ``SNAP_CAPTURE`` the sequencer leaves for idle on a low
+ENABLE only while ``complete`` is low. A complete snapshot therefore
+reaches its ``done`` three cycles later with its last words written, and it
+is transformed and accumulated as with ENABLE at 1. If it ends its
+interval, the record follows at its normal time. The word stages stay gated
+by ``capture_open``, which now falls on a disable only with an incomplete
+snapshot, so an aborted snapshot still writes nothing outside its memory
+clock window.
+
+``complete`` takes ``s_valid`` into the sequencer's next state in the same
+cycle, beside the capture's counters, and the path stays within the port's
+3.3 ns.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Each synchronizer samples its reset with three plain flops. The first two
+are the synchronizer and the third follows the second. Its two outputs
+are:
+
+================ ======================= ===============================================
+Output           Value                   Clears
+================ ======================= ===============================================
+``rst_n_early``  stage 2                 The port registers, through their D inputs:
+                                         ``s_ready``, ``r_valid`` and ``r_data`` (no
+                                         header or word starts), ``apb_pready``,
+                                         ``apb_pslverr`` and ``apb_prdata`` (no response)
+``rst_n_sync``   stage 2 or stage 3      Every register, through its asynchronous reset
+================ ======================= ===============================================
+
+When a reset falls, stage 2 falls after the second rising edge of its clock.
+At the third edge the port registers load 0 and stage 3 falls, so that the
+logic behind them is cleared just after that same edge, and every port
+changes on a timed path from a clock edge. When the reset rises, stage 2
+rises after the second edge and releases both, as in release 1.5. The OR of
+stages 2 and 3 cannot glitch while the reset is held low for three cycles of
+its clock, since stage 2 then stays low for at least two. ``r_data`` is 0
+whenever ``r_valid`` is, so holding back the next word clears both, and the
+formatter's gated clock runs whenever either is not 0.
+
+Both resets low together are the chip reset. The OR of ``rst_n`` and
+``presetn`` then clears every stage of the three synchronizers at once, so
+that the block is defined at power-on before any clock runs. The raw resets
+reach nothing but the stages and the ENABLE synchronizer below.
+
+An APB reset stops the core at once. The core's ENABLE synchronizer takes
+CTRL.ENABLE and ``presetn``, so it sees ENABLE fall as ``presetn`` falls,
+while CTRL itself clears at the third ``pclk`` edge. ``presetn`` is a reset
+of the design file, which may gate a synchronizer's input.
+
+The status receiver takes the core reset from the second stage of
+``u_core_reset_pclk_sync``, so RECORDS and LAST_SEQUENCE clear just after
+the second ``pclk`` edge after ``rst_n`` falls. A read loads
+``apb_prdata`` at a ``pclk`` edge, 40 ns after any change, and returns the
+count or 0. That synchronizer's third stage drives nothing and is removed by
+synthesis.
+
+The synchronizers now hold eight registers, two more than in release 1.5.
+The constraints of release 1.6 give ``rst_n`` and ``presetn`` an input delay
+of 0 on their own clocks, so that the first stages' data pins are timed
+under the one-period bound that the resets already had.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.6's netlist leaves the starting utilization 0.04 points over the
+band of `Spare area`_, so the spare clusters give way evenly and by the
+fewest cells: each of the 24 clusters has one spare flop instead of two.
+That takes 1,655 um2, and leaves 752 spares (34 of them flops) in 8,259 um2,
+with a starting utilization of 53.48%.
+
+Checks
+~~~~~~
+
+Release 1.6's test patch adds a run ``late_disable`` of the bench, in which
+ENABLE is cleared by a CTRL write and by an APB reset in the clk cycle after
+the edge that takes an interval's last word, at N = 1 and 2. Each record
+must come whole with the record latency, and the next enable must wait
+11,004 edges after that word for the capture. It also adds a bench
+``reset_edges_tb``, which asserts each reset alone between edges in
+mid-traffic, with a record leaving, a word offered and a STATUS read in
+its setup or access phase. It checks that each port changes only at a
+rising edge of its own clock, that the ports are 0 from the third edge of
+each reset, and, with probes bound to the RTL's units, that RECORDS and
+LAST_SEQUENCE change only at ``pclk`` edges and that no port is high at an
+edge while the logic behind it is in reset. Both are extra benches of the
+sign-off, since the design's list of runs is full. Sign-off runs an extra
+bench in its coverage and mutant checks, which cannot run while a run of
+the design fails, so the project's own targets run both. On release 1.5's
+RTL the first loses its record and the second reports a change between
+edges of every port group and of RECORDS.
+
+The root run's core reset case is now its last, and the root checks take
+the core reset from the sequencer's own reset, so that they follow the new
+edge. The root rule proof compares the sequencer with release 1.4's with
+the same mend. The locked bench and the APB registers' unit bench judge the
+ports at the first edge of a reset and expect the reset to act at once, so
+their checks of that edge fail and stand in ``tb/pending``.
