@@ -14,6 +14,9 @@ M1 to M8 come from the review of release 1.4's plan, the
 input-range flag made as a metal-only change on release 1.3, in which M4 was
 checked and needed no change. P1 to P8 come from the review of release 1.5's
 plan, the root clock gate on new base layers, in which P4 needed no change.
+F1 to F3 are faults of releases 1.0 to 1.5 that were found after release
+1.5, and F4 to F8 come from working cases through release 1.6's mend of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +443,98 @@ plan, the root clock gate on new base layers, in which P4 needed no change.
        fewest cells.
      - The floorplan check and the spare check: 53.50% with every spare
        cluster, so none gave way (passes, run 024)
+
+   * - F1
+     - LANES = 1, N = 1. The interval's 256th word is accepted at edge d, and
+       a CTRL write of 0 (or ``presetn`` falling) lands in the clk cycle after
+       d. The sequencer sees ENABLE low before the capture's ``done``, leaves
+       ``SNAP_CAPTURE`` and closes the capture, whose last words in flight
+       are dropped. The complete snapshot is never transformed and the record
+       is lost.
+     - High
+     - The capture raises ``complete`` from the cycle that accepts the 256th
+       word, and the sequencer leaves on a low ENABLE only while it is low
+       (specification, Release 1.6: reset edges and late disable).
+     - Release 1.6's run ``late_disable``: a CTRL write and an APB reset in
+       the cycle after the last word's edge at N = 1 and 2, each record whole
+       at 11,005 cycles, the next capture 11,004 edges after the last word
+       (passes, run 027), and the same run on release 1.5's RTL, which loses
+       the record (fails, run 027)
+   * - F2
+     - RECORDS = 0x00FF, LAST_SEQUENCE = 0x00FE. ``rst_n`` falls so that the
+       asynchronous clear of the status counts reaches ``apb_prdata`` inside
+       the setup and hold window of the ``pclk`` edge that ends a STATUS read's
+       setup phase. Each bit takes the count or 0 on its own, so the read can
+       return 0x00F0.
+     - High
+     - The core reset's ``pclk`` synchronizer samples ``rst_n`` like data, so
+       the counts clear just after a ``pclk`` edge and a read 40 ns later
+       returns the count or 0.
+     - The reset edge bench: a core reset in a STATUS read's setup phase,
+       with RECORDS and LAST_SEQUENCE judged at every change (passes on
+       release 1.6, refuses release 1.5, run 027)
+   * - F3
+     - A record word leaves and ``s_ready`` is high with a word offered when
+       ``rst_n`` falls 0.1 ns before a ``clk`` edge. ``s_ready``, ``r_valid``
+       and ``r_data`` clear inside the neighbours' setup and hold window, so
+       the telemetry buffer can store a torn word. ``presetn`` does the same
+       to the APB outputs.
+     - High
+     - Each reset is sampled by two stages of its own clock. The port
+       registers clear through their D inputs at the third edge, and the
+       logic behind them through their asynchronous resets just after the
+       same edge (interface, Resets).
+     - The reset edge bench: each reset alone between edges with a record
+       leaving, a word offered and a transfer in its access phase, every
+       port judged at every change and from the third edge (passes on
+       release 1.6, refuses release 1.5, run 027)
+   * - F4
+     - A plain two-stage synchronizer holds ones or unknowns at power-on, so
+       every register is undefined until the second ``clk`` edge, and the
+       bench finds ``s_ready`` unknown at its first edge.
+     - High
+     - Both resets low together clear every stage at once (the chip reset),
+       so power-on needs no clock. Each reset alone stays edge-aligned.
+     - Every run of the bench gets past its start from the chip reset, on
+       the RTL and from three random starts and all ones on both netlists
+       (run 027)
+   * - F5
+     - The port registers clear through stage 2 at the third edge, while
+       the logic clears on stage 2 just after the second. Between the two
+       edges ``s_ready`` is high with the capture in reset, and a word is
+       taken and lost.
+     - High
+     - The logic clears on stage 3 (the OR of stages 2 and 3), at the same
+       edge as the ports, and leaves reset with stage 2 as before.
+     - The reset edge bench's probes: no port high at an edge while the
+       logic behind it is in reset (passes, run 027)
+   * - F6
+     - A ``presetn`` pulse of one ``pclk`` cycle leaves stage 2 low for one
+       cycle, so stage 2 rises and stage 3 falls at the same edge, and their
+       OR can glitch low on every asynchronous reset.
+     - Medium
+     - Each reset must be held low for at least three cycles of its clock
+       (interface, Resets), which keeps stage 2 low for two.
+     - By argument, in the specification; every reset of the benches is
+       held longer (not checked on a short pulse)
+   * - F7
+     - ``presetn`` falls 7 ns after a ``pclk`` edge. CTRL clears at the
+       third ``pclk`` edge, 113 ns later, and ``s_ready`` falls about 19
+       ``clk`` edges after the fall, beyond the disable's five.
+     - Medium
+     - The core's ENABLE synchronizer takes CTRL.ENABLE and ``presetn``, so
+       the core sees ENABLE fall as ``presetn`` falls.
+     - The bench's run ``apb_reset`` and the root run's APB reset cases
+       (pass, run 027)
+   * - F8
+     - Resynthesis of release 1.6 adds about 1,800 um2 of cells, spread over
+       the whole netlist, and the starting utilization rises to 53.54%, over
+       the band of P8.
+     - Low
+     - As P8 says, the spare clusters give way evenly and by the fewest
+       cells: one spare flop each, 1,655 um2.
+     - The floorplan check and the spare check: 53.48%, 752 spares (passes,
+       run 027)
 
 Notes that are not faults:
 
