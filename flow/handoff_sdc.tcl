@@ -87,6 +87,12 @@ if {$corner eq "slow"} {
             lappend body $command
             continue
         }
+        # Keep an input delay with neither reference pin nor side as written: it only
+        # gives a reset's one-period bound a launch, and the bound ignores clock latency.
+        if {[regexp {^set_input_delay \S+ -clock \[get_clocks \{\S+\}\] -add_delay \[get_ports \{\S+\}\]$} $command]} {
+            lappend body $command
+            continue
+        }
         set pattern {^(set_\w+_delay) (\S+) (-clock \[get_clocks \{(\S+)\}\].*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$}
         if {![regexp $pattern $command -> verb delay options clock ports]} {
             error "port delay without a reference pin: $command"
