@@ -42,9 +42,21 @@ started from, and its release run built it from a fresh clone of that commit:
      - 026 (plan in run 022, trial in run 023, closure in run 024)
      - A root clock gate that stops every unit while the block awaits
        samples, on new base layers with release 1.3's spare plan
+   * - 1.6
+     - 4499387
+     - 028 (closure in run 027)
+     - Release 1.5 with the late disable, the reset edges and the status
+       clear mended, on new base layers, not signed off
 
 Every figure below names the run or commit that made it. You find each
 run's reports and sign-off lines in its record in ``runs/``.
+
+Releases 1.0 to 1.5 keep three faults that release 1.6 mends. ENABLE cleared
+by a CTRL write or an APB reset in the clk cycle after the edge that accepts
+an interval's last word loses the record. A core reset clears RECORDS and
+LAST_SEQUENCE asynchronously to ``pclk``, so that a STATUS read across it can
+return a mix of the count and 0. Each reset alone changes the ports between
+clock edges (interface, Changes in release 1.6).
 
 Release 1.0
 -----------
@@ -726,13 +738,10 @@ Notes
 Release 1.5: root clock gate
 ----------------------------
 
-.. image:: images/lp_root.png
-   :width: 600
-
 Release 1.5 is release 1.4's function on new base layers, with a root
 clock gate above the ``clk`` pin in front of every unit but the sequencer
-and the capture. The picture (run 024) marks the root gate in black and the
-always-on clock trunks to the west strip and the centre in orange, with
+and the capture. Run 024's picture of it marked the root gate in black and
+the always-on clock trunks to the west strip and the centre in orange, with
 their 63 sinks in red. Idle power falls from 1.569 to 0.649 mW and full load
 from 17.849 to 17.615 mW at N = 1 (run 024). The README gives its targets
 against the measured figures, and the specification, the integration notes
@@ -750,6 +759,44 @@ machine (run 026). From commit ad03d9e to 8f1c9cd, CI had left release
 1.1's function sign-off out by an estimate made beside release 1.5's first
 release build (run 025), where the 32 steps took 53 min 42 s.
 
+Release 1.6: reset edges and late disable
+-----------------------------------------
+
+.. image:: images/lp_root.png
+   :width: 600
+
+Release 1.6 is release 1.5 with those three faults mended, laid out anew in
+release 1.5's place. Each reset is taken at edges of its own clock, the
+ports at the third, and a complete snapshot is finished whatever ENABLE
+does. The picture (run 027) marks the root gate in black and the always-on
+clock trunks in orange, with their 64 sinks in red. The README gives its
+targets against the measured figures, and the specification, the interface,
+the integration notes and the power report each have a section Release 1.6.
+
+Release 1.6 is not signed off. Its sign-off ends SIGNOFF OPEN, because the
+locked bench judges the ports at the first ``clk`` edge of a core reset, and
+its runs ``core_reset``, ``root`` and ``large`` stop at that check on the
+RTL and both netlists. Coverage and mutants cannot run while a run fails, so
+release 1.6 has no mutant or coverage figure, and the release bars cannot
+pass. ``tb/pending`` lists each row with the new edge. Every other check of
+sign-off passes, as do the own checks, with the APB registers' unit bench
+listed for the same reason.
+
+The layout keeps release 1.5's structure with one spare flop fewer in each
+spare cluster (752 spares), since resynthesis left the starting utilization
+over its band with every spare. Sign-off gives setup +0.515 ns at slow and
+hold +0.065 ns at fast, idle power is 0.612 mW, 39.0% of release 1.4's, and
+full load 17.682 mW at N = 1 (run 027). Release 1.5's layout is built at
+commit 8f1c9cd, where ``make check-rebuild`` holds it to run 026's
+checksums.
+
+Run 028 built release 1.6 from a fresh clone of commit 4499387. ``make
+signoff`` gave SIGNOFF PASS for releases 1.0 to 1.4 and SIGNOFF OPEN for
+1.6, and every release came out byte for byte as its run had built it, 1.6
+as run 027. ``make handoff`` stopped on release 1.6's hand-off constraints,
+which commit 3fa9cc1 mends. CI passed 32 of 32 steps in 995 s on a clean
+clone of commit 94c4cf0 (run 027).
+
 Open in every release
 ---------------------
 
@@ -761,7 +808,7 @@ These items hold for every release.
   full load at N = 16 is composed from two measured windows (Standard-cell
   power, Method).
 - Mutant 98 of the control draw (``record_sent`` never cleared) survives
-  every run of every release. ``make prove-mutant98`` proves that it changes
+  every run of releases 1.0 to 1.5, and release 1.6's mutants did not run. ``make prove-mutant98`` proves that it changes
   nothing reachable from reset, in two tool steps joined by an argument that
   no tool checks (Tools, Mutant 98).
 - The DRC of the release bars leaves out the kit's extra rules for a block of
@@ -772,7 +819,7 @@ These items hold for every release.
   below the one that joins it. Crediting a diode only at the layers that
   join it (``make antenna``), the deck found 0 markers on the GDS of
   releases 1.0, 1.1 and 1.2 built in run 015, on release 1.3's GDS of run
-  017, on release 1.4's of run 020 and on release 1.5's of run 026. Its bad
-  case has no diode, so it shows that the check can fail, not that the diode
-  credit changed. It takes 11 to 21 minutes a layout, so it is neither in
-  ``make signoff`` nor in CI.
+  017, on release 1.4's of run 020, on release 1.5's of run 026 and on
+  release 1.6's of run 027. Its bad case has no diode, so it shows that the
+  check can fail, not that the diode credit changed. It takes 11 to 21
+  minutes a layout, so it is neither in ``make signoff`` nor in CI.

@@ -37,6 +37,8 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 024_lp_closure                  whole sign-off    +0.270   0       +0.051   57 (0 real)  0         49,517 cells, 59.7% of core
 025_release_1_5                 release, cut      +0.270   0       +0.051                0         1.3 and the bars not run
 026_release_1_5                 release           +0.270   0       +0.051                0         layouts of 012, 015, 017, 020 and 024
+027_release_1_6_mend            whole sign-off    +0.515   0       +0.065   77 (0 real)  0         48,746 cells, 59.4% of core
+028_release_1_6                 release, stopped  +0.515   0       +0.065                0         layouts of 012, 015, 017, 020 and 027
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -105,6 +107,7 @@ Release Commit   Run
 1.3     b540bd3  018: ``make signoff``, ``make handoff``, release bars
 1.4     7db42eb  021: ``make signoff``, ``make handoff``, release bars
 1.5     8f1c9cd  026: ``make signoff``, ``make handoff``, release bars
+1.6     4499387  028: ``make signoff``, ``make handoff``, not released
 ======= ======== ===================================================
 
 Run 022 is the power plan of release 1.5: release 1.4's idle power split by
@@ -116,4 +119,11 @@ bound. Run 024 is release 1.5's closure, the whole sign-off with
 finish (its record says what ran). Run 026 is release 1.5, built from a
 fresh clone of commit 8f1c9cd by ``make release`` on an idle machine. Its
 sign-off lines are in ``026_make_signoff.txt`` and ``026_release.txt``.
-
+Run 027 is release 1.6, the mend of release 1.5's late disable, reset edges
+and status clear, laid out anew and signed off with ``--record`` on commit
+94c4cf0, with its lines in ``027_signoff.txt``. Run 028 built release 1.6 from a
+fresh clone of commit 4499387. ``make signoff`` gave SIGNOFF PASS for
+releases 1.0 to 1.4, SIGNOFF OPEN for 1.6 and REBUILD CHECK PASS, and ``make
+handoff`` stopped on release 1.6's hand-off constraints until commit
+3fa9cc1 (its record says what followed). Its lines are in
+``028_make_signoff.txt``.
