@@ -217,9 +217,9 @@ CONFIG written with a new WINDOW while     PSLVERR, CONFIG unchanged, the interv
 ENABLE is 1
 ENABLE set again after a disable           A new interval starts at the next capture. Its first snapshot writes its
                                            products without adding the old sums.
-Core reset (``rst_n``) alone               From the third rising edge of ``clk`` after ``rst_n`` falls, ``s_ready``,
-                                           ``r_valid`` and ``r_data`` are 0 and the core is in reset (Resets): any
-                                           record in progress is cut, and SEQUENCE restarts at 0. RECORDS and
+Core reset (``rst_n``) alone               From the edge at which the core takes the reset (Resets), ``s_ready``,
+                                           ``r_valid`` and ``r_data`` are 0, any record in progress is cut, and
+                                           SEQUENCE restarts at 0. RECORDS and
                                            LAST_SEQUENCE read 0 from at most three pclk cycles after ``rst_n``
                                            falls until the next record. Until then a read returns either the count
                                            or 0, never a mix of the two. The APB registers keep their values
@@ -227,14 +227,13 @@ Core reset (``rst_n``) alone               From the third rising edge of ``clk``
                                            record that completes in the last three pclk cycles before RECORDS
                                            clears may be lost from RECORDS.
 APB reset (``presetn``) alone              The core sees ENABLE fall as ``presetn`` falls and stops as for a
-                                           disable. From the third rising edge of ``pclk`` after the fall, CTRL and
-                                           CONFIG are 0 (WINDOW Hann) and RECORDS and LAST_SEQUENCE read 0. A
+                                           disable. From the edge at which the registers take the reset (Resets),
+                                           CTRL and CONFIG are 0 (WINDOW Hann) and RECORDS and LAST_SEQUENCE read 0. A
                                            record that completes before the first rising edge of ``pclk`` after
                                            ``presetn`` rises is not counted, and every later one is (one that
                                            completes within two clk cycles before that edge may be counted). No
                                            record is counted twice or counted without having been sent.
-Both resets low together                   The chip reset: the whole block is reset at once, without a clock, and
-                                           every output is 0 while both are low.
+Both resets low together                   The chip reset (Resets). Every output is 0 while both are low.
 Access in the first pclk cycle after a     After ``presetn``, the transfer waits as the APB registers section
 reset ends                                 says, then completes normally. After ``rst_n`` alone it has no wait
                                            state, and a STATUS read returns 0 for RECORDS.

@@ -85,11 +85,10 @@ release 1.6 to run 027's checksums. At commit 8f1c9cd, `make signoff` and
 Release 1.6 is not signed off, as the first section says. These stay open
 or unchecked:
 
-- The locked bench judges the core reset at its first `clk` edge. Its runs
-  `core_reset`, `root` and `large` stop there, `tb/pending` lists them in
-  sign-off's bench and gatesim, and coverage and mutants cannot run. Until
-  the bench follows the interface's edge, no mutant or coverage figure of
-  release 1.6 exists, and the release bars cannot pass.
+- The locked bench's first-edge check holds bench, gatesim, coverage and
+  mutants open, as the first section says. Until the bench follows the
+  interface's edge, no mutant or coverage figure of release 1.6 exists, and
+  the release bars cannot pass.
 - The APB registers' unit bench expects a reset that acts at once and
   stands in `tb/pending` as `units-lp-apb-regs`.
 - A reset pulse shorter than three cycles of its clock, which the interface
