@@ -249,8 +249,15 @@ diff -ruN a/rtl/sma_formatter.sv b/rtl/sma_formatter.sv
 diff -ruN a/rtl/sma_reset_sync.sv b/rtl/sma_reset_sync.sv
 --- a/rtl/sma_reset_sync.sv
 +++ b/rtl/sma_reset_sync.sv
-@@ -3,24 +3,37 @@
- module sma_reset_sync (
+@@ -1,26 +1,60 @@
+ // Reset synchronizer
+ 
+-module sma_reset_sync (
++module sma_reset_sync #(
++    // 1 where the reset belongs to a faster clock, so that a pulse can fall
++    // and rise between two edges of this clock
++    parameter bit CATCH = 1'b0
++) (
      input  logic clk,
      input  logic rst_n,
 +    input  logic chip_rst_n,
@@ -259,12 +266,27 @@ diff -ruN a/rtl/sma_reset_sync.sv b/rtl/sma_reset_sync.sv
      output logic rst_n_sync
  );
  
++    logic catch_q;
++    logic sampled_rst_n;
      logic sync_stage1_q;
      logic sync_stage2_q;
 +    logic sync_stage3_q;
  
--    always_ff @(posedge clk or negedge rst_n) begin
--        if (!rst_n) begin
++    // The catch register falls with the reset and rises at the first edge
++    // after it, so the stages see a reset however short it is. A pulse
++    // shorter than a cycle then holds only the early reset low, for one
++    // cycle. Where the reset is held for three cycles of this clock, the
++    // stages sample it directly and the catch register is left unused.
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
++            catch_q <= 1'b0;
++        end else begin
++            catch_q <= 1'b1;
++        end
++    end
++
++    assign sampled_rst_n = CATCH ? catch_q : rst_n;
++
 +    // Sample the reset like any asynchronous input, so that it takes effect
 +    // at a clock edge. Only the chip reset, with both reset inputs low,
 +    // clears the stages at once, since no clock need run at power-on.
@@ -275,7 +297,7 @@ diff -ruN a/rtl/sma_reset_sync.sv b/rtl/sma_reset_sync.sv
 +            sync_stage3_q <= 1'b0;
          end else begin
 -            sync_stage1_q <= 1'b1;
-+            sync_stage1_q <= rst_n;
++            sync_stage1_q <= sampled_rst_n;
              sync_stage2_q <= sync_stage1_q;
 +            sync_stage3_q <= sync_stage2_q;
          end
@@ -367,7 +389,7 @@ diff -ruN a/rtl/sma_sequencer.sv b/rtl/sma_sequencer.sv
 diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
 --- a/rtl/vicuna_sma.sv
 +++ b/rtl/vicuna_sma.sv
-@@ -34,29 +34,42 @@
+@@ -34,29 +34,45 @@
  );
  
    // resets
@@ -407,12 +429,16 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
 +    .rst_n_sync  (apb_rst_n)
    );
  
-+  // The status receiver has no port, so it takes the core reset at the second stage
-   sma_reset_sync u_core_reset_pclk_sync (
+-  sma_reset_sync u_core_reset_pclk_sync (
 -    .clk        (pclk),
 -    .rst_n      (rst_n),
 -    .test_mode  (test_mode),
 -    .rst_n_sync (core_reset_pclk_n)
++  // The status receiver has no port, so it takes the core reset at the second
++  // stage. A core reset can be shorter than a pclk cycle, so it is caught.
++  sma_reset_sync #(
++    .CATCH       (1'b1)
++  ) u_core_reset_pclk_sync (
 +    .clk         (pclk),
 +    .rst_n       (rst_n),
 +    .chip_rst_n  (chip_rst_n),
@@ -422,7 +448,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
    );
  
    // scan chains are stitched after placement
-@@ -73,6 +86,7 @@
+@@ -73,6 +89,7 @@
    sma_apb_regs u_apb_regs (
      .pclk            (pclk),
      .presetn_sync    (apb_rst_n),
@@ -430,7 +456,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .core_reset_n    (core_reset_pclk_n),
      .apb_paddr       (apb_paddr),
      .apb_psel        (apb_psel),
-@@ -90,11 +104,20 @@
+@@ -90,11 +107,20 @@
      .record_sequence (record_sequence)
    );
  
@@ -451,7 +477,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
    logic         word_large;
    logic         fft_gate_en;
    logic         fft_start;
-@@ -126,7 +149,7 @@
+@@ -126,7 +152,7 @@
      .clk                (clk),
      .rst_n              (core_rst_n),
      .scan_en            (scan_en),
@@ -460,7 +486,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .config_average     (config_average),
      .config_window      (config_window),
      .config_first_bin   (config_first_bin),
-@@ -134,6 +157,7 @@
+@@ -134,6 +160,7 @@
      .window_flat        (window_flat),
      .capture_active     (capture_active),
      .capture_done       (capture_done),
@@ -468,7 +494,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .word_large         (word_large),
      .fft_gate_en        (fft_gate_en),
      .fft_start          (fft_start),
-@@ -161,7 +185,17 @@
+@@ -161,7 +188,17 @@
      .header             (header),
      .record_done        (record_done),
      .record_toggle      (record_toggle),
@@ -487,7 +513,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
    );
  
    // capture
-@@ -172,6 +206,7 @@
+@@ -172,6 +209,7 @@
    sma_capture u_capture (
      .clk          (clk),
      .rst_n        (core_rst_n),
@@ -495,7 +521,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .scan_en      (scan_en),
      .s_valid      (s_valid),
      .s_ready      (s_ready),
-@@ -183,6 +218,7 @@
+@@ -183,6 +221,7 @@
      .wr_data      (capture_wr_data),
      .write_active (capture_active),
      .done         (capture_done),
@@ -503,7 +529,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .word_large   (word_large)
    );
  
-@@ -195,7 +231,7 @@
+@@ -195,7 +234,7 @@
    logic [159:0] sample_rd_data;
  
    sma_fft u_fft (
@@ -512,7 +538,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .rst_n     (core_rst_n),
      .scan_en   (scan_en),
      .gate_en   (fft_gate_en),
-@@ -216,7 +252,7 @@
+@@ -216,7 +255,7 @@
  
    for (genvar k = 0; k < 5; k++) begin : u_sample_ram
      sma_sample_ram u_ram (
@@ -521,7 +547,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
        .rst_n        (core_rst_n),
        .scan_en      (scan_en),
        .gate_a_en    (sample_a_gate_en[k]),
-@@ -245,7 +281,7 @@
+@@ -245,7 +284,7 @@
    sma_accumulate #(
      .LANES (LANES)
    ) u_accumulate (
@@ -530,7 +556,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .rst_n          (core_rst_n),
      .scan_en        (scan_en),
      .gate_en        (accumulate_gate_en),
-@@ -274,7 +310,7 @@
+@@ -274,7 +313,7 @@
    logic [15:0]  average_value;
  
    sma_band_average u_band_average (
@@ -539,7 +565,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .rst_n       (core_rst_n),
      .scan_en     (scan_en),
      .gate_en     (average_gate_en),
-@@ -297,7 +333,7 @@
+@@ -297,7 +336,7 @@
    logic [15:0]  svd_value;
  
    sma_svd u_svd (
@@ -548,7 +574,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
      .rst_n       (core_rst_n),
      .scan_en     (scan_en),
      .gate_en     (svd_gate_en),
-@@ -313,7 +349,7 @@
+@@ -313,7 +352,7 @@
    // accumulator memories
    for (genvar m = 0; m < 3; m++) begin : u_accum_ram
      sma_accum_ram u_ram (
@@ -557,7 +583,7 @@ diff -ruN a/rtl/vicuna_sma.sv b/rtl/vicuna_sma.sv
        .rst_n     (core_rst_n),
        .scan_en   (scan_en),
        .gate_en   (accum_gate_en),
-@@ -339,8 +375,9 @@
+@@ -339,8 +378,9 @@
    assign format_value = average_valid ? average_value : svd_value;
  
    sma_formatter u_formatter (

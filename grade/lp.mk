@@ -29,18 +29,10 @@ $(LP_SRC)/applied: $(LP_DIR)/source.hash
 lp-source: $(LP_SRC)/applied
 
 # Function of release 1.6: unit benches, sign-off's function group, reset X and cell checks
-.PHONY: units-lp units-lp-apb-regs signoff-function-lp xcheck-lp cell-checks-lp sim-lp sim-lp-verilator
-
-# The APB register unit bench expects a reset that acts at once, so it stands in tb/pending
-LP_UNITS := sma_accumulate sma_band_average sma_capture sma_fft sma_formatter sma_svd
+.PHONY: units-lp signoff-function-lp xcheck-lp cell-checks-lp sim-lp sim-lp-verilator
 
 units-lp: lp-source
-	python3 tools/run_units.py --design $(LP_DESIGN) --out $(LP_CHECKS)/units $(LP_UNITS)
-
-units-lp-apb-regs: lp-source
-	@if python3 tools/run_units.py --design $(LP_DESIGN) --out $(LP_CHECKS)/units_apb_regs sma_apb_regs; then \
-		echo "units-lp-apb-regs: passed, so its row in tb/pending must be removed"; exit 1; fi
-	@grep "^units-lp-apb-regs " tb/pending || { echo "units-lp-apb-regs: failed and not listed"; exit 1; }
+	python3 tools/run_units.py --design $(LP_DESIGN) --out $(LP_CHECKS)/units
 
 signoff-function-lp: lp-source
 	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lp-function
@@ -48,14 +40,8 @@ signoff-function-lp: lp-source
 xcheck-lp: lp-source
 	python3 tools/xcheck.py --design $(LP_DESIGN) --out $(LP_CHECKS)/xcheck
 
-# Runs with a core reset stop on the bench's check of its first edge, which tb/pending lists
-LP_FIRST_EDGE_RUNS := test=core_reset,period_ns=7.5 test=root,period_ns=7.5 test=large,period_ns=7.5
-
 cell-checks-lp: lp-source
-	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_CHECKS)/cell_checks \
-		$(filter-out $(LP_FIRST_EDGE_RUNS),$(LP_RUNS))
-	-python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_CHECKS)/cell_checks $(LP_FIRST_EDGE_RUNS)
-	python3 scripts/first_edge_miss.py $(foreach run,$(LP_FIRST_EDGE_RUNS),$(LP_CHECKS)/cell_checks/$(subst =,_,$(run)).log)
+	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_CHECKS)/cell_checks
 
 sim-lp: lp-source
 	python3 tools/run_bench.py --design $(LP_DESIGN) --out $(LP_DIR)/bench
@@ -194,8 +180,8 @@ signoff-lp-layout: layout-lp
 
 # With release 1.6's own function checks and the proof of the root gate rule
 signoff-lp: signoff-lp-layout
-	$(MAKE) units-lp units-lp-apb-regs xcheck-lp cell-checks-lp bench-lp bench-lp-bad mutant112-lp bench-lp-mend \
-		bench-lp-unmended prove-root-rule prove-root-rule-bad
+	$(MAKE) units-lp xcheck-lp cell-checks-lp bench-lp bench-lp-bad mutant112-lp bench-lp-mend \
+		bench-lp-unmended bench-lp-no-catch mutant101-lp prove-root-rule prove-root-rule-bad
 
 # Picture of the layout with the root gate in black, the always-on clock trunks in orange and their sinks in red
 LP_ROOT_IMAGE := doc/images/lp_root.png

@@ -3,15 +3,15 @@
 LP_BENCH := $(LP_DIR)/bench
 LP_BAD := $(LP_CHECKS)/bench_bad
 LP_MUTANT112 := $(LP_CHECKS)/mutant112
-LP_ROOT_RUN := test=root,period_ns=7.5
-LP_ROOT_LOG := test_root,period_ns_7.5.log
+LP_ROOT_RUN := test=root,reset_edge=3,period_ns=7.5
+LP_ROOT_LOG := test_root,reset_edge_3,period_ns_7.5.log
 LP_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(p.replace("+", "").replace(" ", ",") \
 	for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(LP_DESIGN))
 
 # Each bad case and the check that must refuse it
 LP_BAD_CASES := next_alone:root_window present_alone:root_window product_behind_root:free_clock
 
-.PHONY: vectors-lp bench-lp bench-lp-bad mutant112-lp bench-lp-mend bench-lp-unmended
+.PHONY: vectors-lp bench-lp bench-lp-bad mutant112-lp bench-lp-mend bench-lp-unmended bench-lp-no-catch mutant101-lp
 
 # Vectors of the root run, with the other generated files
 vectors: vectors-lp
@@ -21,13 +21,11 @@ vectors-lp:
 
 # The root run with the root gate checks in the simulator, and its cases alone in Verilator, which the runner
 # refuses with the cell checks
-# The root run's last case has a core reset, where the run stops on the bench's first-edge check (tb/pending)
 bench-lp: lp-source
-	-python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_BENCH) $(LP_ROOT_RUN)
+	python3 tools/run_bench.py --design $(LP_DESIGN) --cell-checks --out $(LP_BENCH) $(LP_ROOT_RUN)
 	@grep -h "^CASE \|^ROOT " $(LP_BENCH)/$(LP_ROOT_LOG)
-	-python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
+	python3 tools/run_bench.py --design $(LP_DESIGN) --verilator --out $(LP_BENCH)_verilator $(LP_ROOT_RUN)
 	@grep -h "^CASE " $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
-	python3 scripts/first_edge_miss.py $(LP_BENCH)/$(LP_ROOT_LOG) $(LP_BENCH)_verilator/$(LP_ROOT_LOG:.log=.verilator.log)
 
 # Print the first fault of log $(1) with the case in which it came
 lp_first_fault = awk '/ ns  case [a-z_0-9]+$$/ { name = $$NF } /ERROR:|BENCH FAIL/ && !shown { sub(/^ *[0-9.]+ ns  /, ""); print "first fault" (name == "" ? "" : ", case " name) ": " $$0; shown = 1 }' $(1)
@@ -108,7 +106,43 @@ bench-lp-unmended: lp-source
 		if grep -q "$$pattern" $(LP_UNMENDED)/$$bench/*.log; then echo "bench-lp-unmended: $$bench bench refused it: $$pattern"; \
 		else echo "bench-lp-unmended: $$bench bench did not report: $$pattern"; status=1; fi; \
 	done; \
-	if python3 scripts/first_edge_miss.py $(LP_UNMENDED)/late/*.log; then \
-		echo "bench-lp-unmended: the first-edge script took another fault for its own"; status=1; \
-	else echo "bench-lp-unmended: the first-edge script refused the late bench's fault, as it must"; fi; \
 	[ $$status -eq 0 ] && echo "bench-lp-unmended: release 1.5's RTL refused on every check" || exit 1
+
+# Release 1.6 without the catch register of the status receiver's core reset, as run 027 laid it out. The reset
+# bench must refuse it after an odd and after an even number of records.
+LP_NO_CATCH := $(LP_CHECKS)/no_catch
+LP_NO_CATCH_CHECKS := "read of 008 returned 00000002, error 0, expected 00000000" \
+	"read of 008 returned 00010002, error 0, expected 00000000"
+
+bench-lp-no-catch: lp-source
+	@rm -rf $(LP_NO_CATCH)
+	@mkdir -p $(LP_NO_CATCH)/copy/$(LP_SRC)
+	@cp -r $(LP_SRC)/rtl $(LP_NO_CATCH)/copy/$(LP_SRC)/
+	@patch -s -p1 -d $(LP_NO_CATCH)/copy/$(LP_SRC) < tests/cases/lp/no_catch.patch
+	@echo "bench-lp-no-catch: running the reset bench without the catch register"
+	@status=0; \
+	python3 tools/run_bench.py --design $(LP_RESET_DESIGN) --root $(LP_NO_CATCH)/copy --out $(LP_NO_CATCH)/reset \
+		> $(LP_NO_CATCH)/reset.log 2>&1 && { echo "bench-lp-no-catch: the reset bench passed"; status=1; }; \
+	for pattern in $(LP_NO_CATCH_CHECKS); do \
+		if grep -q "ERROR: $$pattern" $(LP_NO_CATCH)/reset/*.log; then echo "bench-lp-no-catch: refused: $$pattern"; \
+		else echo "bench-lp-no-catch: not reported: $$pattern"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "bench-lp-no-catch: the short core reset refused on both counts" || exit 1
+
+# Mutant 101 of release 1.6's draw takes the APB outputs' early reset from presetn itself, so a read whose setup
+# phase meets the reset's fall waits for the reset and returns the reset value. Only the reset bench's case
+# apb_reset_setup can refuse it.
+LP_MUTANT101 := $(LP_CHECKS)/mutant101
+
+mutant101-lp: lp-source
+	@rm -rf $(LP_MUTANT101)
+	@mkdir -p $(LP_MUTANT101)/copy/$(LP_SRC)
+	@cp -r $(LP_SRC)/rtl $(LP_MUTANT101)/copy/$(LP_SRC)/
+	@patch -s -p1 -d $(LP_MUTANT101)/copy/$(LP_SRC) < tests/cases/lp/mutant101.patch
+	@echo "mutant101-lp: running the reset bench on mutant 101"
+	@if python3 tools/run_bench.py --design $(LP_RESET_DESIGN) --root $(LP_MUTANT101)/copy --out $(LP_MUTANT101)/reset \
+		> $(LP_MUTANT101)/reset.log 2>&1; then echo "mutant101-lp: mutant 101 passed the reset bench"; exit 1; fi
+	@$(call lp_first_fault,$(LP_MUTANT101)/reset/*.log)
+	@grep -q "ERROR: CTRL read across the APB reset returned 00000000" $(LP_MUTANT101)/reset/*.log \
+		|| { echo "mutant101-lp: the reset bench failed, but not on the read in the reset's setup phase"; exit 1; }
+	@echo "mutant101-lp: mutant 101 caught by the reset bench's case apb_reset_setup"

@@ -88,9 +88,9 @@ reason = "the record sequence is held around each toggle and taken into LAST_SEQ
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.sync_stage1_q", "u_core_reset_sync.sync_stage2_q", "u_core_reset_sync.sync_stage3_q", "u_core_reset_pclk_sync.sync_stage1_q", "u_core_reset_pclk_sync.sync_stage2_q", "u_apb_reset_sync.sync_stage1_q", "u_apb_reset_sync.sync_stage2_q", "u_apb_reset_sync.sync_stage3_q"]
+to = ["u_core_reset_sync.sync_stage1_q", "u_core_reset_sync.sync_stage2_q", "u_core_reset_sync.sync_stage3_q", "u_core_reset_pclk_sync.catch_q", "u_core_reset_pclk_sync.sync_stage1_q", "u_core_reset_pclk_sync.sync_stage2_q", "u_apb_reset_sync.sync_stage1_q", "u_apb_reset_sync.sync_stage2_q", "u_apb_reset_sync.sync_stage3_q"]
 modes = ["func"]
-reason = "rst_n is sampled by the core reset synchronizer in clk and by u_core_reset_pclk_sync in pclk for the status receiver; with presetn it clears every stage of the three synchronizers as the chip reset (specification, Clocks, resets and modes)"
+reason = "rst_n is sampled by the core reset synchronizer in clk, and for the status receiver it clears the catch register of u_core_reset_pclk_sync, whose stages sample it in pclk; with presetn it clears every stage of the three synchronizers as the chip reset (specification, Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "reset"
@@ -107,7 +107,7 @@ stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
 [power]
-workload = "test=workload,period_ns=7.5"
+workload = "test=workload,reset_edge=3,period_ns=7.5"
 # The chip's TopMetal2 grid is not known yet, so each TopMetal1 strap is fed
 # only where a TopMetal2 strap along the south and north edges would cross it,
 # the sparsest feed that the chip can give.
@@ -246,13 +246,13 @@ sources.VSS = [
 top = "vicuna_sma_tb"
 files = ["build/lp/src/tb/vicuna_sma_tb.sv"]
 defines = ["CELL_CHECKS"]
-plusargs = ["+test=core_reset +period_ns=7.5", "+test=control +period_ns=7.5", "+test=edge_bins +seed=7 +period_ns=7.5", "+test=reconfigure +period_ns=7.5", "+test=root +period_ns=7.5", "+test=workload +period_ns=7.5"]
+plusargs = ["+test=core_reset +reset_edge=3 +period_ns=7.5", "+test=control +reset_edge=3 +period_ns=7.5", "+test=edge_bins +seed=7 +reset_edge=3 +period_ns=7.5", "+test=reconfigure +reset_edge=3 +period_ns=7.5", "+test=root +reset_edge=3 +period_ns=7.5", "+test=workload +reset_edge=3 +period_ns=7.5"]
 
 # ENABLE cleared right after an interval's last word, which the design's run list has no room for
 [[extra_bench]]
 top = "vicuna_sma_tb"
 files = ["build/lp/src/tb/vicuna_sma_tb.sv"]
-plusargs = ["+test=late_disable +period_ns=7.5"]
+plusargs = ["+test=late_disable +reset_edge=3 +period_ns=7.5"]
 
 # each reset alone between edges: ports and status change only at their clock's edges, and bind probes inside the
 # design check the logic behind each port

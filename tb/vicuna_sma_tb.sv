@@ -70,11 +70,14 @@ module vicuna_sma_tb;
     .scan_out    (scan_out)
   );
 
+  // The core reset as the ports and the core take it (below)
+  logic core_taken_n;
+
 `ifdef CELL_CHECKS
   // Check the clock gates and the accumulator reads at their cells
   cell_check u_cell_check (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_taken_n),
     .s_valid (s_valid),
     .s_ready (s_ready),
     .r_valid (r_valid)
@@ -113,17 +116,38 @@ module vicuna_sma_tb;
   int compared_words = 0;
   int watchdog_cycles = 100000;
 
-  // Count edges since the core reset
+  // Count edges since the core reset. The ports and the core take rst_n at once in releases 1.0 to 1.5, and
+  // at the rising edge of clk that +reset_edge gives after it falls in release 1.6 (3). Test mode and the
+  // chip reset, with presetn also low, act at once in every release.
   int cycle = 0;
   int since_release = 0;
+  int since_fall = 0;
+  int reset_edge = 0;
+  bit taken_at_once = 1'b1;
+
+  initial
+    void'($value$plusargs("reset_edge=%d", reset_edge));
+
+  always @(rst_n or presetn or test_mode)
+    if (rst_n)
+      taken_at_once = 1'b0;
+    else if (reset_edge == 0 || test_mode || !presetn)
+      taken_at_once = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n)
+    if (rst_n)
+      since_fall <= 0;
+    else if (since_fall < 7)
+      since_fall <= since_fall + 1;
+    if (!rst_n && (taken_at_once || since_fall + 1 >= reset_edge))
       since_release <= 0;
-    else if (since_release < 2)
+    else if (rst_n && since_release < 2)
       since_release <= since_release + 1;
   end
+
+  // The core's reset as the ports take it
+  assign core_taken_n = rst_n || !(taken_at_once || since_fall >= reset_edge);
 
   // Model the registers
   logic [31:0] ctrl_model = '0;
@@ -226,7 +250,7 @@ module vicuna_sma_tb;
     s_valid = present;
     if (!present)
       sustained = 1'b0;
-    if (!(present && s_ready && rst_n))
+    if (!(present && s_ready && core_taken_n))
       return;
 
     position = stream_next % POINTS;
@@ -328,8 +352,11 @@ module vicuna_sma_tb;
       in_record = 1'b0;
       offsets_known = 1'b1;
       records_done++;
-      status_records++;
-      status_sequence = int'(header_sequence);
+      // A record that completes after rst_n falls is never counted once RECORDS clears
+      if (rst_n) begin
+        status_records++;
+        status_sequence = int'(header_sequence);
+      end
       last_completion = $realtime;
       if (record_errors != 0)
         fail($sformatf("record %0d has %0d wrong values", records_started - 1, record_errors));
