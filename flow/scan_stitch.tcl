@@ -88,6 +88,25 @@ dict for {clock insts} $domains {
     }
 }
 
+# Keep a second stage in front of a third where the first is a catch register
+# A catch register holds a short reset for the stages behind it, so the reset
+# reaches the second stage as the data of a flop and the third is the last.
+set grown [expr {[info exists ::scan_catch_stages] && $::scan_catch_stages}]
+while {$grown} {
+    set grown 0
+    dict for {clock insts} $domains {
+        foreach inst $insts {
+            if {[dict exists $follower $inst] || ![dict exists $followed $inst]} continue
+            set next [loads [[$inst findITerm Q] getNet]]
+            if {[llength $next] != 1 || ![string match *dbITerm $next]} continue
+            if {[[$next getMTerm] getName] ne "D" || [[$next getInst] getMaster] ne [$inst getMaster]} continue
+            dict set follower $inst [$next getInst]
+            dict set followed [$next getInst] 1
+            set grown 1
+        }
+    }
+}
+
 # Split a clock's flops into balanced chains of nearby flops
 proc plan_chains {insts count} {
     set units {}

@@ -13,6 +13,9 @@ set spare_cluster_mix {
     sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1
 }
 
+# Scan: the status receiver's core reset has a catch register in front of its two stages
+set scan_catch_stages 1
+
 # Root clock gate, fixed above the clk pin
 set root_gate_instance u_root_gate.u_cell
 
