@@ -44,8 +44,9 @@ help:
 	@echo "                macro lead, read registers, clock groups, power against release 1.4) and its function checks"
 	@echo "bench-lp, bench-lp-bad, mutant112-lp, prove-root-rule   release 1.6's root run, its bad RTL, mutant 112 and the root rule"
 	@echo "bench-lp-mend, bench-lp-unmended   release 1.6's late disable run and reset edge bench, and both on release 1.5's RTL"
+	@echo "bench-lp-no-catch   the reset edge bench on release 1.6's RTL without the status receiver's catch register"
 	@echo "check-rebuild   releases 1.0 and 1.1 against run 012's checksums, release 1.2 against run 015's, release 1.3 against"
-	@echo "                run 017's, release 1.4 against run 020's, release 1.6 against run 027's"
+	@echo "                run 017's, release 1.4 against run 020's, release 1.6 against run 029's"
 	@echo "antenna         the kit's antenna deck, crediting a diode only at the layers that join it, on each release's GDS"
 	@echo "                (antenna-bad: its bad case)"
 	@echo "ci              what continuous integration runs"
@@ -293,16 +294,17 @@ signoff: final views
 # Releases 1.0 and 1.1 must come out byte for byte as run 012 built them, release 1.2 as run 015 did
 # (final DEF and both SPEFs of each), release 1.3 as run 017 did (final DEF, GDS and both SPEFs),
 # since release 1.4's metal layers are drawn on release 1.3's base layers, release 1.4 as run 020 did
-# and release 1.6 as run 027 did (final DEF, GDS and both SPEFs). Release 1.5's layout is built at commit
-# 8f1c9cd, where run026.sha256 holds it.
+# and release 1.6 as run 029 did (final DEF, GDS and both SPEFs). Release 1.5's layout is built at commit
+# 8f1c9cd, where run026.sha256 holds it, and release 1.6's layout of run 027 at commit 74ee066, where
+# run027.sha256 holds it.
 REBUILD_SUMS := tests/cases/rebuild/run012.sha256 tests/cases/rebuild/run015.sha256 tests/cases/rebuild/run017.sha256 \
-	tests/cases/rebuild/run020.sha256 tests/cases/rebuild/run027.sha256
+	tests/cases/rebuild/run020.sha256 tests/cases/rebuild/run029.sha256
 REBUILD_FILES := $(foreach layout,$(FLOW_BUILD) $(ECO1_FLOW),$(layout)/final.def $(layout)/final_slow.spef $(layout)/final_fast.spef)
 
 .PHONY: check-rebuild check-rebuild-bad
 
 check-rebuild: $(REBUILD_FILES) layout-g133 layout-g133s layout-eco2 layout-lp
-	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's, release 1.4 run 020's, release 1.6 run 027's"
+	@sha256sum --strict -c $(REBUILD_SUMS) && echo "REBUILD CHECK PASS: releases 1.0 and 1.1 equal run 012's layouts, release 1.2 run 015's, release 1.3 run 017's, release 1.4 run 020's, release 1.6 run 029's"
 
 # The check must refuse a checksum list in which one figure of a sum differs: release 1.1's DEF,
 # release 1.2's DEF, release 1.3's GDS, release 1.4's GDS and release 1.6's GDS

@@ -3,8 +3,9 @@
 # Everything of release 1.3 stays: pins, outline, macro columns, read registers, macro clock lead and spares
 source flow/settings_133_spare.tcl
 
-# Release 1.6's synthesis leaves the starting utilization 0.04 points over the band of 53% plus or minus half
-# a point, so the spare clusters give way evenly and by the fewest cells: one spare flop each, 1,655 um2
+# Release 1.6's first synthesis left the starting utilization 0.04 points over the band of 53% plus or minus
+# half a point, so the spare clusters give way evenly and by the fewest cells: one spare flop each, 1,655 um2.
+# With the catch register's synthesis the whole plan would sit 0.01 point inside the band, so they stay so.
 set spare_cluster_mix {
     sg13g2_sdfrbp_1 1
     sg13g2_inv_1 4 sg13g2_inv_2 2 sg13g2_buf_1 4 sg13g2_buf_2 2

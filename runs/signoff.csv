@@ -58,19 +58,19 @@ vicuna_sma_133_lp,bench_quarter_from_ns,422862
 vicuna_sma_133_lp,bench_quarter_to_ns,760632
 vicuna_sma_133_lp,bench_record_latency_cycles,11005
 vicuna_sma_133_lp,bench_snapshot_cycles,11259
-vicuna_sma_133_lp,cell_area_um2,710430
+vicuna_sma_133_lp,cell_area_um2,717401
 vicuna_sma_133_lp,core_area_um2,2.76384e+06
 vicuna_sma_133_lp,die_area_um2,2.85868e+06
 vicuna_sma_133_lp,excepted_endpoints,176
 vicuna_sma_133_lp,exceptions,16
-vicuna_sma_133_lp,hold_slack_ns,0.064967
+vicuna_sma_133_lp,hold_slack_ns,0.039404
 vicuna_sma_133_lp,max_delays_ns,7.5
 vicuna_sma_133_lp,period_ns,7.5
-vicuna_sma_133_lp,power_mw,17.3163
-vicuna_sma_133_lp,setup_slack_ns,0.515041
-vicuna_sma_133_lp,synth_cells,40373
-vicuna_sma_133_lp,timed_endpoints,20435
-vicuna_sma_133_lp,wire_length_um,3.08201e+06
+vicuna_sma_133_lp,power_mw,17.614
+vicuna_sma_133_lp,setup_slack_ns,0.391044
+vicuna_sma_133_lp,synth_cells,40218
+vicuna_sma_133_lp,timed_endpoints,20439
+vicuna_sma_133_lp,wire_length_um,2.99106e+06
 vicuna_sma_133_spare,bench_idle_from_ns,655
 vicuna_sma_133_spare,bench_idle_to_ns,150650
 vicuna_sma_133_spare,bench_quarter_from_ns,422862
