@@ -16,7 +16,8 @@ checked and needed no change. P1 to P8 come from the review of release 1.5's
 plan, the root clock gate on new base layers, in which P4 needed no change.
 F1 to F3 are faults of releases 1.0 to 1.5 that were found after release
 1.5, and F4 to F8 come from working cases through release 1.6's mend of
-them.
+them. F9 is a fault of that mend, found in release 1.6's first layout (run
+027).
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +536,25 @@ them.
        cells: one spare flop each, 1,655 um2.
      - The floorplan check and the spare check: 53.48%, 752 spares (passes,
        run 027)
+   * - F9
+     - One record has been sent and STATUS reads 0x00000001, and ENABLE is
+       then cleared. ``rst_n`` falls 1 ns after a ``pclk`` edge and rises
+       three ``clk`` cycles and 1 ns later, before the next ``pclk`` edge.
+       No stage of the core reset's ``pclk`` synchronizer samples it, so the
+       status receiver stays out of reset, while the core clears its record
+       toggle. The receiver counts the toggle's fall, and STATUS reads
+       0x00000002. After two records the toggle is already 0, and STATUS
+       keeps 0x00010002.
+     - High
+     - A catch register, cleared by ``rst_n`` at once and set at the next
+       ``pclk`` edge, holds the reset for the synchronizer's stages, so the
+       receiver clears at the second ``pclk`` edge after any core reset
+       (specification, Release 1.6: reset edges and late disable).
+     - The reset edge bench's case ``core_reset_short`` after one and after
+       two records, and the same short reset in the APB registers' unit
+       bench with the toggle at 1 and at 0 (pass, run 029), and the reset
+       edge bench on release 1.6's RTL without the catch register (fails,
+       run 029)
 
 Notes that are not faults:
 

@@ -649,9 +649,12 @@ is low alone, and hold each reset low for at least three cycles of its
 clock. The ports take a reset at the third rising edge of their clock after
 it falls, so the filter bank, the telemetry buffer and the processor see
 ``s_ready``, ``r_valid``, ``r_data`` and the APB outputs change only after
-their clock's edges, within their port budgets. Assert both resets together
-at power-on, so that the chip reset clears the block at once with no clock
-running.
+their clock's edges, within their port budgets. A core reset can be shorter
+than a ``pclk`` cycle and still clears RECORDS and LAST_SEQUENCE. Keep
+``rst_n`` free of glitches, because the status receiver takes a glitch of
+any width as a core reset that the core itself may miss. Assert both resets
+together at power-on, so that the chip reset clears the block at once with
+no clock running, and change them one at a time otherwise.
 
 Hand-off
 ~~~~~~~~
@@ -659,18 +662,18 @@ Hand-off
 The hand-off folder ``build/handoff/1.6`` holds the views of the `Views`_
 table and ``vicuna_sma_spares.txt``. Release 1.6 has 752 spares, release
 1.3's plan with one spare flop fewer in each of the 24 clusters, and 34 of
-them are flops. Sign-off's extraction of the final layout gives (run 027):
+them are flops. Sign-off's extraction of the final layout gives (run 029):
 
 ========================================== ================ ================
 Figure                                     Release 1.5      Release 1.6
 ========================================== ================ ================
-Mean ``clk`` register insertion, slow      1.902 ns         1.930 ns
-Mean ``clk`` register insertion, fast      0.839 ns         0.840 ns
-``clk`` register skew, slow                0.525 ns         0.469 ns
-Worst port skew                            0.108 ns         0.090 ns
-Worst setup, slow                          +0.270 ns        +0.515 ns
-Worst hold, fast                           +0.051 ns        +0.065 ns
-Static drop per rail                       0.137%           0.094%
+Mean ``clk`` register insertion, slow      1.902 ns         2.036 ns
+Mean ``clk`` register insertion, fast      0.839 ns         0.879 ns
+``clk`` register skew, slow                0.525 ns         0.525 ns
+Worst port skew                            0.108 ns         0.078 ns
+Worst setup, slow                          +0.270 ns        +0.391 ns
+Worst hold, fast                           +0.051 ns        +0.039 ns
+Static drop per rail                       0.137%           0.084%
 ========================================== ================ ================
 
 The timing views are new, so read them again at the top.
@@ -684,24 +687,24 @@ Power at each load
 ~~~~~~~~~~~~~~~~~~
 
 Power is measured as for release 1.5, against release 1.4 in the same run
-(power report, Release 1.6). Every target is met (run 027):
+(power report, Release 1.6). Every target is met (run 029):
 
 ======================== ============== ============== ==============
 Standard cells (mW)      Release 1.4    Release 1.6    Ratio
 ======================== ============== ============== ==============
-Full load, N = 1          17.849         17.682         99.1%
-Quarter rate, N = 1       5.768          5.164          89.5%
-Idle, N = 1               1.569          0.612          39.0%
-Full load, N = 16         12.098         11.854         98.0%
-Quarter rate, N = 16      4.159          3.378          81.2%
-Idle, N = 16              1.569          0.612          39.0%
-Orbit at 3% busy, N = 1   2.057          1.124          54.6%
-Orbit at 3% busy, N = 16  1.885          0.950          50.4%
+Full load, N = 1          17.849         17.932         100.5%
+Quarter rate, N = 1       5.768          5.255          91.1%
+Idle, N = 1               1.569          0.642          40.9%
+Full load, N = 16         12.098         12.102         100.0%
+Quarter rate, N = 16      4.159          3.475          83.6%
+Idle, N = 16              1.569          0.642          40.9%
+Orbit at 3% busy, N = 1   2.057          1.161          56.4%
+Orbit at 3% busy, N = 16  1.885          0.986          52.3%
 ======================== ============== ============== ==============
 
 Scan
 ~~~~
 
-The synchronizers hold two flops more than in release 1.5, so the chains
-hold 535 flops each on ``clk`` and 90 on ``pclk``, and the 34 spare flops
+The synchronizers hold three flops more than in release 1.5, so the chains
+hold 535 flops each on ``clk`` and 91 on ``pclk``, and the 34 spare flops
 stay off them.

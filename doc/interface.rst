@@ -185,10 +185,13 @@ Reset       Taken when it falls alone                                    Release
 =========== ============================================================ ===============================
 
 Every port therefore changes only after an edge of its own clock, and no
-port takes a transfer while the logic behind it is in reset. Both resets low
-together are the chip reset, which resets the block at once with no clock
-running, as at power-on. Hold each reset low for at least three cycles of its
-clock, and keep that clock running while it is low alone.
+port takes a transfer while the logic behind it is in reset. A core reset
+can fall and rise between two ``pclk`` edges. It still clears RECORDS and
+LAST_SEQUENCE at the second rising edge of ``pclk`` after it falls, and no
+record is counted for it. Both resets low together are the chip reset,
+which resets the block at once with no clock running, as at power-on. Hold
+each reset low for at least three cycles of its clock, and keep that clock
+running while it is low alone.
 
 Conflicts and special cases
 ---------------------------

@@ -389,31 +389,34 @@ and its 59 registers make up most of what is left.
 Release 1.6
 -----------
 
-Release 1.6 is release 1.5 with the late disable and the reset edges mended
-(specification, Release 1.6: reset edges and late disable), laid out anew.
-Its power is judged on release 1.5's targets against release 1.4, by ``make
-power-lp`` with the label "release 1.6". The synchronizers have two flops
-more, without a gate: one on ``clk``, on the always-on side of the split,
-and one on ``pclk``.
+Release 1.6 is release 1.5 with the late disable, the reset edges and a
+short core reset mended (specification, Release 1.6: reset edges and late
+disable), laid out anew. Its power is judged on release 1.5's targets
+against release 1.4, by ``make power-lp`` with the label "release 1.6".
+The synchronizers have three flops more, without a gate: one on ``clk``, on
+the always-on side of the split, and two on ``pclk``.
 
-On release 1.6's routed layout (commit 94c4cf0, the layout of run 027) and
-release 1.4's (run 020), every target is met (run 027):
+On release 1.6's routed layout (commit 829c37f, the layout of run 029) and
+release 1.4's (run 020), every target is met (run 029):
 
 ======================== ============== ============== ======= =========
 Case                     Release 1.4    Release 1.6    Ratio   Limit
                          (mW)           (mW)
 ======================== ============== ============== ======= =========
-Full load, N = 1         17.849         17.682         99.1%   101%
-Quarter rate, N = 1      5.768          5.164          89.5%
-Idle, N = 1              1.569          0.612          39.0%   50%
-Full load, N = 16        12.098         11.854         98.0%   101%
-Quarter rate, N = 16     4.159          3.378          81.2%
-Idle, N = 16             1.569          0.612          39.0%   50%
+Full load, N = 1         17.849         17.932         100.5%  101%
+Quarter rate, N = 1      5.768          5.255          91.1%
+Idle, N = 1              1.569          0.642          40.9%   50%
+Full load, N = 16        12.098         12.102         100.0%  101%
+Quarter rate, N = 16     4.159          3.475          83.6%
+Idle, N = 16             1.569          0.642          40.9%   50%
 ======================== ============== ============== ======= =========
 
-Release 1.6's idle is 3.5% of full load at N = 1 and 5.2% at N = 16, and
-quarter rate 29.2% and 28.5% (limits 15% and 40%). At 3% busy the orbit
-average is 1.124 mW at N = 1 and 0.950 mW at N = 16.
+Release 1.6's idle is 3.6% of full load at N = 1 and 5.3% at N = 16, and
+quarter rate 29.3% and 28.7% (limits 15% and 40%). At 3% busy the orbit
+average is 1.161 mW at N = 1 and 0.986 mW at N = 16. Full load at N = 1
+is 0.5 points inside its limit. The first layout of release 1.6 (run 027)
+gave 17.682 mW there, so the layout alone moves this figure by about
+1.4%.
 
 Idle power by part, N = 1 (N = 16 differs by 0.0001 mW at most):
 
@@ -421,19 +424,20 @@ Idle power by part, N = 1 (N = 16 differs by 0.0001 mW at most):
 Part                                         Release 1.6
                                              cells, um, mW
 ============================================ ==================
-a  Tree to the gates, toward always-on        7, 2,960, 0.147
+a  Tree to the gates, toward always-on        11, 2,321, 0.134
 b  Gate clock pins, always-on                 5, 0.010
-c  Sink subtree, feeds always-on              15, 2,300, 0.178
+c  Sink subtree, feeds always-on              15, 2,639, 0.204
 d  Register clock pins, always-on             60, 0.175
-e  Other clocks (``pclk``)                    0.094
+e  Other clocks (``pclk``)                    0.110
 e  Leakage                                    0.009
-Total                                        0.612
+Total                                        0.642
 ============================================ ==================
 
-The always-on tree (parts a and c) takes 0.325 mW, 0.034 mW less than
-release 1.5's, with 22 buffers against 25 and 5.3 mm of wire against 4.7 mm.
-That comes of the new placement of its 64 sinks, not of the mend, which adds
-one always-on register.
+The always-on tree (parts a and c) takes 0.338 mW, 0.021 mW less than
+release 1.5's, with 26 buffers against 25 and 5.0 mm of wire against
+4.7 mm. The ``pclk`` part rises from 0.094 mW in run 027's layout to
+0.110 mW. The catch register adds one sink to it, and the rest of the rise
+was not traced.
 
 What is estimated
 -----------------

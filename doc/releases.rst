@@ -43,10 +43,10 @@ started from, and its release run built it from a fresh clone of that commit:
      - A root clock gate that stops every unit while the block awaits
        samples, on new base layers with release 1.3's spare plan
    * - 1.6
-     - 4499387
-     - 028 (closure in run 027)
-     - Release 1.5 with the late disable, the reset edges and the status
-       clear mended, on new base layers, not signed off
+     - 4990d7b
+     - 029 (first layout in run 027, and its fresh-clone build in run 028)
+     - Release 1.5 with the late disable, the reset edges, the status clear
+       and the short core reset mended, on new base layers
 
 Every figure below names the run or commit that made it. You find each
 run's reports and sign-off lines in its record in ``runs/``.
@@ -768,34 +768,30 @@ Release 1.6: reset edges and late disable
 Release 1.6 is release 1.5 with those three faults mended, laid out anew in
 release 1.5's place. Each reset is taken at edges of its own clock, the
 ports at the third, and a complete snapshot is finished whatever ENABLE
-does. The picture (run 027) marks the root gate in black and the always-on
-clock trunks in orange, with their 64 sinks in red. The README gives its
-targets against the measured figures, and the specification, the interface,
-the integration notes and the power report each have a section Release 1.6.
+does. A core reset shorter than a ``pclk`` cycle still clears RECORDS and
+LAST_SEQUENCE, through a catch register in front of the status receiver's
+reset synchronizer. The picture (run 029) marks the root gate in black and
+the always-on clock trunks in orange, with their 64 sinks in red. The
+README gives its targets against the measured figures, and the
+specification, the interface, the integration notes and the power report
+each have a section Release 1.6.
 
-Release 1.6 is not signed off. Its sign-off ends SIGNOFF OPEN, because the
-locked bench judges the ports at the first ``clk`` edge of a core reset, and
-its runs ``core_reset``, ``root`` and ``large`` stop at that check on the
-RTL and both netlists. Coverage and mutants cannot run while a run fails, so
-release 1.6 has no mutant or coverage figure, and the release bars cannot
-pass. ``tb/pending`` lists each row with the new edge. Every other check of
-sign-off passes, as do the own checks, with the APB registers' unit bench
-listed for the same reason.
+Run 029 laid release 1.6 out on commit 829c37f and signed it off there with
+SIGNOFF PASS in 30 checks, with the locked bench's runs at the third
+``clk`` edge of a core reset (``+reset_edge=3``). Sign-off gives setup
++0.391 ns at slow and hold +0.039 ns at fast. Idle power is 0.642 mW, 40.9%
+of release 1.4's, and full load 17.932 mW at N = 1, 100.5% of release
+1.4's. The design's own runs reach 99.9% of the RTL's lines and catch 27 of
+30 mutants and 15 of 20 in control logic, and with the extra benches 30 and
+19. The layout keeps release 1.5's structure with one spare flop fewer in
+each spare cluster (752 spares), as the first layout of release 1.6 had it.
 
-The layout keeps release 1.5's structure with one spare flop fewer in each
-spare cluster (752 spares), since resynthesis left the starting utilization
-over its band with every spare. Sign-off gives setup +0.515 ns at slow and
-hold +0.065 ns at fast, idle power is 0.612 mW, 39.0% of release 1.4's, and
-full load 17.682 mW at N = 1 (run 027). Release 1.5's layout is built at
-commit 8f1c9cd, where ``make check-rebuild`` holds it to run 026's
-checksums.
-
-Run 028 built release 1.6 from a fresh clone of commit 4499387. ``make
-signoff`` gave SIGNOFF PASS for releases 1.0 to 1.4 and SIGNOFF OPEN for
-1.6, and every release came out byte for byte as its run had built it, 1.6
-as run 027. ``make handoff`` stopped on release 1.6's hand-off constraints,
-which commit 3fa9cc1 mends. CI passed 32 of 32 steps in 995 s on a clean
-clone of commit 94c4cf0 (run 027).
+Release 1.6's first layout (run 027, commit 94c4cf0) lacked the catch
+register, and its sign-off was open on the locked bench's check of the
+first edge. Run 028 built that layout from a fresh clone of commit 4499387.
+It is built at commit 74ee066, where ``make check-rebuild`` holds it to run
+027's checksums. Release 1.5's layout is built at commit 8f1c9cd, where
+``make check-rebuild`` holds it to run 026's.
 
 Open in every release
 ---------------------
@@ -808,9 +804,11 @@ These items hold for every release.
   full load at N = 16 is composed from two measured windows (Standard-cell
   power, Method).
 - Mutant 98 of the control draw (``record_sent`` never cleared) survives
-  every run of releases 1.0 to 1.5, and release 1.6's mutants did not run. ``make prove-mutant98`` proves that it changes
-  nothing reachable from reset, in two tool steps joined by an argument that
-  no tool checks (Tools, Mutant 98).
+  every run of releases 1.0 to 1.5, and as mutant 99 every run of release
+  1.6. ``make prove-mutant98`` proves on release 1.0's sequencer that it
+  changes nothing reachable from reset, in two tool steps joined by an
+  argument that no tool checks (Tools, Mutant 98). Release 1.6's sequencer
+  keeps the record path of that proof, which was not run on it.
 - The DRC of the release bars leaves out the kit's extra rules for a block of
   this size. The whole deck ran in ``make signoff`` before it, with 0
   markers, as runs 010, 018, 021 and 026 record.
@@ -820,6 +818,6 @@ These items hold for every release.
   join it (``make antenna``), the deck found 0 markers on the GDS of
   releases 1.0, 1.1 and 1.2 built in run 015, on release 1.3's GDS of run
   017, on release 1.4's of run 020, on release 1.5's of run 026 and on
-  release 1.6's of run 027. Its bad case has no diode, so it shows that the
-  check can fail, not that the diode credit changed. It takes 11 to 21
-  minutes a layout, so it is neither in ``make signoff`` nor in CI.
+  release 1.6's of runs 027 and 029. Its bad case has no diode, so it shows
+  that the check can fail, not that the diode credit changed. It takes 11 to
+  21 minutes a layout, so it is neither in ``make signoff`` nor in CI.

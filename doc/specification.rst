@@ -1544,10 +1544,26 @@ The status receiver takes the core reset from the second stage of
 ``u_core_reset_pclk_sync``, so RECORDS and LAST_SEQUENCE clear just after
 the second ``pclk`` edge after ``rst_n`` falls. A read loads
 ``apb_prdata`` at a ``pclk`` edge, 40 ns after any change, and returns the
-count or 0. That synchronizer's third stage drives nothing and is removed by
-synthesis.
+count or 0.
 
-The synchronizers now hold eight registers, two more than in release 1.5.
+A core reset of three clk cycles (22.5 ns) is shorter than a ``pclk`` cycle,
+so it can fall and rise between two ``pclk`` edges, where no stage would
+sample it. This synchronizer therefore has a catch register in front of its
+stages (parameter ``CATCH``). ``rst_n`` clears it at once, and it sets again
+at the first ``pclk`` edge after ``rst_n`` rises. The stages sample the
+catch register instead of ``rst_n``, so the receiver is cleared at the
+second edge after the fall however short the reset is, and released at the
+third edge after the rise. The core reset clears the record toggle within
+three clk cycles, and the synchronized toggle reaches the compare at the
+third ``pclk`` edge after the fall at the earliest, while the receiver is in
+reset from the second, so no record is counted for it. After a reset shorter
+than a ``pclk`` cycle only stage 2 is low, for one cycle. The third stage
+and the OR drive nothing in this synchronizer and are removed by synthesis.
+The scan stitch keeps the catch register, stage 1 and stage 2 next to each
+other in that order on the ``pclk`` chain, so that no chain gives stage 1 a
+second reader, and the chain holds 91 flops.
+
+The synchronizers now hold nine registers, three more than in release 1.5.
 The constraints of release 1.6 give ``rst_n`` and ``presetn`` an input delay
 of 0 on their own clocks, so that the first stages' data pins are timed
 under the one-period bound that the resets already had.
@@ -1555,11 +1571,13 @@ under the one-period bound that the resets already had.
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.6's netlist leaves the starting utilization 0.04 points over the
-band of `Spare area`_, so the spare clusters give way evenly and by the
+Release 1.6's first netlist left the starting utilization 0.04 points over
+the band of `Spare area`_, so the spare clusters give way evenly and by the
 fewest cells: each of the 24 clusters has one spare flop instead of two.
-That takes 1,655 um2, and leaves 752 spares (34 of them flops) in 8,259 um2,
-with a starting utilization of 53.48%.
+That takes 1,655 um2, and leaves 752 spares (34 of them flops) in 8,259 um2.
+The netlist with the catch register starts at 53.13% without spares and
+53.43% with them. The whole plan would give 53.49%, 0.01 point inside the
+band, so the clusters keep one spare flop fewer.
 
 Checks
 ~~~~~~
@@ -1570,21 +1588,28 @@ the edge that takes an interval's last word, at N = 1 and 2. Each record
 must come whole with the record latency, and the next enable must wait
 11,004 edges after that word for the capture. It also adds a bench
 ``reset_edges_tb``, which asserts each reset alone between edges in
-mid-traffic, with a record leaving, a word offered and a STATUS read in
-its setup or access phase. It checks that each port changes only at a
-rising edge of its own clock, that the ports are 0 from the third edge of
-each reset, and, with probes bound to the RTL's units, that RECORDS and
+mid-traffic, with a record leaving, a word offered and a STATUS read in its
+setup or access phase. It checks that each port changes only at a rising
+edge of its own clock, that the ports are 0 from the third edge of each
+reset, and, with probes bound to the RTL's units, that RECORDS and
 LAST_SEQUENCE change only at ``pclk`` edges and that no port is high at an
-edge while the logic behind it is in reset. Both are extra benches of the
-sign-off, since the design's list of runs is full. Sign-off runs an extra
-bench in its coverage and mutant checks, which cannot run while a run of
-the design fails, so the project's own targets run both. On release 1.5's
-RTL the first loses its record and the second reports a change between
-edges of every port group and of RECORDS.
+edge while the logic behind it is in reset. A CTRL read whose setup phase
+meets the fall of ``presetn`` must complete at its normal time with the
+value before the reset. Its last case gives a core reset of three clk cycles
+and 1 ns, 1 ns after a ``pclk`` edge, after one record and after two. STATUS
+must then read 0 and count the next record as RECORDS 1 with LAST_SEQUENCE
+0. Both are extra benches of the sign-off, since the design's list of runs
+is full. On release 1.5's RTL the first loses its record and the second
+reports a change between edges of every port group and of RECORDS. Without
+the catch register the second reads STATUS 0x00000002 after the odd count
+and 0x00010002 after the even one.
 
-The root run's core reset case is now its last, and the root checks take
-the core reset from the sequencer's own reset, so that they follow the new
-edge. The root rule proof compares the sequencer with release 1.4's with
-the same mend. The locked bench and the APB registers' unit bench judge the
-ports at the first edge of a reset and expect the reset to act at once, so
-their checks of that edge fail and stand in ``tb/pending``.
+Every run of the locked bench in release 1.6 takes ``+reset_edge=3``, so
+that the bench judges the ports and STATUS from the third clk edge of a core
+reset. The root run's core reset case is its last, and the root checks take
+the core reset from the sequencer's own reset. The root rule proof compares
+the sequencer with release 1.4's with the same mend. Release 1.6's copy of
+the APB registers' unit bench builds the resets as the top does, expects
+the registers and APB outputs to clear at the third ``pclk`` edge of
+``presetn`` and STATUS at the second of ``rst_n``, and gives the same short
+core reset with the record toggle at 1 and at 0.

@@ -39,6 +39,7 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 026_release_1_5                 release           +0.270   0       +0.051                0         layouts of 012, 015, 017, 020 and 024
 027_release_1_6_mend            whole sign-off    +0.515   0       +0.065   77 (0 real)  0         48,746 cells, 59.4% of core
 028_release_1_6                 release, stopped  +0.515   0       +0.065                0         layouts of 012, 015, 017, 020 and 027
+029_release_1_6_short_reset     whole sign-off    +0.391   0       +0.039   60 (0 real)  0         48,912 cells, 59.7% of core
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -126,4 +127,7 @@ fresh clone of commit 4499387. ``make signoff`` gave SIGNOFF PASS for
 releases 1.0 to 1.4, SIGNOFF OPEN for 1.6 and REBUILD CHECK PASS, and ``make
 handoff`` stopped on release 1.6's hand-off constraints until commit
 3fa9cc1 (its record says what followed). Its lines are in
-``028_make_signoff.txt``.
+``028_make_signoff.txt``. Run 029 is release 1.6 with a short core reset
+caught for the status receiver and the locked bench at the third edge,
+laid out anew and signed off with ``--record`` on commit 829c37f, with its
+lines in ``029_signoff.txt``.

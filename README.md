@@ -17,47 +17,42 @@ Releases 1.0 and 1.1 run at 120 MHz. From release 1.2 on the block is a
 
 Release 1.6's layout with the root clock gate in black above the `clk`
 pin, the always-on clock trunks in orange and their 64 sinks in red
-(`make lp-root-image`, run 027).
+(`make lp-root-image`, run 029).
 
-Release 1.6 is release 1.5 with three faults mended, on new base layers in
+Release 1.6 is release 1.5 with four faults mended, on new base layers in
 release 1.5's place. A disable or an APB reset right after an interval's
 last word no longer loses its record. Each reset is taken at edges of its
 own clock, so that every port changes only after an edge of its clock and
 no port takes a transfer while the logic behind it is in reset, and
-RECORDS and LAST_SEQUENCE change only after `pclk` edges. Both resets low
-together reset the block at once, as at power-on. Releases 1.0 to 1.5 keep
-these faults. Run 027 laid it out and ran its sign-off, and run 028
-built it from a fresh clone.
-
-**Release 1.6 is not signed off.** Its sign-off ends SIGNOFF OPEN. The
-locked bench checks `s_ready` and `r_valid` at the first `clk` edge after
-`rst_n` falls, and with the cell checks every clock gate closed at once,
-while release 1.6 takes the core reset at the third edge. The bench's runs
-`core_reset`, `root` and `large` stop there on the RTL and both netlists,
-and coverage and mutants cannot run while a run fails, so release 1.6 has
-no coverage or mutant figure. `tb/pending` lists these items with the new
-edge, and the APB registers' unit bench for the same reason. Every other
-check passes.
+RECORDS and LAST_SEQUENCE change only after `pclk` edges. A core reset
+shorter than a `pclk` cycle still clears them and counts no record. Both
+resets low together reset the block at once, as at power-on. Releases 1.0
+to 1.5 keep the first three faults. Run 029 laid release 1.6 out and
+signed it off with SIGNOFF PASS.
 
 | Target | Specification | Measured on release 1.6 | Run |
 |---|---|---|---|
-| Function | release 1.5's, with the three mends | the locked bench's nine runs without a core reset pass on the RTL and both netlists, and the other three stop at its first-edge check alone | sign-off bench and gatesim, `make cell-checks-lp`, run 027 |
-| Late disable | a record whose last word is accepted before ENABLE is cleared is sent whole | CTRL write and APB reset in the cycle after the last word's edge, N = 1 and 2: 4 of 4 records whole at 11,005 cycles, next word 11,004 edges on | `make bench-lp-mend`, run 027 |
-| Reset edges | ports change only after an edge of their clock, none takes a transfer while the logic behind it is in reset | each reset alone between edges in mid-traffic and in STATUS reads: no change between edges, ports 0 from the third edge | `make bench-lp-mend`, run 027 |
-| Release 1.5's RTL | refused by the new cases | record lost, and every port group and RECORDS changed between edges | `make bench-lp-unmended`, run 027 |
-| Cycles | release 1.5's | snapshot period 11,259, record latency 11,005 cycles | bench, run 027 |
-| Root gate rule | release 1.5's | proved from reset with every input free against release 1.4 with the same mend; root run's ten cases before its core reset pass | `make prove-root-rule`, `make bench-lp`, run 027 |
-| Idle power | at most 50% of release 1.4's, N = 1 and 16 | 0.612 against 1.569 mW (39.0%) at both | `make power-lp`, run 027 |
-| Full-load power | at most 101% of release 1.4's | 17.682 against 17.849 mW (99.1%) at N = 1, 11.854 against 12.098 mW (98.0%) at N = 16 | `make power-lp`, run 027 |
-| Core clock | 133 MHz (7.5 ns) at slow, both modes | setup slack +0.515 ns | sign-off slack, run 027 |
-| Hold | at slow and fast | +0.065 ns at fast, +0.218 ns at slow | sign-off slack, run 027 |
-| Clock | skew at the grade's figures | register skew 0.469 ns, mean insertion 1.930 ns, always-on and gated registers within 0.047 ns on average | sign-off clocks, `make clock-groups-lp`, run 027 |
-| Outline, pins, macros | release 1.0's; abstract equal to release 1.3's | frozen items pass, abstract equal shape for shape, lead at least release 1.0's | sign-off frozen, `make check-floorplan-lp`, `check-abstract-lp`, `check-macro-lead-lp`, run 027 |
-| Spares | release 1.3's plan, giving way inside the utilization band | 752 spares, one spare flop fewer in each cluster, 8,259.1 um2, 53.48% starting utilization | `make check-spares-lp`, run 027 |
-| Scan | full scan, only spare flops off the chains | 8 chains of 535 flops and 90, each shifted | `make scan-shift-lp`, run 027 |
-| Equivalence | final netlist equal to release 1.6's RTL | proved (363 of 15,610 points of the RTL check by random cycles) | sign-off equiv and rtl, run 027 |
-| DRC, LVS, IR drop | kit decks, no waiver, 3% per rail | 0 markers, LVS clean, 0.094%; stricter antenna deck 0 markers | sign-off drc, lvs and ir, `make antenna-1.6`, run 027 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: bench, gatesim, coverage and mutants held by the locked bench's first-edge check | run 027 |
+| Function | release 1.5's, with the mends | the locked bench's twelve runs pass at the third edge of a core reset (`+reset_edge=3`) on the RTL and both netlists, and with the cell checks | sign-off bench and gatesim, `make cell-checks-lp`, run 029 |
+| Coverage | 90% of lines and branches | 99.9% of lines and 99.6% of branches by the design's own runs | sign-off coverage, run 029 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra benches, 27 and 15 by the design's own runs; survivor 99 is mutant 98's change | sign-off mutants, run 029 |
+| Late disable | a record whose last word is accepted before ENABLE is cleared is sent whole | CTRL write and APB reset in the cycle after the last word's edge, N = 1 and 2: 4 of 4 records whole at 11,005 cycles, next word 11,004 edges on | `make bench-lp-mend`, run 029 |
+| Reset edges | ports change only after an edge of their clock, none takes a transfer while the logic behind it is in reset | each reset alone between edges in mid-traffic and in STATUS and CTRL reads: no change between edges, ports 0 from the third edge, a read whose setup phase meets `presetn` completes with the old value | `make bench-lp-mend`, run 029 |
+| Short core reset | RECORDS and LAST_SEQUENCE clear at the second `pclk` edge after any core reset | three `clk` cycles and 1 ns between two `pclk` edges, after one and after two records: STATUS 0, the next record counted as RECORDS 1, LAST_SEQUENCE 0 | `make bench-lp-mend`, `make units-lp`, run 029 |
+| Earlier RTL | refused by the new cases | release 1.5's: record lost, every port group and RECORDS changed between edges. Without the catch register: STATUS 0x00000002 and 0x00010002 after the short reset | `make bench-lp-unmended`, `make bench-lp-no-catch`, run 029 |
+| Cycles | release 1.5's | snapshot period 11,259, record latency 11,005 cycles | bench, run 029 |
+| Root gate rule | release 1.5's | proved from reset with every input free against release 1.4 with the same mend; root run passes with its checks | `make prove-root-rule`, `make bench-lp`, run 029 |
+| Idle power | at most 50% of release 1.4's, N = 1 and 16 | 0.642 against 1.569 mW (40.9%) at both | `make power-lp`, run 029 |
+| Full-load power | at most 101% of release 1.4's | 17.932 against 17.849 mW (100.5%) at N = 1, 12.102 against 12.098 mW (100.0%) at N = 16 | `make power-lp`, run 029 |
+| Power ratios | idle at most 15%, quarter rate at most 40% of full load | 3.6% and 29.3% at N = 1, 5.3% and 28.7% at N = 16 | `make power-lp`, run 029 |
+| Core clock | 133 MHz (7.5 ns) at slow, both modes | setup slack +0.391 ns | sign-off slack, run 029 |
+| Hold | at slow and fast | +0.039 ns at fast, +0.178 ns at slow | sign-off slack, run 029 |
+| Clock | skew at the grade's figures | register skew 0.525 ns, mean insertion 2.036 ns, always-on and gated registers within 0.007 ns on average | sign-off clocks, `make clock-groups-lp`, run 029 |
+| Outline, pins, macros | release 1.0's; abstract equal to release 1.3's | frozen items pass, abstract equal shape for shape, lead at least release 1.0's | sign-off frozen, `make check-floorplan-lp`, `check-abstract-lp`, `check-macro-lead-lp`, run 029 |
+| Spares | release 1.3's plan, giving way inside the utilization band | 752 spares, one spare flop fewer in each cluster, 8,259.1 um2, 53.43% starting utilization | `make check-spares-lp`, run 029 |
+| Scan | full scan, only spare flops off the chains | 8 chains of 535 flops and 91, each shifted | `make scan-shift-lp`, run 029 |
+| Equivalence | final netlist equal to release 1.6's RTL | proved (362 of 15,613 points of the RTL check by random cycles) | sign-off equiv and rtl, run 029 |
+| DRC, LVS, IR drop | kit decks, no waiver, 3% per rail | 0 markers, LVS clean, 0.084%; stricter antenna deck 0 markers | sign-off drc, lvs and ir, `make antenna-1.6`, run 029 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 029 |
 
 ## Releases
 
@@ -69,31 +64,34 @@ check passes.
 | 1.3 | b540bd3 | 018 (plan in run 016, closure in run 017) | the grade laid out again with 776 spare cells for metal-only changes |
 | 1.4 | 7db42eb | 021 (plan in run 019, change and sign-off in run 020) | header bit 18 LARGE and ID 0x56534D03, as a metal-only change on release 1.3 with 20 of its spares |
 | 1.5 | 8f1c9cd | 026 (plan in run 022, trial in run 023, closure in run 024, first release build cut short in run 025) | root clock gate, idle power at 41% of release 1.4's, on new base layers with release 1.3's spare plan |
-| 1.6 | 4499387 | 028 (closure in run 027) | release 1.5 with the late disable, the reset edges and the status clear mended, on new base layers; not signed off |
+| 1.6 | 4990d7b | 029 (first layout in run 027, and its fresh-clone build in run 028) | release 1.5 with the late disable, the reset edges, the status clear and the short core reset mended, on new base layers |
 
 Each release, with its targets, layout pictures and notes, is described in
 the document *Releases* in `doc/` ([doc/releases.rst](doc/releases.rst)).
 
 ## Closed and open
 
-Release 1.5 is signed off (run 026, commit 8f1c9cd). Its layout is no longer
-built on `main`: release 1.6 takes its level, and `make check-rebuild` holds
-release 1.6 to run 027's checksums. At commit 8f1c9cd, `make signoff` and
-`make check-rebuild` build release 1.5 and hold it to
-`tests/cases/rebuild/run026.sha256`, which stays in the tree.
+Release 1.6 is signed off (run 029). Release 1.5 is signed off too (run 026,
+commit 8f1c9cd), but its layout is no longer built on `main`: release 1.6
+takes its level, and `make check-rebuild` holds release 1.6 to run 029's
+checksums. At commit 8f1c9cd, `make signoff` and `make check-rebuild` build
+release 1.5 and hold it to `tests/cases/rebuild/run026.sha256`. Release
+1.6's first layout (run 027) is built at commit 74ee066, where
+`tests/cases/rebuild/run027.sha256` holds it. Both files stay in the tree.
 
-Release 1.6 is not signed off, as the first section says. These stay open
-or unchecked:
+These stay open or unchecked in release 1.6:
 
-- The locked bench's first-edge check holds bench, gatesim, coverage and
-  mutants open, as the first section says. Until the bench follows the
-  interface's edge, no mutant or coverage figure of release 1.6 exists, and
-  the release bars cannot pass.
-- The APB registers' unit bench expects a reset that acts at once and
-  stands in `tb/pending` as `units-lp-apb-regs`.
 - A reset pulse shorter than three cycles of its clock, which the interface
-  forbids, is not simulated. Sign-off does not time paths through the
-  asynchronous clears; no port changes through them.
+  forbids, is not simulated. The OR of stages 2 and 3 can glitch on it, and
+  the catch register takes a glitch on `rst_n` of any width as a core reset
+  that the core itself may miss. Both resets changing in opposite directions
+  at once can pulse the chip reset. Sign-off does not time paths through
+  the asynchronous clears; no port changes through them.
+- The port registers' clears on the early reset cannot be told from the
+  asynchronous clear in a simulation without delays, except where a
+  transfer's setup phase meets the reset's fall (the reset edge bench's
+  case `apb_reset_setup`). A copy of the APB registers without their
+  response clear still passes their unit bench.
 - The root gate checks bind probes inside the design, so they run with the
   cell checks, and four of them need the RTL's units (root window, enable
   registers, inner and memory windows). The accumulator memory's own
@@ -102,8 +100,12 @@ or unchecked:
 - The equivalence tool gave no answer on the whole root rule, and the formal
   tool proved it on the sequencer and enable registers, with the units
   behind the root gate cut away.
-- Mutant 98 survives every release whose mutants ran. `make
-  prove-mutant98` rests on an argument that no tool checks.
+- Mutant 98 of earlier draws, mutant 99 of release 1.6's, survives every
+  release. `make prove-mutant98` proves it on release 1.0's sequencer and
+  rests on an argument that no tool checks; release 1.6 keeps the record
+  path that the proof covers, but the proof was not run on its sequencer.
+- Full load at N = 1 is 100.5% of release 1.4's, 0.5 points inside its
+  limit of 101%, and hold at fast is +0.039 ns.
 - The kit's density rules, the SRAMs' insides, glitch power and the macros'
   own power are not checked.
 
@@ -115,7 +117,7 @@ or unchecked:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and vector generators |
 | `tb/` | top-level testbench and unit testbenches |
-| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, mutants of release 1.4's changed lines, the root and late disable runs, bad RTL and proof harness of releases 1.5 and 1.6, release 1.5's RTL as a patch on 1.6's, the layout checksums of runs 012, 015, 017, 020, 026 and 027 |
+| `tests/cases/` | generated test vectors with their generators, bad cases of the own checks, mutants of release 1.4's changed lines, the root and late disable runs, bad RTL and proof harness of releases 1.5 and 1.6, release 1.5's RTL and release 1.6's without the catch register as patches on 1.6's, mutant 101 of release 1.6's draw, the layout checksums of runs 012, 015, 017, 020, 026, 027 and 029 |
 | `constraints/` | SDC of the modes `func` and `shift`, at 120 MHz, for the 133 MHz grade and for release 1.6 |
 | `flow/` | layout stages |
 | `scripts/` | the project's own checks |
@@ -149,8 +151,9 @@ make mutants-eco2     # mutants of release 1.4's changed lines
 make layout-lp        # release 1.6's layout to GDS, views and pictures
 make signoff-lp       # release 1.6 alone, with its own checks, power against release 1.4 and the root rule proof
 make bench-lp         # release 1.6's root run; bench-lp-bad, mutant112-lp and prove-root-rule beside it
-make bench-lp-mend    # release 1.6's late disable run and reset edge bench; bench-lp-unmended on release 1.5's RTL
-make check-rebuild    # releases 1.0 to 1.4 and 1.6 against the layout checksums of runs 012, 015, 017, 020 and 027
+make bench-lp-mend    # release 1.6's late disable run and reset edge bench; bench-lp-unmended on release 1.5's RTL,
+                      # bench-lp-no-catch without the catch register, mutant101-lp on mutant 101
+make check-rebuild    # releases 1.0 to 1.4 and 1.6 against the layout checksums of runs 012, 015, 017, 020 and 029
 make handoff          # after make signoff: views in build/handoff/1.0 to 1.4 and 1.6
 make release          # signoff, handoff and the release bars of release 1.6
 make antenna          # after make signoff: the stricter antenna deck on each GDS
