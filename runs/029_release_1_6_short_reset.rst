@@ -180,3 +180,58 @@ Stricter antenna deck (``antenna-1.6``)          0 markers
 Power (``power-lp``)                             every target met: idle 40.9%, full load 100.5% and
                                                  100.0% of release 1.4's (power report, Release 1.6)
 ================================================ =========================================================
+
+Release bars
+------------
+
+``signoff run signoff/vicuna_sma_133_lp.toml --release`` on the same layout
+and commit ended SIGNOFF PASS in 31 checks, the record among them, in 698 s
+(lines in ``029_release.txt``). At a release only the design's own runs
+count for coverage and mutants. They catch 27 of 30 mutants and 15 of 20 in
+control logic, against bars of 26 and 14. The survivors there are mutants
+23, 27 and 32 of the whole draw and 96, 99, 101, 105 and 108 of the
+control draw. Every one of them but 99 is caught by an extra bench of
+sign-off (the cell checks, the late disable run or the reset edge bench),
+as the record's own sign-off shows.
+
+CI
+--
+
+CI ran on a clean clone of commit 4990d7b and passed 32 of 32 steps in
+1,408 s, with the release bars running beside its first 9 minutes. Release
+1.6's function sign-off now runs its coverage and mutants. Its longest
+steps::
+
+    580 s  passed  layout    release 1.6: root run fails on each bad RTL, late disable run and reset edge bench pass and refuse release 1.5's RTL and the status receiver without its catch register
+    362 s  passed  function  release 1.6 sign-off: lock, design, bench, coverage, mutants
+    335 s  passed  layout    release 1.4 sign-off: lock, design, bench, coverage, mutants
+    322 s  passed  function  sign-off: lock, design, bench, coverage, mutants
+   1408 s  total
+
+Not run or not checked
+----------------------
+
+- A reset pulse shorter than three cycles of its clock is not simulated.
+  The OR of stages 2 and 3 can glitch on it, and the catch register takes a
+  glitch on ``rst_n`` of any width as a core reset, which the core's own
+  synchronizer may miss. Both resets changing in opposite directions at
+  once can pulse the chip reset. The interface forbids the first and the
+  integration notes the others.
+- Paths through the asynchronous clears are not timed by sign-off. The
+  catch register's clear from ``rst_n`` stands under the one-period bound
+  of the resets' constraints like the stages' data pins.
+- The port registers' clears on the early reset cannot be told from the
+  asynchronous clear in a simulation without delays, except where a
+  transfer's setup phase meets the reset's fall, which ``apb_reset_setup``
+  now tests for ``presetn``. A copy of the APB registers without their
+  response clear still passes their unit bench (found while the unit bench
+  was brought in line, not kept as a test).
+- Mutant 99 (mutant 98's change) survives. ``make prove-mutant98`` runs on
+  release 1.0's sequencer, whose record states release 1.6 keeps as they
+  are, and was not run on release 1.6's.
+- The power runs use the bench without ``+reset_edge``. None of their cases
+  has a core reset after the chip reset, so the plusarg changes nothing
+  there.
+- Full load at N = 1 is 100.5% of release 1.4's, 0.5 points inside its
+  limit, where run 027's layout gave 99.1%. The difference comes from the
+  layout, and was not traced further.

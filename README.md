@@ -165,15 +165,17 @@ CI runs the function group of each release, the flows to global placement
 with the equivalence proofs and early sign-offs, release 1.3's spare stage
 with its checks, release 1.4's unit benches, reset check, reference
 synthesis, mask check bad case, new cases on release 1.3's RTL and function
-sign-off, and release 1.6's unit benches with the APB registers' listed
-miss, reset check, flow to global placement with its spare stage checks and
-early sign-off, root rule proof, bad RTLs, late disable run and reset edge
-bench with their refusal of release 1.5's RTL, and function sign-off (32
-steps). Release 1.4's change stage needs
-release 1.3's routed layout, which CI does not build, so the stage and its
-checks run in `make signoff` alone.
+sign-off, and release 1.6's unit benches, reset check, flow to global
+placement with its spare stage checks and early sign-off, root rule proof,
+bad RTLs, late disable run and reset edge bench with their refusal of
+release 1.5's RTL, of the RTL without the catch register and of mutant 101,
+and function sign-off (32 steps). Release 1.4's change stage needs release
+1.3's routed layout, which CI does not build, so the stage and its checks
+run in `make signoff` alone.
 
-CI passed 32 of 32 steps in 995 s on a clean clone of commit 94c4cf0, with
-the stricter antenna deck running beside its first four minutes (run 027).
-Its longest step, 479 s, is release 1.6's bad RTLs with the late disable run
-and the reset edge bench, which Verilator builds twice.
+CI passed 32 of 32 steps in 1,408 s on a clean clone of commit 4990d7b,
+with release 1.6's release bars running beside its first 9 minutes (run
+029). Its longest step, 580 s, is release 1.6's bad RTLs with the late
+disable run and the reset edge bench, which Verilator builds twice, and
+release 1.6's function sign-off, now with its coverage and mutants, took
+362 s.
