@@ -288,8 +288,16 @@ def report_power(stage, vcd, folder, threads):
     return values
 
 
+# Plusargs that every run of the design's own list shares, such as release 1.6's reset edge
+def shared_plusargs(design):
+    runs = [set(entry.split()) for entry in design["bench"]["plusargs"]]
+    shared = set.intersection(*runs) if runs else set()
+    return sorted(word for word in shared if word.split("=")[0] not in ("+test", "+period_ns", "+seed", "+average"))
+
+
 def run_case(case, stage, design, clock_ns, cycle_ns, arguments, key_files):
     test, average, _ = CASES[case]
+    extra = shared_plusargs(design)
     folder = os.path.join(stage.out, case)
     os.makedirs(folder, exist_ok=True)
     window_file = os.path.join(folder, "power_window.sv")
@@ -300,7 +308,7 @@ def run_case(case, stage, design, clock_ns, cycle_ns, arguments, key_files):
     vector_files = [os.path.join(ROOT, "tests", "cases", "bench", f"{vectors}.{kind}.hex")
                     for kind in ("plan", "samples", "records")]
     key = digest(key_files + files + include_files(design) + [name for name in vector_files if os.path.isfile(name)],
-                 [stage.parasitics, repr(CASES[case][:2])] + measuring_code())
+                 [stage.parasitics, repr(CASES[case][:2])] + ([repr(extra)] if extra else []) + measuring_code())
     result_file = os.path.join(folder, "result.json")
     vcd = os.path.join(folder, "window.vcd")
     if arguments.reuse and os.path.isfile(result_file):
@@ -311,7 +319,7 @@ def run_case(case, stage, design, clock_ns, cycle_ns, arguments, key_files):
             say(f"{stage.tag}{case}: reusing {result_file}")
             return result
 
-    plusargs = [f"+test={test}", f"+period_ns={clock_ns}"] + ([f"+average={average}"] if average else [])
+    plusargs = [f"+test={test}", f"+period_ns={clock_ns}"] + ([f"+average={average}"] if average else []) + extra
 
     # Find the window
     start = time.time()
