@@ -43,8 +43,9 @@ started from, and its release run built it from a fresh clone of that commit:
      - A root clock gate that stops every unit while the block awaits
        samples, on new base layers with release 1.3's spare plan
    * - 1.6
-     - 4990d7b
-     - 029 (first layout in run 027, and its fresh-clone build in run 028)
+     - 0d88e29
+     - 030 (closure in run 029; first layout in run 027, and its
+       fresh-clone build in run 028)
      - Release 1.5 with the late disable, the reset edges, the status clear
        and the short core reset mended, on new base layers
 
@@ -785,6 +786,10 @@ of release 1.4's, and full load 17.932 mW at N = 1, 100.5% of release
 30 mutants and 15 of 20 in control logic, and with the extra benches 30 and
 19. The layout keeps release 1.5's structure with one spare flop fewer in
 each spare cluster (752 spares), as the first layout of release 1.6 had it.
+Run 030 built it from a fresh clone of commit 0d88e29 with ``make
+release``: every release's sign-off, the hand-off and release 1.6's release
+bars passed, and every layout came out byte for byte as its run had built
+it, release 1.6 as run 029.
 
 Release 1.6's first layout (run 027, commit 94c4cf0) lacked the catch
 register, and its sign-off was open on the locked bench's check of the

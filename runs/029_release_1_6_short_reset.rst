@@ -229,9 +229,10 @@ Not run or not checked
 - Mutant 99 (mutant 98's change) survives. ``make prove-mutant98`` runs on
   release 1.0's sequencer, whose record states release 1.6 keeps as they
   are, and was not run on release 1.6's.
-- The power runs use the bench without ``+reset_edge``. None of their cases
-  has a core reset after the chip reset, so the plusarg changes nothing
-  there.
+- The power runs of this record used the bench without ``+reset_edge``.
+  None of their cases has a core reset after the chip reset. Commit fd7be91
+  gives them the plusarg, and ``make power-lp`` then gave the same figures
+  to the last digit (run 030).
 - Full load at N = 1 is 100.5% of release 1.4's, 0.5 points inside its
   limit, where run 027's layout gave 99.1%. The difference comes from the
   layout, and was not traced further.

@@ -40,6 +40,7 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 027_release_1_6_mend            whole sign-off    +0.515   0       +0.065   77 (0 real)  0         48,746 cells, 59.4% of core
 028_release_1_6                 release, stopped  +0.515   0       +0.065                0         layouts of 012, 015, 017, 020 and 027
 029_release_1_6_short_reset     whole sign-off    +0.391   0       +0.039   60 (0 real)  0         48,912 cells, 59.7% of core
+030_release_1_6                 release           +0.391   0       +0.039                0         layouts of 012, 015, 017, 020 and 029
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -108,7 +109,7 @@ Release Commit   Run
 1.3     b540bd3  018: ``make signoff``, ``make handoff``, release bars
 1.4     7db42eb  021: ``make signoff``, ``make handoff``, release bars
 1.5     8f1c9cd  026: ``make signoff``, ``make handoff``, release bars
-1.6     4499387  028: ``make signoff``, ``make handoff``, not released
+1.6     0d88e29  030: ``make signoff``, ``make handoff``, release bars
 ======= ======== ===================================================
 
 Run 022 is the power plan of release 1.5: release 1.4's idle power split by
@@ -130,4 +131,8 @@ handoff`` stopped on release 1.6's hand-off constraints until commit
 ``028_make_signoff.txt``. Run 029 is release 1.6 with a short core reset
 caught for the status receiver and the locked bench at the third edge,
 laid out anew and signed off with ``--record`` on commit 829c37f, with its
-lines in ``029_signoff.txt``.
+lines in ``029_signoff.txt``, and its release bars in
+``029_release.txt``. Run 030 is release 1.6, built from a fresh clone of
+commit 0d88e29 by ``make release``. Its lines are in
+``030_make_signoff.txt`` and ``030_release.txt``. Release 1.6's first
+layout was named by commit 4499387 (run 028) and not released.

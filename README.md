@@ -28,7 +28,8 @@ RECORDS and LAST_SEQUENCE change only after `pclk` edges. A core reset
 shorter than a `pclk` cycle still clears them and counts no record. Both
 resets low together reset the block at once, as at power-on. Releases 1.0
 to 1.5 keep the first three faults. Run 029 laid release 1.6 out and
-signed it off with SIGNOFF PASS.
+signed it off with SIGNOFF PASS, and run 030 built it from a fresh clone
+with `make release`, release bars included.
 
 | Target | Specification | Measured on release 1.6 | Run |
 |---|---|---|---|
@@ -64,7 +65,7 @@ signed it off with SIGNOFF PASS.
 | 1.3 | b540bd3 | 018 (plan in run 016, closure in run 017) | the grade laid out again with 776 spare cells for metal-only changes |
 | 1.4 | 7db42eb | 021 (plan in run 019, change and sign-off in run 020) | header bit 18 LARGE and ID 0x56534D03, as a metal-only change on release 1.3 with 20 of its spares |
 | 1.5 | 8f1c9cd | 026 (plan in run 022, trial in run 023, closure in run 024, first release build cut short in run 025) | root clock gate, idle power at 41% of release 1.4's, on new base layers with release 1.3's spare plan |
-| 1.6 | 4990d7b | 029 (first layout in run 027, and its fresh-clone build in run 028) | release 1.5 with the late disable, the reset edges, the status clear and the short core reset mended, on new base layers |
+| 1.6 | 0d88e29 | 030 (closure in run 029; first layout in run 027, and its fresh-clone build in run 028) | release 1.5 with the late disable, the reset edges, the status clear and the short core reset mended, on new base layers |
 
 Each release, with its targets, layout pictures and notes, is described in
 the document *Releases* in `doc/` ([doc/releases.rst](doc/releases.rst)).
