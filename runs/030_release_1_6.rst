@@ -45,3 +45,12 @@ byte, in run 029 with 0 markers. The power runs of this build used the
 runner of commit 0d88e29, without ``+reset_edge=3``. Commit fd7be91 added
 the plusarg, and ``make power-lp`` in the main tree then gave the same
 figures to the last digit.
+
+CI then ran on a clean clone of commit 9a40e7d, the first after this run's
+record, on an otherwise idle machine and passed 32 of 32 steps in 907 s.
+Its longest steps::
+
+    448 s  passed  layout    release 1.6: root run fails on each bad RTL, late disable run and reset edge bench pass and refuse release 1.5's RTL and the status receiver without its catch register
+    269 s  passed  function  release 1.6 sign-off: lock, design, bench, coverage, mutants
+    190 s  passed  function  sign-off: lock, design, bench, coverage, mutants
+    907 s  total

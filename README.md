@@ -174,9 +174,10 @@ and function sign-off (32 steps). Release 1.4's change stage needs release
 1.3's routed layout, which CI does not build, so the stage and its checks
 run in `make signoff` alone.
 
-CI passed 32 of 32 steps in 1,408 s on a clean clone of commit 4990d7b,
-with release 1.6's release bars running beside its first 9 minutes (run
-029). Its longest step, 580 s, is release 1.6's bad RTLs with the late
+CI passed 32 of 32 steps in 907 s on a clean clone of commit 9a40e7d on an
+idle machine (run 030), and in 1,408 s on commit 4990d7b with release 1.6's
+release bars running beside its first 9 minutes (run 029). Its longest
+step, 448 s on the idle machine, is release 1.6's bad RTLs with the late
 disable run and the reset edge bench, which Verilator builds twice, and
 release 1.6's function sign-off, now with its coverage and mutants, took
-362 s.
+269 s.
