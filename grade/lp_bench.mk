@@ -30,6 +30,22 @@ bench-lp: lp-source
 # Print the first fault of log $(1) with the case in which it came
 lp_first_fault = awk '/ ns  case [a-z_0-9]+$$/ { name = $$NF } /ERROR:|BENCH FAIL/ && !shown { sub(/^ *[0-9.]+ ns  /, ""); print "first fault" (name == "" ? "" : ", case " name) ": " $$0; shown = 1 }' $(1)
 
+# Copy release 1.6's RTL to $(1)/copy with the patch $(2) applied, for a bench run with --root
+lp_patched_rtl = rm -rf $(1) && mkdir -p $(1)/copy/$(LP_SRC) && cp -r $(LP_SRC)/rtl $(1)/copy/$(LP_SRC)/ \
+	&& patch -s -p1 -d $(1)/copy/$(LP_SRC) < $(2)
+
+# The reset bench must fail on the copy in $(1), reporting each error of the list $(2)
+lp_reset_refuses = status=0; \
+	echo "$@: running the reset bench on $(1)/copy"; \
+	python3 tools/run_bench.py --design $(LP_RESET_DESIGN) --root $(1)/copy --out $(1)/reset > $(1)/reset.log 2>&1 \
+		&& { echo "$@: the reset bench passed"; status=1; }; \
+	$(call lp_first_fault,$(1)/reset/*.log); \
+	for pattern in $(2); do \
+		if grep -q "ERROR: $$pattern" $(1)/reset/*.log; then echo "$@: refused: $$pattern"; \
+		else echo "$@: not reported: $$pattern"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ]
+
 # The root run must refuse each bad case of tests/cases/lp/bad/, on the check named for it
 bench-lp-bad: lp-source
 	@rm -rf $(LP_BAD)
@@ -53,10 +69,7 @@ bench-lp-bad: lp-source
 # Mutant 112 of release 1.0's draw holds lane 0's gate enable at 1. Every record stays exact, so only the root
 # checks can refuse it. The runs go on in the design file's order until one fails.
 mutant112-lp: lp-source
-	@rm -rf $(LP_MUTANT112)
-	@mkdir -p $(LP_MUTANT112)/copy/$(LP_SRC)
-	@cp -r $(LP_SRC)/rtl $(LP_MUTANT112)/copy/$(LP_SRC)/
-	@patch -s -p1 -d $(LP_MUTANT112)/copy/$(LP_SRC) < tests/cases/lp/mutant112.patch
+	@$(call lp_patched_rtl,$(LP_MUTANT112),tests/cases/lp/mutant112.patch)
 	@caught=""; \
 	for run in $(LP_RUNS); do \
 		echo "mutant112-lp: running $$run"; \
@@ -90,10 +103,7 @@ LP_UNMENDED_CHECKS := "late:record 0 not complete within" "reset:ERROR: s_ready 
 	"reset:ERROR: RECORDS or LAST_SEQUENCE changed" "reset:ERROR: apb_pready .* changed .* after a pclk edge"
 
 bench-lp-unmended: lp-source
-	@rm -rf $(LP_UNMENDED)
-	@mkdir -p $(LP_UNMENDED)/copy/$(LP_SRC)
-	@cp -r $(LP_SRC)/rtl $(LP_UNMENDED)/copy/$(LP_SRC)/
-	@patch -s -p1 -d $(LP_UNMENDED)/copy/$(LP_SRC) < tests/cases/lp/unmended.patch
+	@$(call lp_patched_rtl,$(LP_UNMENDED),tests/cases/lp/unmended.patch)
 	@status=0; \
 	for bench in late reset; do \
 		design=$$([ $$bench = late ] && echo $(LP_LATE_DESIGN) || echo $(LP_RESET_DESIGN)); \
@@ -115,34 +125,17 @@ LP_NO_CATCH_CHECKS := "read of 008 returned 00000002, error 0, expected 00000000
 	"read of 008 returned 00010002, error 0, expected 00000000"
 
 bench-lp-no-catch: lp-source
-	@rm -rf $(LP_NO_CATCH)
-	@mkdir -p $(LP_NO_CATCH)/copy/$(LP_SRC)
-	@cp -r $(LP_SRC)/rtl $(LP_NO_CATCH)/copy/$(LP_SRC)/
-	@patch -s -p1 -d $(LP_NO_CATCH)/copy/$(LP_SRC) < tests/cases/lp/no_catch.patch
-	@echo "bench-lp-no-catch: running the reset bench without the catch register"
-	@status=0; \
-	python3 tools/run_bench.py --design $(LP_RESET_DESIGN) --root $(LP_NO_CATCH)/copy --out $(LP_NO_CATCH)/reset \
-		> $(LP_NO_CATCH)/reset.log 2>&1 && { echo "bench-lp-no-catch: the reset bench passed"; status=1; }; \
-	for pattern in $(LP_NO_CATCH_CHECKS); do \
-		if grep -q "ERROR: $$pattern" $(LP_NO_CATCH)/reset/*.log; then echo "bench-lp-no-catch: refused: $$pattern"; \
-		else echo "bench-lp-no-catch: not reported: $$pattern"; status=1; fi; \
-	done; \
-	[ $$status -eq 0 ] && echo "bench-lp-no-catch: the short core reset refused on both counts" || exit 1
+	@$(call lp_patched_rtl,$(LP_NO_CATCH),tests/cases/lp/no_catch.patch)
+	@$(call lp_reset_refuses,$(LP_NO_CATCH),$(LP_NO_CATCH_CHECKS)) \
+		&& echo "bench-lp-no-catch: the short core reset refused on both counts"
 
 # Mutant 101 of release 1.6's draw takes the APB outputs' early reset from presetn itself, so a read whose setup
 # phase meets the reset's fall waits for the reset and returns the reset value. Only the reset bench's case
 # apb_reset_setup can refuse it.
 LP_MUTANT101 := $(LP_CHECKS)/mutant101
+LP_MUTANT101_CHECKS := "CTRL read across the APB reset returned 00000000"
 
 mutant101-lp: lp-source
-	@rm -rf $(LP_MUTANT101)
-	@mkdir -p $(LP_MUTANT101)/copy/$(LP_SRC)
-	@cp -r $(LP_SRC)/rtl $(LP_MUTANT101)/copy/$(LP_SRC)/
-	@patch -s -p1 -d $(LP_MUTANT101)/copy/$(LP_SRC) < tests/cases/lp/mutant101.patch
-	@echo "mutant101-lp: running the reset bench on mutant 101"
-	@if python3 tools/run_bench.py --design $(LP_RESET_DESIGN) --root $(LP_MUTANT101)/copy --out $(LP_MUTANT101)/reset \
-		> $(LP_MUTANT101)/reset.log 2>&1; then echo "mutant101-lp: mutant 101 passed the reset bench"; exit 1; fi
-	@$(call lp_first_fault,$(LP_MUTANT101)/reset/*.log)
-	@grep -q "ERROR: CTRL read across the APB reset returned 00000000" $(LP_MUTANT101)/reset/*.log \
-		|| { echo "mutant101-lp: the reset bench failed, but not on the read in the reset's setup phase"; exit 1; }
-	@echo "mutant101-lp: mutant 101 caught by the reset bench's case apb_reset_setup"
+	@$(call lp_patched_rtl,$(LP_MUTANT101),tests/cases/lp/mutant101.patch)
+	@$(call lp_reset_refuses,$(LP_MUTANT101),$(LP_MUTANT101_CHECKS)) \
+		&& echo "mutant101-lp: mutant 101 caught by the reset bench's case apb_reset_setup"
