@@ -649,10 +649,9 @@ is low alone, and hold each reset low for at least three cycles of its
 clock. The ports take a reset at the third rising edge of their clock after
 it falls, so the filter bank, the telemetry buffer and the processor see
 ``s_ready``, ``r_valid``, ``r_data`` and the APB outputs change only after
-their clock's edges, within their port budgets. A core reset can be shorter
-than a ``pclk`` cycle and still clears RECORDS and LAST_SEQUENCE. Keep
-``rst_n`` free of glitches, because the status receiver takes a glitch of
-any width as a core reset that the core itself may miss. Assert both resets
+their clock's edges, within their port budgets. Keep ``rst_n`` free of
+glitches, because the status receiver takes a glitch of any width as a core
+reset that the core itself may miss. Assert both resets
 together at power-on, so that the chip reset clears the block at once with
 no clock running, and change them one at a time otherwise.
 

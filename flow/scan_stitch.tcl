@@ -88,9 +88,9 @@ dict for {clock insts} $domains {
     }
 }
 
-# Keep a second stage in front of a third where the first is a catch register
-# A catch register holds a short reset for the stages behind it, so the reset
-# reaches the second stage as the data of a flop and the third is the last.
+# Where the settings ask, keep each kept stage in front of the flop that its output alone feeds
+# A catch register takes a short reset in front of a synchronizer, whose first
+# stage then samples a flop, so it must stay in front of the second stage too.
 set grown [expr {[info exists ::scan_catch_stages] && $::scan_catch_stages}]
 while {$grown} {
     set grown 0
