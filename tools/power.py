@@ -308,7 +308,7 @@ def run_case(case, stage, design, clock_ns, cycle_ns, arguments, key_files):
     vector_files = [os.path.join(ROOT, "tests", "cases", "bench", f"{vectors}.{kind}.hex")
                     for kind in ("plan", "samples", "records")]
     key = digest(key_files + files + include_files(design) + [name for name in vector_files if os.path.isfile(name)],
-                 [stage.parasitics, repr(CASES[case][:2])] + ([repr(extra)] if extra else []) + measuring_code())
+                 [stage.parasitics, repr(CASES[case][:2]), repr(extra)] + measuring_code())
     result_file = os.path.join(folder, "result.json")
     vcd = os.path.join(folder, "window.vcd")
     if arguments.reuse and os.path.isfile(result_file):
