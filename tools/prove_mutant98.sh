@@ -4,6 +4,8 @@ set -euo pipefail
 
 kind=$1
 out_dir=$(mkdir -p "$2" && realpath "$2")
+release=${3:-1.0}
+release_rtl=${4:+$(realpath "$4")}
 cd "$(dirname "$0")/.."
 root=$(pwd)
 cases=tests/cases/mutants
@@ -12,16 +14,36 @@ cell_lib=$(echo 'source flow/settings.tcl; source flow/views.tcl; puts $cell_lib
 [ -f "$cell_lib" ] || { echo "MUTANT 98 FAIL: no Liberty file '$cell_lib'"; exit 1; }
 sequencer_files=(rtl/sma_clock_gate.sv rtl/sma_sync.sv rtl/sma_sequencer.sv)
 
-# Copy the RTL and the cases into $out_dir/$1/src, with the patch $2 applied
+# Copy the release's RTL and cases into $out_dir/$1/src, with the patch $2 applied
 patched_copy() {
     local src=$out_dir/$1/src
     rm -rf "$src"
     mkdir -p "$src/tests/cases"
-    cp -r rtl "$src/"
-    cp -r "$cases" "$src/tests/cases/"
-    patch -s -p1 -d "$src" < "$cases/$2.patch"
+    cp -r "$base/rtl" "$src/"
+    cp -r "$base/$cases" "$src/tests/cases/"
+    patch -s -p1 -d "$src" < "$base/$cases/$2.patch"
     echo "$src"
 }
+
+# Release 1.6 takes its patched RTL from $4, and its harness gains the new sequencer and formatter ports
+case $release in
+1.0)
+    base=$root
+    ;;
+1.6)
+    base=$out_dir/release/src
+    rm -rf "$base"
+    mkdir -p "$base/tests/cases"
+    [ -d "$release_rtl" ] || { echo "MUTANT 98 FAIL: no RTL folder of release 1.6"; exit 1; }
+    cp -r "$release_rtl" "$base/rtl"
+    cp -r "$cases" "$base/tests/cases/"
+    patch -s -p1 -d "$base" < tests/cases/lp/record_end_harness.patch
+    ;;
+*)
+    echo "MUTANT 98 FAIL: no release '$release'"
+    exit 1
+    ;;
+esac
 
 # Write the reference of top $3 from the sources under $2 to $1, as gates if $4 is 'gates'
 reference() {
@@ -53,7 +75,7 @@ compare() {
     local dir=$out_dir/$name
     rm -rf "$dir/in" "$dir/eqcheck.log" "$dir/report.json" "$dir/difference.vcd"
     mkdir -p "$dir/in"
-    reference "$dir/in/release.v" "$root" "$top" words
+    reference "$dir/in/release.v" "$base" "$top" words
     reference "$dir/in/candidate.v" "$candidate" "$top" gates
     cat > "$dir/job.yaml" <<EOF
 input_paths:
@@ -108,7 +130,7 @@ seconds() {
     echo $((SECONDS - start))
 }
 
-# Compare release 1.0 with the sequencer that patch $2 makes, inside top $3, and require NOT-EQUIVALENT
+# Compare the release with the sequencer that patch $2 makes, inside top $3, and require NOT-EQUIVALENT
 refuse() {
     local name=$1 patch=$2 top=$3 status=0 candidate
     start=$SECONDS
@@ -124,18 +146,18 @@ refuse() {
 case $kind in
 prove)
     start=$SECONDS
-    echo "Proving mutant 98 equal to release 1.0 on the sequencer, under the record-end rule"
+    echo "Proving mutant 98 equal to release $release on the sequencer, under the record-end rule"
     candidate=$(patched_copy equal record_sent_kept)
     if ! compare equal sequencer_env "$candidate"; then
-        echo "MUTANT 98 FAIL: the sequencer with record_sent kept is not proved equal to release 1.0"
+        echo "MUTANT 98 FAIL: the sequencer with record_sent kept is not proved equal to release $release"
         exit 1
     fi
     echo "  done in $(seconds) s"
 
     start=$SECONDS
-    echo "Proving the record-end rule on release 1.0: svd_done never comes without record_done,"
+    echo "Proving the record-end rule on release $release: svd_done never comes without record_done,"
     echo "with record_done exactly in the cycle of svd_done and record_sent high exactly in REC_DRAIN"
-    if ! prove_rule rule prove "$root"; then
+    if ! prove_rule rule prove "$base"; then
         echo "MUTANT 98 FAIL: the record-end rule is not proved"
         exit 1
     fi
@@ -144,20 +166,20 @@ prove)
 
     start=$SECONDS
     echo "Reaching the formatter's first value of a record from reset under the same assumptions"
-    if ! prove_rule reach reach "$root" || ! grep -q 'reached cover statement record_end.first_value' "$out_dir/reach/sby.log"; then
+    if ! prove_rule reach reach "$base" || ! grep -q 'reached cover statement record_end.first_value' "$out_dir/reach/sby.log"; then
         echo "MUTANT 98 FAIL: no record was reached, so the assumptions may be void"
         exit 1
     fi
     echo "  done in $(seconds) s"
-    echo "MUTANT 98 PROVED: the sequencer with record_sent kept equals release 1.0 from reset wherever"
-    echo "svd_done never comes without record_done, and release 1.0 keeps that rule from reset"
+    echo "MUTANT 98 PROVED: the sequencer with record_sent kept equals release $release from reset wherever"
+    echo "svd_done never comes without record_done, and release $release keeps that rule from reset"
     ;;
 
 bad)
-    echo "Comparing release 1.0 with a sequencer that drains on record_done alone, under the record-end rule"
+    echo "Comparing release $release with a sequencer that drains on record_done alone, under the record-end rule"
     refuse drain_on_done drain_on_done sequencer_env
 
-    echo "Comparing release 1.0 with mutant 98 on the sequencer alone, without the rule"
+    echo "Comparing release $release with mutant 98 on the sequencer alone, without the rule"
     refuse alone record_sent_kept sma_sequencer
 
     start=$SECONDS
@@ -175,7 +197,7 @@ bad)
     ;;
 
 *)
-    echo "usage: $0 prove|bad OUT_DIR"
+    echo "usage: $0 prove|bad OUT_DIR [1.6 RTL_DIR]"
     exit 1
     ;;
 esac
