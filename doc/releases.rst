@@ -810,10 +810,12 @@ These items hold for every release.
   power, Method).
 - Mutant 98 of the control draw (``record_sent`` never cleared) survives
   every run of releases 1.0 to 1.5, and as mutant 99 every run of release
-  1.6. ``make prove-mutant98`` proves on release 1.0's sequencer that it
-  changes nothing reachable from reset, in two tool steps joined by an
-  argument that no tool checks (Tools, Mutant 98). Release 1.6's sequencer
-  keeps the record path of that proof, which was not run on it.
+  1.6. ``make prove-mutant98`` proves on release 1.0, and ``make
+  prove-mutant98-lp`` on release 1.6 (run 031), that it changes nothing
+  reachable from reset, in two tool steps joined by an argument that no
+  tool checks (Tools, Mutant 98). Release 1.6's proof clocks the record
+  path by ``clk``, and the root gate rule gives each unit clock equal to
+  its twin on ``clk``.
 - The DRC of the release bars leaves out the kit's extra rules for a block of
   this size. The whole deck ran in ``make signoff`` before it, with 0
   markers, as runs 010, 018, 021 and 026 record.

@@ -41,6 +41,7 @@ Run                             Stage reached     WNS      TNS     Hold     Over
 028_release_1_6                 release, stopped  +0.515   0       +0.065                0         layouts of 012, 015, 017, 020 and 027
 029_release_1_6_short_reset     whole sign-off    +0.391   0       +0.039   60 (0 real)  0         48,912 cells, 59.7% of core
 030_release_1_6                 release           +0.391   0       +0.039                0         layouts of 012, 015, 017, 020 and 029
+031_release_1_6_new_machine     release           +0.391   0       +0.039                0         layouts of 012, 015, 017, 020 and 029
 =============================== ================= ======== ======= ======== ============ ========= ===========================
 
 Run 006 is ``make signoff`` from the layout flow to the own checks on commit
@@ -134,5 +135,9 @@ laid out anew and signed off with ``--record`` on commit 829c37f, with its
 lines in ``029_signoff.txt``, and its release bars in
 ``029_release.txt``. Run 030 is release 1.6, built from a fresh clone of
 commit 0d88e29 by ``make release``. Its lines are in
-``030_make_signoff.txt`` and ``030_release.txt``. Release 1.6's first
+``030_make_signoff.txt`` and ``030_release.txt``. Run 031 is CI on a
+clean clone of commit 84dc290 on a new machine, the mutant 98 proofs on
+release 1.6 (its mutant 99), and ``make release`` from a fresh clone of
+commit 05be79a on that machine, byte for byte as run 029. Its lines are in
+``031_make_signoff.txt`` and ``031_release.txt``. Release 1.6's first
 layout was named by commit 4499387 (run 028) and not released.

@@ -29,13 +29,14 @@ shorter than a `pclk` cycle still clears them and counts no record. Both
 resets low together reset the block at once, as at power-on. Releases 1.0
 to 1.5 keep the first three faults. Run 029 laid release 1.6 out and
 signed it off with SIGNOFF PASS, and run 030 built it from a fresh clone
-with `make release`, release bars included.
+with `make release`, release bars included. Run 031 did the same on a new
+machine, byte for byte as run 029.
 
 | Target | Specification | Measured on release 1.6 | Run |
 |---|---|---|---|
 | Function | release 1.5's, with the mends | the locked bench's twelve runs pass at the third edge of a core reset (`+reset_edge=3`) on the RTL and both netlists, and with the cell checks | sign-off bench and gatesim, `make cell-checks-lp`, run 029 |
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.6% of branches by the design's own runs | sign-off coverage, run 029 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra benches, 27 and 15 by the design's own runs; survivor 99 is mutant 98's change | sign-off mutants, run 029 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra benches, 27 and 15 by the design's own runs; survivor 99, mutant 98's change, proved to change nothing reachable from reset | sign-off mutants, run 029; `make prove-mutant98-lp`, run 031 |
 | Late disable | a record whose last word is accepted before ENABLE is cleared is sent whole | CTRL write and APB reset in the cycle after the last word's edge, N = 1 and 2: 4 of 4 records whole at 11,005 cycles, next word 11,004 edges on | `make bench-lp-mend`, run 029 |
 | Reset edges | ports change only after an edge of their clock, none takes a transfer while the logic behind it is in reset | each reset alone between edges in mid-traffic and in STATUS and CTRL reads: no change between edges, ports 0 from the third edge, a read whose setup phase meets `presetn` completes with the old value | `make bench-lp-mend`, run 029 |
 | Short core reset | RECORDS and LAST_SEQUENCE clear at the second `pclk` edge after any core reset | three `clk` cycles and 1 ns between two `pclk` edges, after one and after two records: STATUS 0, the next record counted as RECORDS 1, LAST_SEQUENCE 0 | `make bench-lp-mend`, `make units-lp`, run 029 |
@@ -102,9 +103,11 @@ These stay open or unchecked in release 1.6:
   tool proved it on the sequencer and enable registers, with the units
   behind the root gate cut away.
 - Mutant 98 of earlier draws, mutant 99 of release 1.6's, survives every
-  release. `make prove-mutant98` proves it on release 1.0's sequencer and
-  rests on an argument that no tool checks; release 1.6 keeps the record
-  path that the proof covers, but the proof was not run on its sequencer.
+  release. `make prove-mutant98` proves on release 1.0, and `make
+  prove-mutant98-lp` on release 1.6, that it changes nothing reachable from
+  reset, in two proofs joined by an argument that no tool checks. Release
+  1.6's proof clocks the record path by `clk` and leans on the root gate
+  rule for the gated clocks.
 - Full load at N = 1 is 100.5% of release 1.4's, 0.5 points inside its
   limit of 101%, and hold at fast is +0.039 ns.
 - The kit's density rules, the SRAMs' insides, glitch power and the macros'
@@ -158,7 +161,7 @@ make check-rebuild    # releases 1.0 to 1.4 and 1.6 against the layout checksums
 make handoff          # after make signoff: views in build/handoff/1.0 to 1.4 and 1.6
 make release          # signoff, handoff and the release bars of release 1.6
 make antenna          # after make signoff: the stricter antenna deck on each GDS
-make prove-mutant98   # proof that mutant 98 changes nothing reachable
+make prove-mutant98   # proof that mutant 98 changes nothing reachable; prove-mutant98-lp on release 1.6
 .ci/run               # continuous integration
 ```
 
@@ -174,10 +177,9 @@ and function sign-off (32 steps). Release 1.4's change stage needs release
 1.3's routed layout, which CI does not build, so the stage and its checks
 run in `make signoff` alone.
 
-CI passed 32 of 32 steps in 907 s on a clean clone of commit 9a40e7d on an
-idle machine (run 030), and in 1,408 s on commit 4990d7b with release 1.6's
-release bars running beside its first 9 minutes (run 029). Its longest
-step, 448 s on the idle machine, is release 1.6's bad RTLs with the late
+CI passed 32 of 32 steps in 908 s with an empty `HOME` on a clean clone of
+commit 84dc290, on an idle machine that had replaced the one of run 030
+(run 031). Its longest step, 439 s, is release 1.6's bad RTLs with the late
 disable run and the reset edge bench, which Verilator builds twice, and
-release 1.6's function sign-off, now with its coverage and mutants, took
-269 s.
+release 1.6's function sign-off, with its coverage and mutants, took 270 s.
+On commit 9a40e7d it had taken 907 s on the earlier machine (run 030).
