@@ -14,15 +14,20 @@ cell_lib=$(echo 'source flow/settings.tcl; source flow/views.tcl; puts $cell_lib
 [ -f "$cell_lib" ] || { echo "MUTANT 98 FAIL: no Liberty file '$cell_lib'"; exit 1; }
 sequencer_files=(rtl/sma_clock_gate.sv rtl/sma_sync.sv rtl/sma_sequencer.sv)
 
-# Copy the release's RTL and cases into $out_dir/$1/src, with the patch $2 applied
-patched_copy() {
+# Copy the RTL folder $2 and the cases of $3 into $out_dir/$1/src, with the patch $4 applied
+copy_sources() {
     local src=$out_dir/$1/src
     rm -rf "$src"
     mkdir -p "$src/tests/cases"
-    cp -r "$base/rtl" "$src/"
-    cp -r "$base/$cases" "$src/tests/cases/"
-    patch -s -p1 -d "$src" < "$base/$cases/$2.patch"
+    cp -r "$2" "$src/rtl"
+    cp -r "$3/$cases" "$src/tests/cases/"
+    patch -s --no-backup-if-mismatch -p1 -d "$src" < "$4"
     echo "$src"
+}
+
+# Copy the release's sources into $out_dir/$1/src, with its case patch $2 applied
+patched_copy() {
+    copy_sources "$1" "$base/rtl" "$base" "$base/$cases/$2.patch"
 }
 
 # Release 1.6 takes its patched RTL from $4, and its harness gains the new sequencer and formatter ports
@@ -31,13 +36,8 @@ case $release in
     base=$root
     ;;
 1.6)
-    base=$out_dir/release/src
-    rm -rf "$base"
-    mkdir -p "$base/tests/cases"
     [ -d "$release_rtl" ] || { echo "MUTANT 98 FAIL: no RTL folder of release 1.6"; exit 1; }
-    cp -r "$release_rtl" "$base/rtl"
-    cp -r "$cases" "$base/tests/cases/"
-    patch -s -p1 -d "$base" < tests/cases/lp/record_end_harness.patch
+    base=$(copy_sources release "$release_rtl" "$root" tests/cases/lp/record_end_harness.patch)
     ;;
 *)
     echo "MUTANT 98 FAIL: no release '$release'"
