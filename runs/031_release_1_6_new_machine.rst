@@ -2,8 +2,9 @@ Run 031: release 1.6 rebuilt on a new machine, and mutant 99 proved
 =====================================================================
 
 The machine of run 030 was replaced by one of the same size (15 cores,
-47 GB) with an empty ``/var/cache``. Three things ran on it, one after the
-other, with nothing else beside them.
+47 GB) with an empty ``/var/cache``. CI, the mutant proofs and the release
+build ran on it one after the other, with nothing else beside them, and CI
+ran once more at the end.
 
 CI on a clean clone
 -------------------
@@ -47,8 +48,12 @@ formatter, the rule and its invariants 22 and 23 failed.
 The proof clocks the record path by ``clk``. In the design, that path is
 clocked through the root gate. The join rests on the root gate rule (each
 unit clock equals its twin on ``clk``), which ``make prove-root-rule``
-proves. ``make signoff`` below ran that proof again. Like release 1.0's two steps,
-it is an argument that no tool checks.
+proves, and ``make signoff`` below ran that proof again. Like the join of
+release 1.0's two steps, it is an argument that no tool checks.
+
+After commit 27875dd gave the script one copy step for the release and its
+candidates, ``make prove-mutant98``, ``prove-mutant98-bad``,
+``prove-mutant98-lp`` and ``prove-mutant98-lp-bad`` gave the same verdicts.
 
 Release build from a fresh clone
 --------------------------------
@@ -86,6 +91,10 @@ Some of its FAIL lines are bad cases, each followed by its refusal. The root
 rule's verdict line names its tools by their role, here and in runs 028 and
 030, since tool names stand only in ``tools/``.
 ``031_release.txt`` holds the release bars' lines.
+
+CI then passed 32 of 32 steps in 928 s on a clean clone of commit 59f9992,
+which added this record, with release 1.0's mutant 98 proofs running
+beside it for about two minutes.
 
 Not run: the stricter antenna deck, because the GDS is byte for byte run
 029's, which the deck passed with 0 markers. The mutant 98 proofs are not
